@@ -1,0 +1,1 @@
+# Crimper-SFC reference model

@@ -1,0 +1,35 @@
+include = "signoff/crimper_sfc.limits.toml"
+design = "design.json"
+patience = 4
+
+# The AXI4-Lite clock is divided from the core clock by the chip, edges aligned
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/crimper_sfc/base/1_synth.v"
+odb = "build/orfs/results/ihp-sg13g2/crimper_sfc/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/crimper_sfc/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { w_scan_en = 0, w_test_mode = 0 }
+ports = ["w_scan_in*", "e_scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
