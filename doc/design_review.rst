@@ -1,0 +1,248 @@
+Crimper-SFC design review
+=========================
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below is a fault shown with a concrete case, together with the
+fix that is now part of the specification and the test or run that covers
+it. DR-1 to DR-19 come from the first review, which worked through ordinary
+operation, limits and mode changes, and budgets. DR-20 to DR-24 come from a
+second reading of the plan, and DR-25 from a later change to the phase
+tracking. A finding marked "none" for its fix was not taken
+into the design, and the reason is given instead.
+
+Bench runs are named by their test (``test=workload``), and the cases they
+stream are in ``tests/cases/``. Model checks are the tests in
+``tests/test_model.py``. A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - Pilots were derotated by Φ(l − 1) on arrival and data by Φ(l). With a
+       residual offset of 10 Hz (2.6° a symbol) every cell then stays turned
+       by −2.6°, so a 256-QAM corner (15, 15) lands at (14.32, 15.68), and a
+       phase step leaks about half its angle of H2 into H1.
+     - serious
+     - Pilots are stored raw. Phase A of the interpolation derotates the
+       positions written in symbol l by Φ(l) and writes them back, so the
+       whole history is in one phase reference.
+     - ``test=phase`` (cases ``pp2_normal_ramp`` and ``pp4_normal_step``),
+       model checks ``test_phase_ramp_leaves_no_residual_rotation`` and
+       ``test_phase_step_leaves_no_residual_rotation``
+   * - DR-2
+     - Only the start of symbol was known, but pilot positions and the
+       reference sign depend on l from the frame's first P2 symbol. With PP4
+       in a 61-symbol frame, 288 pilots and data cells swap places in every
+       second frame.
+     - serious
+     - ``s_carrier_tuser[1]`` marks the frame start and l counts from it. P2
+       symbols produce no cells, and the frame-closing symbol is combined.
+     - ``test=patterns`` and ``test=phase`` (two frames of L_F = 5 with a
+       frame-closing symbol, Dx 6 and 12)
+   * - DR-3
+     - The pass stalled whenever ``m_cell_tready`` was low, so a sink that
+       raises ``tready`` only after it sees ``tvalid`` never receives a cell.
+     - serious
+     - The pass stalls only while ``m_cell_tvalid`` is high and
+       ``m_cell_tready`` is low.
+     - ``test=sink_wait`` (case ``pp3_extended_bursts``), ``test=sink_toggle``
+       (case ``pp3_normal``)
+   * - DR-4
+     - The read address is not visible at the pins, and counting stalled
+       cycles gives a latency of 10 against the bound of 9.
+     - serious
+     - The first read of a pass is tied to the rise of
+       ``s_carrier_tready``, the cadence is fixed in advancing cycles, and an
+       assertion in ``combiner`` checks every cell.
+     - ``FIGURE cell_latency`` of every bench run. A run that cuts the bound
+       and sees the assertion fail is planned.
+   * - DR-5
+     - With 6 multipliers each pair is read twice. A write pointer that moved
+       at the first read let the next symbol overwrite the word before the
+       read for cell 1.
+     - serious
+     - A pair of the next symbol is written only after the last read of that
+       pair has been issued.
+     - ``test=workload`` and ``test=sink_toggle`` (full-rate input during
+       every pass) at the committed 12, model check
+       ``test_multipliers_six_and_twelve_give_identical_cells``. A bench run
+       at 6 is planned.
+   * - DR-6
+     - In test mode each instance takes its reset from the west neighbour's
+       reset register. As a scan flop, every 0 shifted through it would
+       reset the next instance.
+     - serious
+     - The registers that carry the resets, scan enable, test mode, BIST
+       enable and BIST start are not scan flops.
+     - Scan shift simulation through every chain of two abutted instances,
+       planned
+   * - DR-7
+     - After a reset, BIST or a pattern change, the interpolation and the
+       continual-pilot correlation read history words that were never
+       written, and Φ keeps the error from then on.
+     - serious
+     - The history is cleared (1,024 cycles, carrier port not ready) at
+       those events, and the first symbol after a clear takes zero rotation.
+     - ``test=config`` (case ``pattern_change``), ``test=resets``, model
+       check ``test_pattern_change_clears_history``. The four-state gate
+       simulation from random and all-ones starts is planned.
+   * - DR-8
+     - One configuration copy, taken at each start of symbol, served the
+       pass of symbol N and the input of N + 1, so a write at N + 1's start
+       changed N's slicer grid and pair count.
+     - serious
+     - Every symbol carries its own copy of the configuration through all
+       three phases.
+     - ``test=config`` (case ``config_change``), model check
+       ``test_config_snapshot_per_symbol``
+   * - DR-9
+     - With no instance strapped 3, a forwarded request is never answered
+       and every later access waits behind it.
+     - minor
+     - A forwarded request without a response for 64 AXI clock cycles is
+       answered with DECERR, and forwarding stops until the AXI reset. The
+       integration notes require the east end strapped 3.
+     - ``test=axil`` with the bench's east neighbour silent
+   * - DR-10
+     - Enabling BIST left the carrier and cell ports and the functional SRAM
+       ports live while the engine drove the macros.
+     - minor
+     - While BIST is enabled, and one cycle on each side of each change, the
+       carrier port is not ready, no new cell becomes valid and the
+       functional SRAM ports are idle. The history is cleared on exit.
+     - ``test=bist``, entered in mid-traffic
+   * - DR-11
+     - A start of symbol that arrived early let the next symbol's pilots
+       overwrite history still to be read by the interpolation.
+     - minor
+     - The early start beat is accepted and held with ``tready`` low until
+       the interpolation of the short symbol is done, and the short symbol
+       is combined from what arrived.
+     - ``test=symbols`` (case ``short_long``), model check
+       ``test_short_and_long_symbols``
+   * - DR-12
+     - Every supported pattern has an odd number of grid positions, so the
+       last one has no partner, and pairs lie outside the first and last H
+       points.
+     - minor
+     - H points 0 and M − 1 are held beyond the ends, jmax is not used, and
+       the continual-pilot slots start on a word of their own.
+     - model check ``test_band_edges``, ``test=patterns`` in both carrier
+       modes
+   * - DR-13
+     - A west and east external delay of 4.0 ns allows internal arcs of
+       7.088 ns, and two abutted halves then need 14.18 ns of an 11.088 ns
+       budget.
+     - serious
+     - The external delay is the period less the setup uncertainty less the
+       neighbour's budget: 7.088 ns on the core clock and 14.516 ns on the
+       AXI clock in ``func``, 45.66 and 41.66 ns in ``shift``.
+     - Sign-off port budgets. The abutment check of four instances from the
+       Liberty views is planned.
+   * - DR-14
+     - Scan enable and test mode crossed the macro without a register,
+       against the rule of one register stage per instance.
+     - serious
+     - Both are registered once per instance, and the integration notes give
+       the pipelined scan-enable depth.
+     - Scan shift simulation of two abutted instances, planned
+   * - DR-15
+     - The unit estimates summed to 34,000 cells against the 31,000 of the
+       requirements.
+     - minor
+     - The unit table now sums to about 30,500 at 12 multipliers.
+     - Cell count by unit from the first synthesis, planned
+   * - DR-16
+     - At 0.62 mm² of cells the central band is only 262 µm high, and it
+       shrinks further with the cell area.
+     - minor
+     - The band is derived from the frozen outline, the combiner's density
+       in it is reported, and the floorplan script fails below 100 µm.
+     - Floorplan check in CI, planned
+   * - DR-17
+     - The mid-edge point chosen for the clock pins lay over symbol bank 1.
+     - minor
+     - The clock pins are placed just east of that bank's halo.
+     - Floorplan check in CI, planned
+   * - DR-18
+     - Goals on the sign-off command's clock latency and skew figures were
+       asked for.
+     - none
+     - Those figures leave out the SRAM clock pins. The project's own script
+       measures insertion and skew over every sink at the slow corner, and
+       ``make signoff`` fails over 2.7 ns or 0.6 ns.
+     - Clock measurement in ``make signoff``, planned
+   * - DR-19
+     - The ceiling of 62,000 cells was read as too loose.
+     - none
+     - 31,000 is an estimate, and synthesis settings alone move the count by
+       half, so the ceiling stands at twice it against a runaway netlist.
+       The measured count is reported against 31,000 and ``MULTIPLIERS`` is
+       set to come nearest it.
+     - Synthesis cell count, planned
+   * - DR-20
+     - A continual-pilot slot was written only when its carrier carried a
+       continual pilot. On a carrier that is a scattered pilot in some
+       symbols (and then classed as one), and across a frame-closing symbol
+       (which has no continual pilots), the stored value was two symbols
+       old, so θcp added rotations over one and over two symbols.
+     - serious
+     - Every slot is written whenever its carrier carries any pilot, and it
+       is correlated only when it carried one in this and in the previous
+       combined symbol.
+     - ``test=phase`` (the ramp crosses frame-closing symbols),
+       ``test=patterns``, model check
+       ``test_phase_ramp_leaves_no_residual_rotation``
+   * - DR-21
+     - The clock gates took their test enable from the scan-enable pin, one
+       clock before the scan flops saw the registered copy, so at each
+       change of scan enable the gated flops got one clock that the rest of
+       the chain did not.
+     - serious
+     - Every clock gate takes its test enable from the registered scan
+       enable.
+     - Scan shift simulation through every chain, planned
+   * - DR-22
+     - Edge pilots are inverted on the second transmitter in odd symbols,
+       while their grid positions are even. Writing them in odd symbols
+       stored H1 − H2 where the H-point formula expects H1 + H2, which
+       flipped H2 at both band edges.
+     - serious
+     - Edge positions are written to the history only when l is even.
+     - ``test=patterns`` (odd symbols in every case), model check
+       ``test_band_edges``
+   * - DR-23
+     - Each instance sees the scan enable one clock after its west
+       neighbour. The bit leaving the neighbour's last flop in its first
+       shift clock reached this instance a clock before it began to shift,
+       so every chain lost one bit at each instance boundary.
+     - serious
+     - Each chain ends in a plain flop that shifts on every clock, which
+       gives the serial data the same one-clock delay as the scan enable.
+       Chains gain one flop per instance.
+     - Scan shift simulation of two abutted instances, planned
+   * - DR-24
+     - Enabling BIST during a pass withdrew a valid cell, which the stream
+       protocol forbids, and left the end of the pass undefined.
+     - minor
+     - A valid cell stays until it is accepted, all other symbol work is
+       discarded, and the output symbol ends without ``tlast``. Input
+       resumes after the history clear, and combining at the next frame
+       start.
+     - ``test=bist``, entered during a pass
+   * - DR-25
+     - After a history clear, the first Dy − 1 passes interpolate from a
+       history that is still partly zero. Their slicer decisions give a
+       biased θdd, which enters Φ and leaves positions of different phase
+       references in the history.
+     - minor
+     - θdd is forced to 0 until at least Dy combined symbols have been
+       interpolated since the clear.
+     - Every bench case, since each starts after the clear that follows its
+       reset, and ``test=config`` (case ``pattern_change``)

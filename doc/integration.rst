@@ -1,0 +1,233 @@
+Crimper-SFC integration notes
+=============================
+
+The chip places four Crimper-SFC instances side by side in one row, one per
+RF channel, in the same orientation (R0) and with no gap. Every west pin
+lies at the same offset, on the same layer and with the same shape as its
+east twin, so the east pins of one instance land on the west pins of the
+next and the row needs no top-level routing between instances. Each
+instance's carrier port is on its south edge and its cell port on its north
+edge, and those connect to the FFT and the demapper of its channel.
+
+Instance n (0 at the west end) is at x = n × die width. The die is
+3,281.04 × 1,640.52 µm at the planning estimate, and the hand-off LEF gives
+the frozen size.
+
+
+Straps and end connections
+--------------------------
+
+Strap ``inst_id`` on the south edge of each instance to its position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - ``inst_id``
+     - Register addresses
+   * - 0 (west end)
+     - 0
+     - 0x000 to 0x3FF
+   * - 1
+     - 1
+     - 0x400 to 0x7FF
+   * - 2
+     - 2
+     - 0x800 to 0xBFF
+   * - 3 (east end)
+     - 3
+     - 0xC00 to 0xFFF
+
+The addresses are offsets in a 4 KiB window that the chip's interconnect
+decodes for the row and sends to instance 0. The east end must be strapped
+3. A row without an instance strapped 3 still answers every access, with
+DECERR after a 64-cycle timeout, and then stops forwarding until the AXI
+reset.
+
+At the west end of instance 0 the chip drives ``s_axil_*`` from its
+interconnect, ``w_core_rst_n`` and ``s_axil_aresetn`` from its reset
+controller, ``w_scan_en``, ``w_test_mode`` and ``w_scan_in[7:0]`` from its
+test controller, and ``w_bist_en`` and ``w_bist_start``, and it reads
+``w_bist_done`` and ``w_bist_fail``.
+
+At the east end of instance 3, tie the inputs as follows and leave the other
+east outputs open, except ``e_scan_out[7:0]``, which are the row's scan
+outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input of instance 3
+     - Tie
+   * - ``m_axil_awready``, ``m_axil_wready``, ``m_axil_arready``
+     - 1
+   * - ``m_axil_bvalid``, ``m_axil_rvalid``
+     - 0
+   * - ``m_axil_bresp``, ``m_axil_rresp``, ``m_axil_rdata``
+     - 0
+   * - ``e_bist_done``
+     - 1
+   * - ``e_bist_fail``
+     - 0
+
+
+Clocks
+------
+
+``core_clk`` and ``axil_clk`` enter on the south edge of every instance, just
+east of symbol bank 1's halo (x = 1,720.32 and 1,740.48 µm from the
+instance's west edge at the estimate). Drive ``axil_clk`` from ``core_clk``
+divided by two, with its rising edges on every second rising core edge,
+because the macro times the paths between the two clocks as synchronous and
+has no synchronizer. In scan shift both clocks run at 20 MHz in phase, with
+the divider bypassed.
+
+Inside each instance the insertion delay from the clock pin to every sink,
+SRAM clock pins included, is at most 2.7 ns at the slow corner on each
+clock, and the skew is at most 0.6 ns. Balance the four instances' clock
+pins on one tree with that insertion delay. The Liberty models carry the
+clock arcs of the routed macro.
+
+
+Resets along the row
+--------------------
+
+Each reset is registered once per instance and passed east, so instance n
+enters and leaves reset n + 1 clocks after the chip pin. The length of a
+pulse is kept along the row. Hold ``w_core_rst_n`` low for at least 4 core
+clocks and ``s_axil_aresetn`` low for at least 4 AXI clocks, synchronous to
+their clocks. After the core reset every instance clears its pilot history
+for 1,024 core cycles before its carrier port becomes ready. Accesses on
+the AXI4-Lite chain can start in the first cycle after the AXI reset pin
+rises, because a request waits at the first instance that is still in
+reset.
+
+
+Scan
+----
+
+Scan enable and test mode are registered once per instance, so instance n
+sees them n + 1 clocks after the chip pin. Every chain ends in a flop that
+shifts on every clock, so the chain data crosses each boundary with the same
+one-clock delay. For the test program this means:
+
+* Raise ``w_test_mode`` at least one clock before ``w_scan_en`` and keep it
+  high for the whole test. Hold both resets at their inactive level from at
+  least 4 clocks before the first shift, so that the reset registers along
+  the row have settled. In test mode each instance takes its resets from its
+  west pins.
+* The row shifts as one chain. Each instance starts and stops shifting one
+  clock after its west neighbour, and its chain data arrives one clock later
+  too, so a shift of N clocks at the pins moves every flop of the row by N
+  places.
+* Chain i of the row runs from ``w_scan_in[i]`` of instance 0 to
+  ``e_scan_out[i]`` of instance 3 and is four times the instance's chain i
+  plus 4 flops, one per instance. Chains 0 to 6 shift on ``core_clk`` and
+  chain 7 on ``axil_clk``, which runs at the same 20 MHz in shift.
+* A capture at the chip pin is a capture one clock later in each instance to
+  the east. A path between two instances is therefore launched and captured
+  on different clocks from a path inside one. Generate the row's patterns
+  with the stagger modelled, or mask the flops at the instance boundaries.
+
+The SRAMs are outside the chains and are tested by BIST.
+
+
+BIST along the row
+------------------
+
+``w_bist_en`` and ``w_bist_start`` are registered once per instance, like
+the resets. ``w_bist_done`` of instance 0 is the AND of every instance's done
+and ``w_bist_fail`` the OR of every instance's fail, each passing one
+register per instance on its way west. To run BIST:
+
+1. Set ``w_bist_en``. The carrier ports of all four instances go not ready.
+2. After at least two core clocks, raise ``w_bist_start``.
+3. Wait for ``w_bist_done``, about 20,500 core cycles later.
+4. Read ``w_bist_fail``. ``BIST_FAIL`` in each instance names the failing
+   SRAM.
+5. Clear ``w_bist_en``. Each instance clears its pilot history and resumes
+   at the next frame start.
+
+If you start a second run without clearing ``w_bist_en`` first, ignore
+``w_bist_done`` for 8 core clocks after raising ``w_bist_start``.
+
+
+Power
+-----
+
+The supply pins of each instance are vertical TopMetal1 stripes, 4.0 µm
+wide, with VDD and VSS alternating at 37.8 µm, a pitch of 75.6 µm per net.
+The macro draws nothing on TopMetal2, which belongs to the chip. Join the
+stripes with horizontal TopMetal2 straps over the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - TopMetal2 strap pitch assumed by the macro's IR-drop analysis
+     - not yet available (it comes from the routed macro's IR-drop run)
+
+Where two of your TopMetal2 lines wider than 5 µm run side by side for more
+than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.
+The macro holds its static IR drop to 3% per rail from the strap crossings.
+Your grid's drop to those crossings adds to it, so the chip's own budget has
+to allow for the macro's share.
+
+
+Hand-off views
+--------------
+
+The chip receives these views of the routed macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout, with the SRAM macros referenced from the kit
+   * - LEF abstract
+     - outline, pins, and blockages on Metal1 to TopMetal1
+   * - Liberty
+     - slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V,
+       −55 °C) corners, each boundary arc within 3% of its clock period of
+       the macro's own sign-off timing
+   * - Netlist
+     - the final gate-level Verilog
+   * - SPEF
+     - parasitics of the routed macro
+   * - SDC
+     - the macro's constraints for ``func`` and ``shift``
+   * - Pin order
+     - the pin table below, with the offsets from the LEF
+
+Pins on each edge are placed in dictionary order of their names. West pins
+run from the bottom of the band upwards, and each east twin sits at the
+same offset. The cell port runs west to east along the north edge, and the
+carrier port, followed by ``inst_id``, west to east along the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Edge
+     - Pins
+     - Layer
+     - Range at the estimate
+   * - West, east
+     - ``s_axil_*`` and ``w_*``, twins ``m_axil_*`` and ``e_*`` (128 pairs)
+     - Metal3
+     - y = 713.58 to 926.94 µm at 1.68 µm pitch
+   * - North
+     - ``m_cell_*`` (44)
+     - Metal2
+     - x = 805.44 to 867.36 µm
+   * - South
+     - ``s_carrier_*``, ``inst_id`` (30)
+     - Metal2
+     - x = 1,796.64 to 2,409.12 µm
+   * - South
+     - ``core_clk``, ``axil_clk``
+     - Metal2
+     - x = 1,720.32 and 1,740.48 µm

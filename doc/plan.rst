@@ -1,0 +1,1142 @@
+Crimper-SFC specification
+=========================
+
+Crimper-SFC is the space-frequency combiner of a four-channel DVB-T2
+receiver for transmitter-network monitoring. It takes the 8K carriers of one
+RF channel from the FFT, estimates the channels H1 and H2 of the two MISO
+transmitters from the scattered pilots, tracks the common phase, and combines
+each Alamouti pair into two cells with a channel-power weight for the
+demapper. The block is hardened once as an IHP SG13G2 macro of about 31,000
+standard cells and five SRAMs, with an 87.5 MHz core clock (11.428 ns), and
+the chip abuts four copies in a row, one per RF channel.
+
+The output is bit-exact against the reference model in ``model/``. Every
+format, rounding step and ordering rule that the model and the RTL share is
+fixed in this document. What you can observe at the pins and registers is
+specified in the interface description, and the chip-level view of the row
+is in the integration notes.
+
+The standard cited throughout is ETSI EN 302 755, *Digital Video
+Broadcasting (DVB); Frame structure channel coding and modulation for a
+second generation digital terrestrial television broadcasting system
+(DVB-T2)*.
+
+
+Data flow
+---------
+
+A data symbol passes through three phases. They overlap only in that the
+input of the next symbol runs during the combining pass of the current one.
+
+Input
+   Carriers arrive on the south port (``s_carrier_``) in carrier order,
+   k = 0 to Kmax. ``carrier_in`` counts the carrier index k and the symbol
+   index l, and ``pilot_map`` classifies each carrier as a scattered,
+   continual, edge or frame-closing pilot, or as a data cell. Data cells are
+   packed two to a word (one Alamouti pair) into the symbol buffer. Pilots go
+   to ``pilot_unit``, which removes the reference sign and the boost and
+   stores the raw observation in the pilot history. Continual pilots are also
+   correlated against their previous observation, which they then replace.
+
+Interpolation
+   After the last carrier the carrier port is stalled. ``phase_tracker``
+   turns the continual-pilot correlation into the symbol's rotation and forms
+   the phase Φ(l). ``interpolator`` derotates the history positions written
+   in this symbol by Φ(l) and writes them back (phase A). It then forms H1
+   and H2 from adjacent grid positions, interpolates both to every pair's
+   carrier, computes the weight W, and writes one channel word per pair
+   (phase B).
+
+Combining
+   ``combiner`` reads each pair's symbol word and channel word, derotates by
+   Φ(l), and emits two cells on the north port (``m_cell_``). ``phase_tracker``
+   slices every accepted cell for the decision-directed term θdd(l), which is
+   applied from the next symbol. The carrier port is ready again from the
+   first cycle of the pass.
+
+The carrier port is stalled during interpolation because the next symbol's
+pilots would overwrite history words that are still being read.
+
+Symbol schedule
+~~~~~~~~~~~~~~~
+
+The steps below repeat for every data and frame-closing symbol.
+
+1. Input of symbol l. Its end is the acceptance of carrier Kmax, or a
+   start-of-symbol beat that arrives before it (a short symbol).
+   ``s_carrier_tready`` is low from the cycle after the end.
+2. When the combining pass of the previous symbol has ended (its last cell
+   accepted) and ``pilot_unit`` has drained, ``phase_tracker`` computes
+   θcp(l), Φ(l), and cos Φ(l) and sin Φ(l).
+3. ``interpolator`` runs phase A and then phase B.
+4. At the end of interpolation the combining pass of symbol l starts, and
+   ``s_carrier_tready`` rises in the same cycle. The first read address of
+   the pass is issued in that cycle.
+
+The time budget per symbol is derived from the slowest allowed input. An 8K
+symbol at 10 MHz bandwidth with guard interval 1/128 lasts 8,256 elementary
+periods of 7/80 µs, which is 722.4 µs or 63,210 core cycles. Against this
+the carrier port is busy for at most 6,913 cycles (extended carrier mode at
+one carrier per cycle). Interpolation takes two history accesses for each of
+at most 577 written words in phase A and about one cycle per pair in phase
+B, for at most 3,364 pairs, which is roughly 4,500 cycles as an estimate. A
+history clear adds 1,024 cycles when it runs. The sum stays below 13,000
+cycles, so the block keeps up with any 8K stream with a margin of more than
+four times.
+
+Symbol types and frame position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_carrier_tuser[0]`` marks carrier 0 of a symbol and ``s_carrier_tuser[1]``
+marks the start of a frame. ``tuser[1]`` counts only on a beat that also has
+``tuser[0]`` set. A frame start sets l = 0, and every further start of
+symbol adds one. l is a 9-bit count. It wraps from 511 to 0 if no frame start
+arrives, and the wrapped symbols 0 and 1 are then treated as P2.
+
+The type of symbol l is decided at its start, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Type
+     - Condition and treatment
+   * - P2
+     - l < 2 (8K always has two P2 symbols). Every carrier is accepted and
+       ignored. The history is unchanged, no cells are produced, there is no
+       stall, and the symbol does not count as a combined symbol.
+   * - Frame closing
+     - l = L_F − 1 with ``fcs_enable`` set. Combined, with frame-closing
+       pilots and no continual pilots.
+   * - Data
+     - Every other symbol, including symbols counted past L_F − 1 without a
+       new frame start. Combined.
+
+L_F is the ``frame_symbols`` field, the number of symbols in a frame
+including the two P2 symbols. Until the first frame start after a reset or
+after BIST, every symbol is treated as P2, and beats that arrive before the
+first start of symbol are accepted and discarded.
+
+Short and long symbols
+~~~~~~~~~~~~~~~~~~~~~~
+
+A start of symbol that arrives before carrier Kmax ends the current symbol
+early. The beat is accepted and held in ``carrier_in``, and the short symbol
+is processed with what arrived: pilot positions that were not received keep
+their old history values, and phase A derotates only positions with
+j·Dx ≤ last_k. An odd last data cell is dropped. ``EVENTS[0]`` is set.
+
+Carriers that arrive after Kmax and before the next start of symbol are
+accepted and discarded, and ``EVENTS[1]`` is set. Because the port is
+stalled after Kmax, these beats are accepted from the start of the combining
+pass onwards.
+
+Both events are set for every symbol, including P2 symbols and the symbols
+ignored before the first frame start, but only data and frame-closing
+symbols stall the port.
+
+Per-symbol configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each symbol carries its own copy of the configuration
+(``crimper_pkg::symbol_config_t``), taken from ``CONFIG`` and ``FRAME`` in
+the cycle in which its start-of-symbol beat is accepted. ``carrier_in`` and
+``pilot_unit`` use it during input, and ``interpolator``, ``combiner`` and
+the slicer take that copy over when the symbol reaches them, so a register
+write never splits a symbol. The copy travels in
+``crimper_pkg::symbol_info_t`` together with the symbol index, the type, the
+number of pairs written and the highest carrier index received (last_k).
+
+.. list-table:: symbol_config_t, most significant field first
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``frame_symbols``
+     - 9
+     - L_F, symbols per frame including two P2 symbols
+   * - ``fcs_enable``
+     - 1
+     - symbol L_F − 1 is a frame-closing symbol
+   * - ``dd_enable``
+     - 1
+     - decision-directed term enabled
+   * - ``rotated``
+     - 1
+     - rotated constellation (the decision-directed term is then off)
+   * - ``constellation``
+     - 2
+     - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - ``extended``
+     - 1
+     - 0 normal carrier mode (Kmax = 6816), 1 extended (Kmax = 6912)
+   * - ``pattern``
+     - 2
+     - 0 PP2, 1 PP3, 2 PP4, 3 PP5
+
+History clear
+~~~~~~~~~~~~~
+
+The pilot history is cleared after a core reset, when BIST is disabled, and
+at the start of a data or frame-closing symbol whose ``pattern`` or
+``extended`` differs from that of the last data or frame-closing symbol
+taken since the previous clear. The start beat that triggers a clear is
+accepted, because its configuration decides the clear, and carrier 0 is held
+until the clear ends. ``pilot_unit`` writes zero to all 1,024 words, one per
+cycle, while ``s_carrier_tready`` is low. After a clear the phase
+state restarts: the first combined symbol takes Φ = 0, θcp = 0 and
+θdd = 0, and no continual pilot is correlated in it. The decision-directed
+term stays 0 until Dy symbols have been interpolated (see the slicer). A pass that is running
+when a clear starts finishes with its own phase, and its θdd is discarded.
+No output can therefore depend on a history word that was never written.
+
+
+Pilot map
+---------
+
+The pilot positions, boosts and reference sequence follow clause 9.2 of the
+standard. Only 8K and the patterns PP2 to PP5 are supported.
+
+Grid and scattered pilots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every carrier with k mod Dx = 0 is a grid position j = k / Dx. There are
+Ng = Kmax / Dx + 1 positions, an odd number in every case, so the last
+position jmax = Ng − 1 is even. In a data symbol, carrier k is a scattered
+pilot when k mod (Dx·Dy) = Dx·(l mod Dy) (clause 9.2.3). The rule holds
+unchanged in extended carrier mode because K_ext = 48 is a multiple of Dx·Dy
+for every supported pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 12 12 14 14 10 10
+
+   * - Pattern
+     - Dx
+     - Dy
+     - A_SP
+     - G_SP
+     - Ng normal
+     - Ng extended
+     - M normal
+     - M extended
+   * - PP2
+     - 6
+     - 2
+     - 4/3
+     - 3072
+     - 1137
+     - 1153
+     - 568
+     - 576
+   * - PP3
+     - 6
+     - 4
+     - 7/4
+     - 2341
+     - 1137
+     - 1153
+     - 568
+     - 576
+   * - PP4
+     - 12
+     - 2
+     - 7/4
+     - 2341
+     - 569
+     - 577
+     - 284
+     - 288
+   * - PP5
+     - 12
+     - 4
+     - 7/3
+     - 1755
+     - 569
+     - 577
+     - 284
+     - 288
+
+A_SP is the scattered-pilot boost of clause 9.2.3, G_SP = round(4096 / A)
+is the gain that removes it, and M = (Ng − 1) / 2 is the number of H points.
+
+Edge, continual and frame-closing pilots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Carriers 0 and Kmax are edge pilots (clause 9.2.5) with the scattered-pilot
+boost. Continual pilots (clause 9.2.4) sit at the carriers that Annex G lists
+for 8K and the pattern, with the additional carriers of extended carrier
+mode, and have the boost A_CP = 8/3 (G_CP = 1536). A frame-closing symbol carries a pilot at
+every grid position (clause 9.2.7) with the scattered-pilot boost, edge
+pilots at carriers 0 and Kmax, and no continual pilots.
+
+The continual-pilot list is held in ``continual_pilot_rom`` in ascending
+carrier order, so slot c is the c-th continual pilot of the pattern. The
+extended list is the normal list, at the same carriers, followed by the
+extra carriers. No continual pilot lies at carrier 0 or Kmax.
+
+.. list-table:: Continual-pilot slots
+   :header-rows: 1
+
+   * - Pattern
+     - Normal
+     - Extended
+   * - PP2
+     - 46
+     - 50
+   * - PP3
+     - 43
+     - 45
+   * - PP4
+     - 46
+     - 48
+   * - PP5
+     - 46
+     - 46
+
+When a carrier belongs to more than one class, the boost is that of the
+first class in the order scattered, edge, continual. A continual-pilot
+carrier that carries a scattered, edge or frame-closing pilot in a symbol
+still feeds its continual-pilot slot.
+
+Reference sequence
+~~~~~~~~~~~~~~~~~~
+
+Each pilot carries (1 − 2r)·A, with r = w_k ⊕ pn_l (clause 9.2.2).
+
+w_k is the symbol-level PRBS of clause 9.2.2, generated by X^11 + X^2 + 1
+from an all-ones register at every symbol start and stepped once per
+carrier. As a sequence, w[n] = 1 for n < 11 and w[n] = w[n − 11] ⊕ w[n − 9],
+so the first outputs are eleven ones followed by nine zeros. The sequence is
+anchored to the extended band: in extended carrier mode carrier k uses w[k],
+and in normal mode carrier k uses w[k + 48].
+
+pn_l is chip l of the frame-level PN sequence of the same clause, with l = 0
+for the first P2 symbol. ``pn_rom`` holds its first 512 chips, which covers
+every value of l. Read most significant bit first, the first 32 chips are
+0x4DC2AF7B.
+
+Second transmitter
+~~~~~~~~~~~~~~~~~~
+
+Clause 9.2.8 modifies the pilots of the second MISO transmitter. The
+receiver relies on these sign rules:
+
+* Scattered and frame-closing pilots are inverted at odd j.
+* Edge pilots are inverted in odd symbols.
+* Continual pilots are inverted at odd k / Dx when they lie on a grid
+  position, and are never inverted otherwise, so their sign depends on k
+  alone.
+
+An observation at an even grid position is therefore H1 + H2, and at an odd
+one H1 − H2, except at edge pilots in odd symbols.
+
+Pilot-history writes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Written when
+   * - Grid position j
+     - Scattered and frame-closing pilots always. Edge positions (j = 0 and
+       jmax) only when l is even, because an edge pilot in an odd symbol has
+       the opposite Tx2 sign to the grid.
+   * - Continual-pilot slot c
+     - Whenever the slot's carrier carries any pilot in this symbol. In a
+       frame-closing symbol this is only the slots with k mod Dx = 0.
+
+Continual-pilot correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is correlated only if its carrier carried a pilot in this symbol and
+in the previous combined symbol. After a frame-closing symbol only the slots
+with k mod Dx = 0 qualify, and nothing is correlated in the first symbol
+after a clear. Every correlation therefore measures the rotation over exactly
+one combined symbol. P2 symbols do not count, so after a frame-closing
+symbol the rotation spans the two P2 symbols as well.
+
+Band edges
+~~~~~~~~~~
+
+H point m is formed from grid positions 2m and 2m + 1 and lies at carrier
+loc(m) = 2m·Dx + Dx/2. The last position jmax has no partner and is never
+used for interpolation. Pairs below loc(0) take H point 0 and pairs at or
+above loc(M − 1) take H point M − 1, without extrapolation.
+
+
+Number formats
+--------------
+
+Every rounding is to nearest with ties away from zero, on an arithmetic
+shift:
+
+   round(v, n) = (v + 2^(n−1) − (v < 0 ? 1 : 0)) >>> n
+
+Every narrowing saturates: sat_W clamps to [−2^(W−1), 2^(W−1) − 1] and
+satu_W to [0, 2^W − 1]. Sums and products are kept at full width between the
+steps listed below. The scale column gives the value for a transmitted unit
+pilot through a channel h, taking an input of 2048·A·h for a pilot of boost A
+and 2048·h·d for a data cell d of unit mean power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 44 24
+
+   * - Quantity
+     - Format
+     - Rule
+     - Scale
+   * - Carrier x, cell R
+     - 12-bit signed I, Q
+     - from the port
+     - 2048·A·h, 2048·h·d
+   * - Stored pilot P
+     - 16-bit signed I, Q
+     - sat16(round(s·x·G, 10)), s = ±1 the reference sign, G = G_SP or G_CP
+     - 8192·h
+   * - Derotated pilot P'
+     - 16-bit signed
+     - P'I = sat16(round(PI·c + PQ·s, 14)),
+       P'Q = sat16(round(PQ·c − PI·s, 14))
+     - 8192·h
+   * - H point
+     - 16-bit signed
+     - H1 = round(P(2m) + P(2m+1), 1), H2 = round(P(2m) − P(2m+1), 1)
+     - 8192·h1, 8192·h2
+   * - Interpolated H
+     - 16-bit signed
+     - sat16(H_m + round((H_(m+1) − H_m)·wgt, 10))
+     - 8192·h
+   * - Channel word H1, H2
+     - 12-bit signed
+     - sat12(round(H, 2))
+     - 2048·h
+   * - Weight W
+     - 16-bit unsigned
+     - satu16(round(H1I² + H1Q² + H2I² + H2Q², 4)) on the 12-bit values
+     - 262144·ρ
+   * - cos Φ, sin Φ
+     - 16-bit signed, Q1.14
+     - CORDIC rotation
+     - 16384
+   * - Products X', Y'
+     - full width
+     - round(X, 8), round(Y, 8) per component
+     - 16384·ρ·d
+   * - Cell S
+     - 12-bit signed I, Q
+     - sat12(round(·, 15)) of the rotation sum
+     - 8192·ρ·d
+   * - Angles
+     - 16-bit
+     - 2^16 = 2π, arithmetic modulo 2^16
+     -
+
+Here ρ = \|h1\|² + \|h2\|², so a cell is W·d/32 for an ideal channel. A
+pilot observation is h1 ± h2 at 2048·A, so the continual-pilot boost of 8/3
+limits \|h1 ± h2\| to about 0.375 before the input saturates. The scaling of
+the channel word, the weight and the cell is chosen to use the output widths
+at that limit.
+
+
+Phase tracking
+--------------
+
+The phase of symbol l is
+
+   Φ(l) = Φ(l_prev) + θcp(l) + θdd(l_prev)   (modulo 2^16)
+
+where l_prev is the previous combined symbol. θcp(l) is the rotation of the
+continual pilots against l_prev, and θdd(l_prev) is the residual rotation
+measured on the cells of l_prev after their own derotation. Pilots are
+stored raw and derotated by Φ of the symbol in which they were written, so
+the whole history holds one phase reference, that of the first symbol after
+the last clear.
+
+θcp
+~~~
+
+The correlation sums, over every correlated slot, the product of the new
+observation and the conjugate of the stored one:
+
+   re += PI·PpI + PQ·PpQ,   im += PQ·PpI − PI·PpQ
+
+in 40-bit signed accumulators, where P is the new value and Pp the stored
+one. θcp(l) is the vectoring angle of the normalised sum. It is 0 when no
+slot was correlated or the sum is zero.
+
+CORDIC
+~~~~~~
+
+One iterative CORDIC in ``phase_tracker`` serves both angles and the
+rotation. The angle table is a_i = round(atan(2^−i)·65536 / (2π)) for
+i = 0 to 15. Both modes use 21-bit working registers and arithmetic right
+shifts, and every iteration uses the x, y values from before it on both
+right-hand sides.
+
+A complex sum (40-bit for θcp, 32-bit for θdd) is normalised before
+vectoring. With m = max(\|x\|, \|y\|) and n = bitlength(m) − 16, both
+components are shifted right by n when n > 0 and left by −n when n < 0, so
+that m ends in [2^15, 2^16) and both fit in 18-bit signed. A zero sum has
+the angle 0.
+
+Vectoring of (x, y), both 18-bit signed:
+
+1. If x and y are both 0, the angle is 0.
+2. If x < 0, negate x and y and start with z = 0x8000, otherwise z = 0.
+3. For i = 0 to 15, if y ≥ 0 then x, y, z = x + (y >>> i),
+   y − (x >>> i), z + a_i, else x, y, z = x − (y >>> i), y + (x >>> i),
+   z − a_i.
+4. The angle is z modulo 2^16.
+
+Rotation by an angle t:
+
+1. If t is in [0x4000, 0xC000), start with x = −9949 and z = t − 0x8000,
+   otherwise with x = 9949 and z = t, taking z as 16-bit signed. y = 0.
+2. For i = 0 to 15, if z ≥ 0 then x, y, z = x − (y >>> i),
+   y + (x >>> i), z − a_i, else x, y, z = x + (y >>> i), y − (x >>> i),
+   z + a_i.
+3. cos = sat16(x), sin = sat16(y).
+
+The start value 9949 is 16384 divided by the CORDIC gain, so the result is
+in Q1.14.
+
+Slicer and decision-directed term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slicer runs on every cell accepted at ``m_cell_`` in a combined symbol
+whose configuration has ``dd_enable`` = 1 and ``rotated`` = 0. Because a
+cell is W·d/32, the decision grid is scaled by the cell's own weight:
+
+   U = (W·G_c + 2^15) >> 16
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - Levels per axis L
+     - g
+     - G_c = round(2^12·g)
+   * - QPSK
+     - 2
+     - 1/√2
+     - 2896
+   * - 16-QAM
+     - 4
+     - 1/√10
+     - 1295
+   * - 64-QAM
+     - 8
+     - 1/√42
+     - 632
+   * - 256-QAM
+     - 16
+     - 1/√170
+     - 314
+
+A cell with U = 0 is skipped. For each axis value v (SI or SQ), the decision
+is d = 2a + 1 with a = floor(v / U), a true floor for negative values,
+clamped to [−L/2, L/2 − 1]. The error sums are
+
+   E_re += SI·dI + SQ·dQ,   E_im += SQ·dI − SI·dQ
+
+in 32-bit signed accumulators that saturate. θdd is the vectoring angle of
+the normalised (E_re, E_im), or 0 when no cell was counted or both sums are
+0. It is applied from the next combined symbol.
+
+θdd is forced to 0 unless at least Dy combined symbols, this one included,
+have been interpolated since the last history clear. A counter reset by the
+clear and saturating at 4 keeps track. The first Dy − 1 passes after a clear
+see a history that is still partly zero, so their decisions would bias Φ and
+leave mixed phase references in the history.
+
+
+Interpolation
+-------------
+
+Phase A derotates the history positions that were written in symbol l:
+
+* In a data symbol, the positions with j mod Dy = l mod Dy and
+  j·Dx ≤ last_k, and also j = 0 and jmax when l is even.
+* In a frame-closing symbol, every position with j·Dx ≤ last_k, except the
+  edges j = 0 and jmax when l is odd.
+
+Each affected word is read, its written halves are derotated (P' in the
+format table), and it is written back with the bit mask covering only those
+halves.
+
+Phase B visits the pairs in order. For pair p with carrier k = k_a from the
+symbol word, it finds the H point m below k and the distance d:
+
+* m is the largest index with loc(m) ≤ k, clamped to 0 .. M − 2, and
+  d = k − loc(m) clamped to 0 .. 2·Dx.
+* If k < loc(0), then m = 0 and d = 0. If k ≥ loc(M − 1), then m = M − 2
+  and d = 2·Dx.
+
+The weight is wgt = floor(d·1024 / (2·Dx) + 0.5), a table of at most 25
+entries. No entry is a tie, because d·1024 / (2·Dx) is a whole number plus
+0, 1/3 or 2/3 for both values of Dx. H1 and H2 are interpolated with the same m and
+wgt, and both cells of the pair use the same channel word.
+
+
+Combining datapath
+------------------
+
+Each cell is computed from its own pair's two words, with the phase Φ(l)
+held for the whole pass:
+
+   S0 = e^(−jΦ)·H1*·R0 + e^(+jΦ)·H2·R1*
+
+   S1 = e^(−jΦ)·H1*·R1 − e^(+jΦ)·H2·R0*
+
+The products are formed first and rotated after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - I
+     - Q
+   * - A0 = H1*·R0
+     - H1I·R0I + H1Q·R0Q
+     - H1I·R0Q − H1Q·R0I
+   * - B0 = H2·R1*
+     - H2I·R1I + H2Q·R1Q
+     - H2Q·R1I − H2I·R1Q
+   * - A1 = H1*·R1
+     - H1I·R1I + H1Q·R1Q
+     - H1I·R1Q − H1Q·R1I
+   * - B1 = H2·R0*
+     - H2I·R0I + H2Q·R0Q
+     - H2Q·R0I − H2I·R0Q
+
+For cell 0, X = A0 + B0 and Y = A0 − B0. For cell 1, X = A1 − B1 and
+Y = A1 + B1. With X' = round(X, 8) and Y' = round(Y, 8):
+
+   SI = sat12(round(c·X'I + s·Y'Q, 15)),   SQ = sat12(round(c·X'Q − s·Y'I, 15))
+
+where c and s are cos Φ(l) and sin Φ(l). Both cells carry the W of their
+channel word.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+A cell takes 12 real multiplications, four for each Alamouti product and
+four for the rotation. ``crimper_pkg::MULTIPLIERS`` sets the number of real
+multipliers in ``combiner`` to 12 or 6.
+
+* With 12, a pair is read once and its two cells leave on consecutive
+  cycles, one cell per cycle, so the 6,214 to 6,728 cells of an 8K data
+  symbol take as many cycles.
+* With 6, a cell leaves every second cycle. The pair is read once for each
+  of its cells, so each cell keeps the latency bound, and the next symbol's
+  write to that word waits for the second read.
+
+24 multipliers would produce two cells a cycle, which the one-cell north port
+cannot carry, so it is not offered. The parameter is set after the first
+synthesis to whichever value brings the cell count nearest 31,000, and the
+committed value is 12.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The requirement is that a cell leaves at most 9 cycles after its read
+address is issued. With 12 multipliers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - read address register drives the SRAM pins (the address is issued)
+   * - 1
+     - SRAM access, 9.0 to 9.3 ns at the slow corner for 2048 words
+   * - 2
+     - read-data registers at each macro's pin edge
+   * - 3
+     - bank select and transport register at the combiner
+   * - 4
+     - Alamouti products (12 × 12 multiply and add)
+   * - 5
+     - sum, difference and rounding by 8
+   * - 6
+     - rotation (16 × 18 multiply and accumulate)
+   * - 7
+     - rounding by 15 and saturation into the output register, cell 0 on
+       the port
+   * - 8
+     - cell 1 on the port
+
+One cycle of the bound is spare. With 6 multipliers each cell takes two
+steps, the I components and then the Q components, and leaves 8 cycles after
+its own read. The whole pass, address issue included,
+stalls only in a cycle in which ``m_cell_tvalid`` is high and
+``m_cell_tready`` is low, so the pipeline fills whatever the sink does and
+each cell keeps a fixed distance from its address in advancing cycles. The
+stall has 6.5 ns from the north pin to the clock-gate enables of the stages.
+The read cadence, measured from the pins, is defined in the interface
+description. An assertion in ``combiner`` checks the bound on every cell.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_symbol_bank0``, ``u_symbol_bank1``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - symbol buffer, pair p in bank p[0] at address p >> 1
+   * - ``u_channel_bank0``, ``u_channel_bank1``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - channel buffer, same banking
+   * - ``u_pilot_history``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - grid positions two to a word, then the continual-pilot slots
+
+Two banks of 2048 words hold 4,096 pairs, which covers the largest 8K data
+symbol (6,728 cells or 3,364 pairs, PP5 in extended carrier mode). Each
+macro sits in a wrapper (``sram_2048x64``, ``sram_1024x64``) that ties A_DLY
+high, clocks A_CLK and A_BIST_CLK from the core clock, and
+adds the read-data register. That register captures A_DOUT at the edge after
+the access, so read data is valid two cycles after the requester's address
+register drives the pins, and it holds until the next read. It also captures
+BIST reads, and ``mbist`` compares its output.
+
+Word formats
+~~~~~~~~~~~~
+
+.. list-table:: Symbol word (pair p)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 11:0
+     - R0 I
+   * - 23:12
+     - R0 Q
+   * - 35:24
+     - R1 I
+   * - 47:36
+     - R1 Q
+   * - 60:48
+     - k_a, the carrier of the pair's first cell
+   * - 63:61
+     - 0
+
+.. list-table:: Channel word (pair p)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 11:0
+     - H1 I
+   * - 23:12
+     - H1 Q
+   * - 35:24
+     - H2 I
+   * - 47:36
+     - H2 Q
+   * - 63:48
+     - W
+
+.. list-table:: Pilot-history word w
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Words
+     - Content
+   * - 0 to 576
+     - grid positions 2w (bits 31:0) and 2w + 1 (bits 63:32), each as
+       I in the low 16 bits and Q in the high 16 bits
+   * - 577 to 579
+     - unused, zero
+   * - 580 to 604
+     - continual-pilot slot c in word 580 + (c >> 1), half c[0], same
+       layout
+   * - 605 to 1023
+     - unused, zero
+
+Single-half writes use the bit mask, so no read-modify-write is needed.
+Starting the slots on word 580 keeps them clear of the last grid word for
+every pattern.
+
+Port use
+~~~~~~~~
+
+Each macro has one port, shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Memory
+     - Users and priority
+   * - Symbol banks
+     - ``combiner`` reads (pass l) before ``interpolator`` reads of k_a
+       before ``carrier_in`` writes (input l + 1), per bank. ``carrier_in``
+       holds one word in a write buffer, and the carrier port stalls only
+       when that buffer is full. Pair q of symbol l + 1 may be written only
+       when the pass of l is not active or the last read of pair q has been
+       issued.
+   * - Channel banks
+     - ``interpolator`` writes during interpolation and ``combiner`` reads
+       during the pass. The two never overlap, because the next
+       interpolation waits for the end of the pass.
+   * - Pilot history
+     - ``pilot_unit`` during input and during a clear, ``interpolator``
+       during interpolation. They never overlap.
+
+While BIST is enabled, and for one cycle on each side of every change of the
+BIST enable, every functional port is idle.
+
+The pilot history has one port but a continual pilot needs a read and a
+write. ``pilot_unit`` takes at most one pilot per cycle into a four-entry
+queue, and the history port performs one access per cycle for the entry at
+its head, in this order: the slot read for a correlation, the grid write,
+then the slot write. A pilot therefore occupies the port for one to three
+cycles. The carrier port stalls only while the queue is full. The stored
+slot value is read before it is overwritten, and the correlation product is
+formed when the read data returns two cycles later.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 11.428 ns
+     - datapath, SRAMs, BIST, the core reset, scan and the BIST crossing
+   * - ``axil_clk``
+     - 22.856 ns
+     - ``axil_chain`` and ``csr``. The chip divides it from the core clock,
+       so its rising edges fall on every second core edge.
+
+Paths between the two clocks are timed as synchronous, and there is no
+synchronizer. A core signal read by the AXI domain is either a level or is
+held for at least two core cycles. A core event for software is a sticky
+flag in the core domain, which the AXI domain clears with a toggle.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, synchronous to its clock at the
+west pin, because it comes from the chip's reset controller or from the west
+neighbour's register. Each instance registers it once. The register drives
+the domain's reset tree and the east pin (``e_core_rst_n``,
+``m_axil_aresetn``). In test mode the internal resets come straight from the
+pins, so shifting never resets a flop. Every clock gate that feeds a
+register with a reset is enabled while the reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - Core (``w_core_rst_n``)
+     - Clears the datapath, the symbol and frame counters, the phase state,
+       the BIST engine, the core-domain status (``STATUS``, ``PHASE``,
+       ``DDPHASE``, ``CELLS``, ``BIST_FAIL``, ``EVENTS[1:0]``) and any
+       symbol in progress. A history clear starts when the reset ends. The
+       register values in the AXI domain are kept.
+   * - AXI (``s_axil_aresetn``)
+     - Returns every register to its reset value, drops outstanding
+       transactions, re-enables forwarding and clears ``EVENTS``. The core
+       keeps running on the configuration copies it holds, and the next
+       start of symbol takes the reset configuration, which can trigger a
+       history clear.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must hold for as many edges as the longest chain it clears. The
+register at the west pin delays the reset by one cycle but does not shorten
+it.
+
+.. list-table:: Core reset, in core cycles
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Must clear
+     - Edges
+   * - every core register, gated or not, in one edge
+     - 1
+   * - the AXI domain samples core status on every second core edge, so the
+       reset state must be held across one AXI period at either phase
+     - 2
+   * - the east neighbour's reset lags by one cycle, so its
+       ``e_bist_done`` and ``e_bist_fail`` reach their reset state one edge
+       later
+     - 1
+   * - Minimum
+     - 4
+
+.. list-table:: AXI reset, in AXI cycles
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Must clear
+     - Edges
+   * - every AXI-domain register, including the forwarding stages, in one
+       edge
+     - 1
+   * - the east neighbour's reset lags by one cycle, so a response it was
+       presenting is withdrawn one edge later
+     - 1
+   * - the core domain sees the AXI reset as a level for at least one AXI
+       period to clear ``EVENTS[1:0]``
+     - 1
+   * - margin
+     - 1
+   * - Minimum
+     - 4
+
+The minimum is therefore four cycles of the reset's own clock for each
+reset. The history clear that follows a core reset is not part of the reset
+and runs with the carrier port not ready.
+
+Modes
+~~~~~
+
+The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+50 ns (20 MHz), which the chip provides by bypassing its divider, and the
+registered scan enable and test mode are 1 by case analysis. In ``func``
+they are 0. The registers that carry the two resets, scan enable, test mode,
+BIST enable and BIST start across an instance are not scan flops and have no
+reset, so in shift they settle to the tester's held values, and each east
+pin follows its west twin one clock later in every mode.
+
+
+BIST
+----
+
+``mbist`` tests the five SRAMs in parallel through their BIST ports with
+March C− (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), solid data
+and the bit mask all ones. A run starts on a rising edge of the registered
+``bist_start`` while the registered ``bist_en`` is 1. At one operation per
+cycle a 2048-word bank takes 10 × 2048 = 20,480 operations, so a run takes
+about 20,500 core cycles (0.23 ms).
+
+Done is sticky until ``bist_en`` falls or a new run starts. The fail flag of
+each SRAM is sticky until the next run starts or a core reset, so it can
+still be read from ``BIST_FAIL`` after BIST is disabled. Results combine along
+the row: ``w_bist_done`` is the register of this instance's done AND
+``e_bist_done``, and ``w_bist_fail`` the register of its fail OR
+``e_bist_fail``.
+
+Enabling BIST stops all functional work. While the registered ``bist_en``
+is 1, and for one cycle on each side of each change, the carrier port is
+not ready, no new cell becomes valid, and the functional SRAM ports are
+idle. A cell that is already valid stays on the port until it is accepted.
+All other symbol work is discarded, so an output symbol that was in progress
+ends without ``tlast``. When BIST is disabled the history is cleared, and
+processing restarts as after a core reset: the frame position is lost, and
+symbols are ignored until the next frame start.
+
+
+Test
+----
+
+Full scan covers every flop except the feedthrough registers named above and
+the chain-end flops. There are 8 chains, from ``w_scan_in[7:0]`` to
+``e_scan_out[7:0]``, of about 625 flops each and arranged by clock domain
+with no mixing: chains 0 to 6 hold core-clock flops and chain 7 the AXI-clock
+flops. Every clock gate takes its test enable from the registered scan
+enable, the same signal that the scan flops see. Each chain ends in a plain
+flop of its own clock that shifts on every clock and drives ``e_scan_out``. The serial data across an instance boundary thus gets the
+same one-clock delay as the scan enable, and every instance sees its chain
+data and scan enable aligned as instance 0 does at the chip pins. Each chain
+gains one flop per instance.
+
+The SRAMs are outside the chains and are tested by ``mbist``.
+
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, at 56% utilization
+of standard cells and SRAMs together. The SRAM area is fixed by the kit:
+four 2048-word macros of 784.48 × 626.7 µm and one 1024-word macro of
+784.48 × 336.46 µm, 2.230 mm² in all. The planning estimate of the standard
+cells after scan and repair is 0.700 mm², and the outline is fixed at RTL
+freeze from the measured area by ``flow/floorplan.py``. The figures below are
+derived from the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Derivation at 0.700 mm²
+   * - Core area needed
+     - (0.700 + 2.230) / 0.56 = 5.232 mm²
+   * - Core height
+     - √(5.232 / 2) = 1,617.4 µm, rounded up to 428 rows of 3.78 µm,
+       1,617.84 µm
+   * - Die
+     - core height plus two 11.34 µm margins, 1,640.52 µm high and
+       3,281.04 µm wide
+   * - Core width
+     - die width less two 11.52 µm margins, 3,258.00 µm
+   * - Utilization
+     - 2.930 / 5.271 mm² = 55.6%
+
+Central band
+~~~~~~~~~~~~
+
+The four 2048-word banks form two columns in the west part, the channel
+banks flush with the core's north edge and the symbol banks flush with its
+south edge, with their pin edges facing a central band. Each macro has a
+40 µm halo. The band is the core height less two macro heights and two
+halos:
+
+   band = 1,617.84 − 2 × 626.7 − 2 × 40 = 1,617.84 − 1,333.4 = 284.44 µm
+
+It spans y = 678.04 to 962.48 µm in die coordinates. The band narrows by
+about 28 µm for every 0.1 mm² of cell area below the estimate (265.5 µm at
+0.620 mm² with the same rounding), so the floorplan script derives it from
+the outline, reports the placement density of ``combiner`` there, and fails
+below 100 µm.
+
+``combiner`` and the read-data registers sit in the band, so no read bus runs
+more than about 900 µm.
+
+.. list-table:: Macro placement at the estimate (lower-left corner, die coordinates)
+   :header-rows: 1
+
+   * - Instance
+     - x (µm)
+     - y (µm)
+     - Orientation
+     - Pin edge
+   * - ``u_channel_bank0``
+     - 11.52
+     - 1,002.48
+     - R0
+     - south
+   * - ``u_channel_bank1``
+     - 876.00
+     - 1,002.48
+     - R0
+     - south
+   * - ``u_symbol_bank0``
+     - 11.52
+     - 11.34
+     - MX
+     - north
+   * - ``u_symbol_bank1``
+     - 876.00
+     - 11.34
+     - MX
+     - north
+   * - ``u_pilot_history``
+     - 2,485.04
+     - 11.34
+     - MX
+     - north
+
+The kit macros have their pins on the south edge in R0, so the south row is
+mirrored to face the band. The second column starts one macro width and two
+halos east of the first. The pilot history sits at the east end of the south
+edge. The front end (``carrier_in``, ``pilot_unit``, ``interpolator``) fills
+the east part, and ``csr``, ``axil_chain`` and ``phase_tracker`` its north
+half. Metal1 to Metal4 are blocked over the SRAMs. North-south signals use
+the gap between the columns or the east part, and west-east signals may
+cross the macros on Metal5.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Edge
+     - Pins
+     - Placement
+   * - South
+     - ``s_carrier_*``, ``inst_id``
+     - Metal2, between the west part and the pilot history's halo
+       (x = 1,796.6 to 2,409.1 µm at the estimate)
+   * - South
+     - ``core_clk``, ``axil_clk``
+     - Metal2, just east of symbol bank 1's halo (x = 1,720.32 and
+       1,740.48 µm), the point nearest the die centre that is not over a
+       macro
+   * - North
+     - ``m_cell_*``
+     - Metal2, above the gap between the channel banks (x = 805.4 to
+       867.4 µm)
+   * - West, east
+     - ``s_axil_*``, ``w_*`` and their twins ``m_axil_*``, ``e_*``
+     - Metal3, 128 twin pairs at 1.68 µm pitch within the band
+       (y = 713.58 to 926.94 µm)
+
+Every west pin and its east twin sit at the same offset, on the same layer
+and with the same shape. The core-clock feedthrough registers sit near mid
+width, so each side of the crossing has under 1.7 mm of wire.
+
+
+Power grid
+----------
+
+The standard-cell rows have Metal1 rails, which connect straight up to
+vertical TopMetal1 stripes. The TopMetal1 stripes are the block's supply
+pins, 4.0 µm wide, with VDD and VSS alternating at 37.8 µm, which is a pitch
+of 75.6 µm (ten rail pairs) per net and 43 pairs across the core at the
+estimate. The chip joins them from TopMetal2, and nothing is drawn on
+TopMetal2 in the block.
+
+The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4, and
+VDD! reaches only 38.8 µm in from the pin edge. Horizontal Metal5 straps,
+3.0 µm wide at a 30 µm pitch per net, are laid over each macro, so at least
+one strap of each net crosses that stretch in either orientation. They
+connect up to the TopMetal1 stripes. Metal5 carries no grid in the central band, which leaves
+it free for the west-east crossing.
+
+Static IR drop must be at most 3% per rail. It is analysed with the feed
+points where the chip's TopMetal2 straps cross the TopMetal1 pins.
+
+
+Verification
+------------
+
+The reference model produces the stimulus and the expected cells of every
+case in ``tests/cases/``. The self-checking testbench drives the ports from
+those files, compares every cell bit for bit, and prints these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``FIGURE combine_cycles``
+     - cycles of one full 8K combining pass with ``m_cell_tready`` high,
+       counted from the pass start at the pins
+   * - ``FIGURE combine_cells``
+     - cells in that pass
+   * - ``FIGURE multipliers``
+     - the value of ``MULTIPLIERS``
+   * - ``FIGURE cell_latency``
+     - the largest number of advancing cycles from a read address to its
+       cell, from every run
