@@ -3,7 +3,7 @@
 package crimper_pkg;
 
   // Real multipliers in the combining datapath (6 or 12)
-  parameter int MULTIPLIERS = 12;
+  parameter int MULTIPLIERS = 6;
 
   // Highest carrier index, 8K
   parameter logic [12:0] KMAX_NORMAL = 13'd6816;
