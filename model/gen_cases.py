@@ -107,6 +107,17 @@ def case_pattern_change():
     return symbols, Channel(noise=0.5), ()
 
 
+def case_weak_signal():
+    # Scale the channel down 128 times, so that the continual-pilot sums stay far below 2^15 and the
+    # CORDIC input is shifted up before vectoring
+    config = SymbolConfig(frame_symbols=64, dd_enable=1, constellation=2, pattern=1)
+    symbols = frame(config, "ppddd", ramp=math.radians(3.0))
+    usual = Channel()
+    weak = Channel(gains_tx1=tuple(gain / 128 for gain in usual.gains_tx1),
+                   gains_tx2=tuple(gain / 128 for gain in usual.gains_tx2))
+    return symbols, weak, ()
+
+
 def case_short_long():
     config = SymbolConfig(frame_symbols=64, dd_enable=1, constellation=0, pattern=2)
     symbols = frame(config, "ppddd", ramp=math.radians(1.0), lengths={2: 2301, 3: 6817 + 40})
@@ -130,6 +141,8 @@ CASES = {
     "config_change": (case_config_change, "PP2, CONFIG written during l = 2 (16- to 64-QAM) and during l = 3 "
                       "(256-QAM, extended carriers)"),
     "pattern_change": (case_pattern_change, "PP3 changed to PP5 by a CONFIG write during l = 2"),
+    "weak_signal": (case_weak_signal, "PP3 normal, 64-QAM, channel gains at 1/128 of the other cases, so the "
+                    "continual-pilot correlation sums stay below 2^15"),
     "short_long": (case_short_long, "PP4 normal, QPSK, a short symbol of 2,301 carriers at l = 2 and a long "
                    "symbol with 40 extra carriers at l = 3"),
 }

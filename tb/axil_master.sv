@@ -99,6 +99,20 @@ module axil_master (
     read_busy = 0;
   endtask
 
+  // Drop a request after its handshake. The address and data lines are then changed, since the slave
+  // may sample them only in the handshake cycle.
+  task automatic release_aw(input logic [11:0] address);
+    aw_request = 1'b0;
+    awaddr = {address[11:10], 10'($urandom)};
+    awprot = 3'($urandom);
+  endtask
+
+  task automatic release_w();
+    w_request = 1'b0;
+    wdata = $urandom;
+    wstrb = 4'($urandom);
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        input logic [2:0] protection, input bit start_now,
                        output logic [1:0] response, output bit completed);
@@ -151,10 +165,10 @@ module axil_master (
       if (waited > TIMEOUT)
         fail($sformatf("write to 0x%03h not accepted", address));
       drive_point();
-      if (aw_done)
-        aw_request = 1'b0;
-      if (w_done)
-        w_request = 1'b0;
+      if (aw_done && aw_request)
+        release_aw(address);
+      if (w_done && w_request)
+        release_w();
       if (waited == (lead < 0 ? -lead : lead)) begin
         if (!aw_request && !aw_done) begin
           awaddr = address;
@@ -196,6 +210,114 @@ module axil_master (
     write_busy = 0;
   endtask
 
+  // Handshake cycles of an overlapped pair of writes
+  int first_b_cycle;
+  int second_aw_cycle;
+  int second_w_cycle;
+
+  // Offer a second write as soon as the first has both handshakes, before its response. The second
+  // address leads its data by second_lead cycles (negative: data first), and bready stays high.
+  task automatic write_overlapped(input logic [11:0] first_address, input logic [31:0] first_data,
+                                  input logic [11:0] second_address, input logic [31:0] second_data,
+                                  input int second_lead,
+                                  output logic [1:0] first_response, output logic [1:0] second_response);
+    bit aw_done;
+    bit w_done;
+    bit first_done;
+    int waited;
+    int lag;
+
+    while (write_busy) @(posedge axil_clk);
+    write_busy = 1;
+    @(posedge axil_clk);
+    drive_point();
+
+    // Present the first write
+    awaddr = first_address;
+    awprot = 3'b000;
+    aw_request = 1'b1;
+    wdata = first_data;
+    wstrb = 4'hF;
+    w_request = 1'b1;
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    while (!(aw_done && w_done)) begin
+      @(posedge axil_clk);
+      if (aw_request && awready === 1'b1)
+        aw_done = 1;
+      if (w_request && wready === 1'b1)
+        w_done = 1;
+      waited++;
+      if (waited > TIMEOUT)
+        fail($sformatf("write to 0x%03h not accepted", first_address));
+      drive_point();
+      if (aw_done && aw_request)
+        release_aw(first_address);
+      if (w_done && w_request)
+        release_w();
+    end
+
+    // Present the second write at once
+    b_accept = 1'b1;
+    lag = second_lead < 0 ? -second_lead : second_lead;
+    if (second_lead >= 0) begin
+      awaddr = second_address;
+      aw_request = 1'b1;
+    end
+    if (second_lead <= 0) begin
+      wdata = second_data;
+      wstrb = 4'hF;
+      w_request = 1'b1;
+    end
+    aw_done = 0;
+    w_done = 0;
+    first_done = 0;
+    waited = 0;
+    forever begin
+      @(posedge axil_clk);
+      if (aw_request && awready === 1'b1 && !aw_done) begin
+        aw_done = 1;
+        second_aw_cycle = axil_cycle;
+      end
+      if (w_request && wready === 1'b1 && !w_done) begin
+        w_done = 1;
+        second_w_cycle = axil_cycle;
+      end
+      if (bvalid === 1'b1) begin
+        if (first_done) begin
+          if (!(aw_done && w_done))
+            fail($sformatf("write to 0x%03h answered before its handshakes", second_address));
+          second_response = bresp;
+          break;
+        end
+        first_response = bresp;
+        first_b_cycle = axil_cycle;
+        first_done = 1;
+      end
+      waited++;
+      if (waited > TIMEOUT)
+        fail($sformatf("no response to the write to 0x%03h", first_done ? second_address : first_address));
+      drive_point();
+      if (aw_done && aw_request)
+        release_aw(second_address);
+      if (w_done && w_request)
+        release_w();
+      if (waited == lag && !aw_done && !aw_request) begin
+        awaddr = second_address;
+        aw_request = 1'b1;
+      end
+      if (waited == lag && !w_done && !w_request) begin
+        wdata = second_data;
+        wstrb = 4'hF;
+        w_request = 1'b1;
+      end
+    end
+    drive_point();
+    b_accept = 1'b0;
+    write_busy = 0;
+  endtask
+
   task automatic read(input logic [11:0] address, input logic [2:0] protection, input bit start_now,
                       output logic [31:0] data, output logic [1:0] response, output bit completed);
     int waited;
@@ -232,6 +354,8 @@ module axil_master (
     ar_accept_cycle = axil_cycle;
     drive_point();
     ar_request = 1'b0;
+    araddr = {address[11:10], 10'($urandom)};
+    arprot = 3'($urandom);
 
     // Collect the data
     waited = 0;

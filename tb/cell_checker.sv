@@ -32,6 +32,13 @@ module cell_checker (
 
   int cells_since_reset = 0;
 
+  // Count-only mode, for streams that the model did not produce
+  bit count_only = 0;
+  bit counted_pass_open = 0;
+  int counted_cells = 0;
+  int counted_passes = 0;
+  int counted_pass_cells = 0;
+
   // Latency and cadence
   int advance_count = 0;
   int stall_run = 0;
@@ -76,6 +83,19 @@ module cell_checker (
     next_index = 0;
     case_done = expected_count == 0;
     armed = expected_count != 0;
+    halted = 0;
+    count_only = 0;
+  endtask
+
+  // Accept any cell data, and check only the pass markers and counts
+  task automatic arm_count_only();
+    count_only = 1;
+    counted_pass_open = 0;
+    counted_cells = 0;
+    counted_passes = 0;
+    counted_pass_cells = 0;
+    case_done = 0;
+    armed = 1;
     halted = 0;
   endtask
 
@@ -175,23 +195,42 @@ module cell_checker (
 
         if (!armed && !(halted && pending))
           fail($sformatf("cell taken without a case: %s", cell_text(seen)));
-        if (next_index >= expected_count)
-          fail($sformatf("more cells than the %0d expected: %s", expected_count, cell_text(seen)));
-        want = expected[next_index][41:0];
-        if (seen !== want)
-          fail($sformatf("cell %0d is %s, expected %s", next_index, cell_text(seen), cell_text(want)));
-        next_index++;
-        cells_since_reset++;
-        if (tlast === 1'b1 && pass_open) begin
-          if (pass_timed && pass_cell + 1 > best_cells) begin
-            best_cells = pass_cell + 1;
-            best_cycles = core_cycle - pass_t0_cycle + 1;
+        if (count_only) begin
+          if (tuser === 1'b1 && counted_pass_open)
+            fail($sformatf("tuser inside a pass, after %0d cells of it", counted_pass_cells));
+          if (tuser !== 1'b1 && !counted_pass_open)
+            fail("first cell of a pass without tuser");
+          if (tuser === 1'b1)
+            counted_pass_cells = 0;
+          counted_pass_cells++;
+          counted_cells++;
+          cells_since_reset++;
+          counted_pass_open = tlast !== 1'b1;
+          if (tlast === 1'b1) begin
+            if (counted_pass_cells % 2 != 0)
+              fail($sformatf("pass of %0d cells, not whole pairs", counted_pass_cells));
+            counted_passes++;
+            pass_open = 0;
           end
-          pass_open = 0;
-        end
-        if (next_index == expected_count) begin
-          case_done = 1;
-          armed = 0;
+        end else begin
+          if (next_index >= expected_count)
+            fail($sformatf("more cells than the %0d expected: %s", expected_count, cell_text(seen)));
+          want = expected[next_index][41:0];
+          if (seen !== want)
+            fail($sformatf("cell %0d is %s, expected %s", next_index, cell_text(seen), cell_text(want)));
+          next_index++;
+          cells_since_reset++;
+          if (tlast === 1'b1 && pass_open) begin
+            if (pass_timed && pass_cell + 1 > best_cells) begin
+              best_cells = pass_cell + 1;
+              best_cycles = core_cycle - pass_t0_cycle + 1;
+            end
+            pass_open = 0;
+          end
+          if (next_index == expected_count) begin
+            case_done = 1;
+            armed = 0;
+          end
         end
       end
 

@@ -114,17 +114,27 @@ module crimper_sfc_tb;
 
   logic        checks_enabled = 1'b0;
 
+  // In shift mode both clocks run together at 50 ns, because the chip bypasses its divider
+  localparam real SHIFT_PERIOD_NS = 50.0;
+
+  bit shift_clocks = 0;
+
   // Generate both clocks in one process so that their edges coincide. Every input of the block
   // changes at the falling core edge, because Verilator lets a flop see a nonblocking write that
   // a waiting process makes at the same rising edge.
   initial begin
+    real half;
+
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      half = shift_clocks ? SHIFT_PERIOD_NS / 2.0 : period_ns / 2.0;
+      #(half);
       core_clk = 1'b1;
-      axil_clk = !axil_clk;
-      #(period_ns / 2.0);
+      axil_clk = shift_clocks ? 1'b1 : !axil_clk;
+      #(half);
       core_clk = 1'b0;
+      if (shift_clocks)
+        axil_clk = 1'b0;
     end
   end
 
@@ -852,13 +862,16 @@ module crimper_sfc_tb;
     end
   endtask
 
-  // Phase ramp and phase step
+  // Phase ramp, phase step and a weak signal
 
   task automatic test_phase();
     run_case("pp2_normal_ramp");
     check_case_status();
     fresh_start();
     run_case("pp4_normal_step");
+    check_case_status();
+    fresh_start();
+    run_case("weak_signal");
     check_case_status();
   endtask
 
@@ -891,6 +904,56 @@ module crimper_sfc_tb;
 
   // Short and long symbols
 
+  localparam int SHORT_FIRST = 5;
+  localparam int SHORT_LAST = 17;
+
+  int carriers_sent;
+
+  // Wait until the pass of symbol l has taken its last cell, then read its l from STATUS
+  task automatic expect_short_pass(input int l);
+    logic [31:0] status;
+    int waited;
+
+    waited = 0;
+    while (u_checker.counted_passes < l - SHORT_FIRST + 1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000)
+        fail($sformatf("no pass of the short symbol l = %0d", l));
+    end
+    read_register(own(REG_STATUS), status);
+    if (status[24:16] !== 9'(l) || status[3:0] !== 4'h0)
+      fail($sformatf("STATUS reads %08h after the pass of l = %0d", status, l));
+    if (u_checker.counted_pass_cells == 0 || u_checker.counted_pass_cells > carriers_sent)
+      fail($sformatf("pass of l = %0d has %0d cells from %0d carriers", l, u_checker.counted_pass_cells,
+                     carriers_sent));
+  endtask
+
+  // Carry on the frame with short data symbols, each a start beat and a few hundred carriers. Their cells
+  // are only counted, and STATUS is read after every pass while the next symbol waits.
+  task automatic short_symbol_stream();
+    bit taken;
+    int carriers;
+
+    note($sformatf("short data symbols l = %0d to %0d", SHORT_FIRST, SHORT_LAST));
+    u_checker.arm_count_only();
+    @(negedge core_clk);
+    for (int l = SHORT_FIRST; l <= SHORT_LAST + 1; l++) begin
+      // Send the start beat that ends symbol l - 1, then the carriers of l
+      u_source.send(24'($urandom), l > SHORT_LAST ? 2'b11 : 2'b01, 0, taken);
+      if (l > SHORT_FIRST)
+        carriers_sent = carriers;
+      carriers = l > SHORT_LAST ? 1 : $urandom_range(400, 150);
+      for (int k = 1; k < carriers; k++)
+        u_source.send(24'($urandom), 2'b00, 0, taken);
+      if (l > SHORT_FIRST)
+        expect_short_pass(l - 1);
+    end
+    note($sformatf("%0d short passes, %0d cells", u_checker.counted_passes, u_checker.counted_cells));
+    expect_register(own(REG_CELLS), u_checker.cells_since_reset);
+    expect_register(own(REG_EVENTS), 32'h1);
+  endtask
+
   task automatic test_symbols();
     run_case("short_long");
     check_case_status();
@@ -903,6 +966,8 @@ module crimper_sfc_tb;
     write_register(own(REG_EVENTS), 32'h6);
     repeat (4) @(posedge axil_clk);
     expect_register(own(REG_EVENTS), 32'h0);
+
+    short_symbol_stream();
 
     // Show that a core reset and an AXI reset each clear the events
     fresh_start();
@@ -1115,10 +1180,104 @@ module crimper_sfc_tb;
     note($sformatf("core reset in each core cycle of a %s of 0x%03h", kind, offset));
   endtask
 
+  // Core reset after a symbol's last carrier, before its combining pass has started
+  task automatic test_core_reset_before_pass();
+    int starts;
+    int next_start;
+    int delay;
+
+    note("core reset between the end of a symbol and its pass");
+    fresh_start();
+    load_case(RESET_CASE);
+
+    // Find the start beat that follows the second data symbol
+    starts = 0;
+    next_start = -1;
+    for (int beat = 0; beat < beat_count && next_start < 0; beat++)
+      if (stimulus[beat][24]) begin
+        starts++;
+        if (starts == 5)
+          next_start = beat;
+      end
+    if (next_start < 0)
+      fail($sformatf("%s has too few symbols", RESET_CASE));
+
+    u_checker.arm();
+    stream_start();
+    while (!(stream_beat == next_start && s_carrier_tready === 1'b0)) begin
+      @(negedge core_clk);
+      if (!stream_active)
+        fail("the stream ended before the reset point");
+    end
+    delay = $urandom_range(30, 0);
+    repeat (delay) @(negedge core_clk);
+    note($sformatf("reset %0d cycles after the symbol end, %0d cells taken", delay, u_checker.next_index));
+    u_source.abort = 1;
+    core_reset(CORE_RESET_CYCLES);
+    if (stream_active)
+      fail("the carrier stream did not stop at the reset");
+    u_source.abort = 0;
+
+    replay_now();
+    wait_for_case();
+    check_case_status();
+  endtask
+
+  // Shift the scan chains for a few clocks with both resets held, at the shift-mode clock
+  task automatic scan_shift_in_reset();
+    note("scan shift with both resets held");
+    if (stream_active)
+      abort_stream();
+    @(negedge core_clk);
+    w_core_rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    u_master.abort = 1;
+    repeat (4) @(negedge core_clk);
+    shift_clocks = 1;
+    repeat (2) @(negedge core_clk);
+
+    // Enter test mode, shift, and leave in the reverse order
+    w_test_mode = 1'b1;
+    @(negedge core_clk);
+    w_scan_en = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      w_scan_in = 8'($urandom);
+      @(negedge core_clk);
+    end
+    w_scan_en = 1'b0;
+    @(negedge core_clk);
+    w_scan_en = 1'b1;
+    @(negedge core_clk);
+    w_scan_en = 1'b0;
+    w_scan_in = 8'h00;
+    repeat (2) @(negedge core_clk);
+    w_test_mode = 1'b0;
+    repeat (2) @(negedge core_clk);
+    shift_clocks = 0;
+
+    // Hold both resets for their minimum length in functional mode
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        w_core_rst_n = 1'b1;
+      end
+      begin
+        repeat (AXI_RESET_CYCLES) @(posedge axil_clk);
+        @(negedge core_clk);
+        s_axil_aresetn = 1'b1;
+      end
+    join
+    u_master.abort = 0;
+    config_shadow = '0;
+    frame_shadow = FRAME_RESET;
+    expect_register(own(REG_FRAME), FRAME_RESET);
+  endtask
+
   task automatic test_resets();
     test_core_reset_alone();
     test_axil_reset_alone();
     test_both_resets();
+    test_core_reset_before_pass();
 
     fresh_start();
     axil_reset_across("write", own(REG_FRAME));
@@ -1129,8 +1288,8 @@ module crimper_sfc_tb;
     core_reset_across("read", REG_CELLS);
     core_reset_across("read", REG_STATUS);
 
-    // Replay after the last resets
-    fresh_start();
+    // Replay after a scan shift and the last resets
+    scan_shift_in_reset();
     run_case(RESET_CASE);
   endtask
 
@@ -1370,6 +1529,58 @@ module crimper_sfc_tb;
     write_register(own(REG_FRAME), FRAME_RESET);
   endtask
 
+  // Second write offered while the first still waits for its response
+  task automatic axil_overlapped_writes();
+    logic [11:0] first_address [4];
+    logic [11:0] second_address [4];
+    logic [31:0] first_data [4];
+    logic [31:0] second_data [4];
+    int lead [4];
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+
+    note("second write behind an outstanding write");
+    first_address[0] = {2'd1, 10'h070};
+    second_address[0] = own(REG_FRAME);
+    first_address[1] = own(REG_CONFIG);
+    second_address[1] = {2'd2, 10'h074};
+    first_address[2] = own(REG_FRAME);
+    second_address[2] = own(REG_CONFIG);
+    first_address[3] = {2'd3, 10'h078};
+    second_address[3] = {2'd1, 10'h07C};
+    first_data = '{32'hBEEF_0001, 32'h0000_0035, 32'h0000_0123, 32'hBEEF_0003};
+    second_data = '{32'h0000_0077, 32'hBEEF_0002, 32'h0000_0016, 32'hBEEF_0004};
+    lead = '{2, -2, 0, 1};
+    u_neighbour.latency = 20;
+    for (int i = 0; i < 4; i++) begin
+      u_master.write_overlapped(first_address[i], first_data[i], second_address[i], second_data[i], lead[i],
+                                first_response, second_response);
+      if (first_response !== OKAY || second_response !== OKAY)
+        fail($sformatf("writes to 0x%03h and 0x%03h answered %b and %b", first_address[i], second_address[i],
+                       first_response, second_response));
+
+      note($sformatf("write to 0x%03h answered in cycle %0d, write to 0x%03h accepted in cycles %0d and %0d",
+                     first_address[i], u_master.first_b_cycle, second_address[i], u_master.second_aw_cycle,
+                     u_master.second_w_cycle));
+
+      // Only one write may be outstanding
+      if (u_master.second_aw_cycle < u_master.first_b_cycle || u_master.second_w_cycle < u_master.first_b_cycle)
+        fail($sformatf("write to 0x%03h accepted in cycle %0d and %0d, before the response to 0x%03h in cycle %0d",
+                       second_address[i], u_master.second_aw_cycle, u_master.second_w_cycle, first_address[i],
+                       u_master.first_b_cycle));
+    end
+    u_neighbour.latency = 1;
+
+    // Check where every write landed
+    if (u_neighbour.word_at({2'd1, 10'h070}) !== 32'hBEEF_0001 || u_neighbour.word_at({2'd2, 10'h074}) !== 32'hBEEF_0002
+        || u_neighbour.word_at({2'd3, 10'h078}) !== 32'hBEEF_0003 || u_neighbour.word_at({2'd1, 10'h07C}) !== 32'hBEEF_0004)
+      fail("an overlapped write did not reach the east neighbour intact");
+    expect_register(own(REG_FRAME), 32'h0000_0123);
+    expect_register(own(REG_CONFIG), 32'h0000_0016);
+    write_register(own(REG_CONFIG), 32'h0);
+    write_register(own(REG_FRAME), FRAME_RESET);
+  endtask
+
   task automatic axil_timeout();
     logic [31:0] data;
     logic [1:0] response;
@@ -1513,6 +1724,7 @@ module crimper_sfc_tb;
     axil_registers();
     axil_forwarding();
     axil_concurrent();
+    axil_overlapped_writes();
     axil_timeout();
     axil_instances();
     axil_with_traffic();

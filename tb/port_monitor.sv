@@ -68,6 +68,10 @@ module port_monitor (
 
   bit previous_cell_pending = 0;
 
+  // Cycles left in which scan data may still sit in the flops
+  int core_shift_left = 0;
+  int axil_shift_left = 0;
+
   task automatic fail(input string reason);
     $display("BENCH FAIL port monitor (cycle %0d): %s", core_cycle, reason);
     $finish;
@@ -101,18 +105,25 @@ module port_monitor (
           fail("w_bist_fail is unknown");
       end
 
+      // Skip the reset values while test mode or shifting, and for two clocks after, because a scan
+      // netlist then holds chain data until the reset acts again
+      if (e_scan_en !== 1'b0 || e_test_mode !== 1'b0)
+        core_shift_left = 2;
+      else if (core_shift_left > 0)
+        core_shift_left--;
+
       // BIST results are cleared from the second cycle of the reset
-      if (core_history && e_core_rst_n !== 1'b1 && previous_e_core_rst_n !== 1'b1
+      if (core_history && core_shift_left == 0 && e_core_rst_n !== 1'b1 && previous_e_core_rst_n !== 1'b1
           && (w_bist_done !== 1'b0 || w_bist_fail !== 1'b0))
         fail("w_bist_done or w_bist_fail is not low while the core is in reset");
 
       // Core ports closed in reset
-      if (e_core_rst_n !== 1'b1) begin
+      if (e_core_rst_n !== 1'b1 && core_shift_left == 0) begin
         if (s_carrier_tready !== 1'b0)
           fail("s_carrier_tready is not low while the core is in reset");
         if (m_cell_tvalid !== 1'b0)
           fail("m_cell_tvalid is not low while the core is in reset");
-      end else begin
+      end else if (e_core_rst_n === 1'b1) begin
         if (s_carrier_tready !== 1'b0 && s_carrier_tready !== 1'b1)
           fail("s_carrier_tready is unknown");
         if (m_cell_tvalid !== 1'b0 && m_cell_tvalid !== 1'b1)
@@ -150,15 +161,20 @@ module port_monitor (
       if (axil_history && m_axil_aresetn !== previous_aresetn)
         fail($sformatf("m_axil_aresetn is %b, s_axil_aresetn was %b", m_axil_aresetn, previous_aresetn));
 
+      if (e_scan_en !== 1'b0 || e_test_mode !== 1'b0)
+        axil_shift_left = 2;
+      else if (axil_shift_left > 0)
+        axil_shift_left--;
+
       // AXI ports closed in reset
       if (m_axil_aresetn !== 1'b1) begin
-        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        if (axil_shift_left == 0 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
           fail("an s_axil ready is not low while the AXI logic is in reset");
-        if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        if (axil_shift_left == 0 && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
           fail("an s_axil response is valid while the AXI logic is in reset");
-        if (m_axil_awvalid !== 1'b0 || m_axil_wvalid !== 1'b0 || m_axil_arvalid !== 1'b0)
+        if (axil_shift_left == 0 && (m_axil_awvalid !== 1'b0 || m_axil_wvalid !== 1'b0 || m_axil_arvalid !== 1'b0))
           fail("an m_axil request is valid while the AXI logic is in reset");
-        if (m_axil_bready !== 1'b0 || m_axil_rready !== 1'b0)
+        if (axil_shift_left == 0 && (m_axil_bready !== 1'b0 || m_axil_rready !== 1'b0))
           fail("an m_axil ready is not low while the AXI logic is in reset");
         b_pending = 0;
         r_pending = 0;
