@@ -208,8 +208,8 @@ these cases, and high otherwise:
    * - end of a data or frame-closing symbol until the start of its
        combining pass
      - the wait for the previous pass, plus the interpolation
-   * - registered BIST enable high, and one cycle on each side of each
-       change
+   * - registered BIST enable (``e_bist_en``) high, and one cycle after it
+       falls
      - while BIST is enabled
    * - pilot queue full
      - a few cycles
@@ -415,8 +415,9 @@ data handshake.
    * - a = n
      - served locally, OKAY
    * - a > n, n ≠ 3, forwarding enabled
-     - forwarded unchanged on ``m_axil_``, and the east response returned
-       unchanged
+     - forwarded unchanged on ``m_axil_`` through exactly one register
+       (the request appears east one AXI cycle after its west handshake),
+       and the east response returned through one register
    * - a < n, or n = 3 and a ≠ 3, or forwarding stopped
      - DECERR (2'b11), read data 0
 

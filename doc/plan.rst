@@ -798,8 +798,8 @@ Each macro has one port, shared as follows.
      - ``pilot_unit`` during input and during a clear, ``interpolator``
        during interpolation. They never overlap.
 
-While BIST is enabled, and for one cycle on each side of every change of the
-BIST enable, every functional port is idle.
+While the registered BIST enable is 1, and for one cycle after it falls,
+every functional port is idle.
 
 The pilot history has one port but a continual pilot needs a read and a
 write. ``pilot_unit`` takes at most one pilot per cycle into a four-entry
@@ -944,10 +944,15 @@ the row: ``w_bist_done`` is the register of this instance's done AND
 ``e_bist_done``, and ``w_bist_fail`` the register of its fail OR
 ``e_bist_fail``.
 
-Enabling BIST stops all functional work. While the registered ``bist_en``
-is 1, and for one cycle on each side of each change, the carrier port is
-not ready, no new cell becomes valid, and the functional SRAM ports are
-idle. A cell that is already valid stays on the port until it is accepted.
+Enabling BIST stops all functional work. From the first cycle in which the
+registered enable (``e_bist_en``) is 1 until one cycle after it falls, the
+carrier port is not ready and the functional SRAM ports are idle. No new
+cell becomes valid from the second cycle of that window, because the output
+register of the first cycle was loaded before the registered enable rose.
+A cell that is already valid stays on the port until it is accepted. The
+BIST engine touches the SRAMs only after ``w_bist_start``, which must come
+at least 2 core clocks after ``w_bist_en``, so the functional ports are idle
+before the first BIST access.
 All other symbol work is discarded, so an output symbol that was in progress
 ends without ``tlast``. When BIST is disabled the history is cleared, and
 processing restarts as after a core reset: the frame position is lost, and

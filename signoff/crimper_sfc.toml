@@ -6,9 +6,9 @@ patience = 4
 related_clocks = [["core_clk", "axil_clk"]]
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/crimper_sfc/base/1_synth.v"
-odb = "build/orfs/results/ihp-sg13g2/crimper_sfc/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/crimper_sfc/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/crimper_sfc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/crimper_sfc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/crimper_sfc/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

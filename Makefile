@@ -1,0 +1,40 @@
+# Crimper-SFC build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/crimper_sfc.toml
+SIGNOFF_CORES ?= 12
+
+include flow/ci.mk
+include views/views.mk
+
+.PHONY: all test ci model model-test function early signoff clean-signoff
+
+all: flow-final
+
+# Regenerate the pilot ROMs and the bench vectors from the reference model
+model:
+	$(PYTHON) model/gen_roms.py
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Run the bench, coverage and the mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# Judge the constraints and taps on the placed database
+early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci: model-test function ci-flow early
+
+test: ci
+
+# Rebuild to GDS, sign off, then write the views and run the project's own checks
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc || true
+	$(MAKE) views signoff-scripts
+	python3 -c "import json,sys; v=json.load(open('build/signoff/crimper_sfc/report.json'))['verdict']; print('signoff:', v); sys.exit(v not in ('PASS','OPEN'))"
+

@@ -1,0 +1,81 @@
+# Crimper-SFC flow settings
+
+export DESIGN_NAME = crimper_sfc
+export DESIGN_NICKNAME = crimper_sfc
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_MACROS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# Sources
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/crimper_pkg.sv \
+  $(filter-out %/crimper_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
+export CRIMPER_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, and every later stage repairs both.
+export CORNERS = slow fast
+export LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 11428
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Keep the units as modules, so that their cells carry the unit's name for
+# placement, reports and the per-unit cell count. The slang front end names
+# each module after its instance.
+SYNTH_UNITS = combiner interpolator pilot_unit phase_tracker carrier_in axil_chain csr mbist
+export SYNTH_KEEP_MODULES = $(foreach unit,$(SYNTH_UNITS),$(unit)$$crimper_sfc.u_$(unit))
+
+# Floorplan
+# The outline follows flow/floorplan.py. FLOORPLAN_CELL_AREA fixes the standard-cell
+# area it sizes for; left empty, the synthesized area is measured instead.
+export FLOORPLAN_CELL_AREA ?=
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+# The rows outside the macros are only about a quarter full, and a low target
+# density spreads the logic into the central band instead of one cluster.
+# Global placement stays wirelength-driven, since the timing-driven mode would
+# resize around scan flops whose chains are not stitched until it ends.
+export PLACE_DENSITY = 0.35
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,97 @@
+# Hand-off views and the project's own sign-off scripts
+
+FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/crimper_sfc/base
+VIEWS_DIR = build/views
+CHECKS_DIR = build/checks
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+SIGNOFF_DIR ?= build/signoff/crimper_sfc
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEWS_OPENROAD = openroad -exit -no_splash -threads 4
+VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_DIR)/work
+
+VIEW_FILES = $(VIEWS_DIR)/crimper_sfc.gds $(VIEWS_DIR)/crimper_sfc.lef $(VIEWS_DIR)/crimper_sfc.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef $(VIEWS_DIR)/crimper_sfc_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/crimper_sfc_$(mode).sdc)
+
+.PHONY: views signoff-scripts check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree
+
+# Every view and check runs one openroad session at a time
+.NOTPARALLEL: views signoff-scripts
+
+views: $(VIEW_FILES)
+
+# Copy the stream
+$(VIEWS_DIR)/crimper_sfc.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)/work
+	cp $< $@
+
+# Write the abstract and the netlist
+$(VIEWS_DIR)/crimper_sfc.lef $(VIEWS_DIR)/crimper_sfc.v &: $(VIEWS_DB) views/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)/work
+	$(VIEWS_RUN) VIEWS_KIND=abstract VIEWS_CORNER=slow \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/abstract.log views/write_views.tcl > /dev/null
+
+# Extract the nominal parasitics
+$(VIEWS_DIR)/work/crimper_sfc.nominal.spef: $(VIEWS_DB) views/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)/work
+	$(VIEWS_RUN) VIEWS_OUT=$(VIEWS_DIR)/work VIEWS_KIND=spef VIEWS_CORNER=typical \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/spef.log views/write_views.tcl > /dev/null
+
+# Spread the parasitics over the corners
+# The kit's extraction rules are nominal, and sign-off's slow and fast RC lie about
+# 11% either side of them, so the views scale capacitance by that until sign-off's
+# own parasitics exist, and copy those once it has run.
+SPEF_SCALE_slow = 1.11
+SPEF_SCALE_typical = 1
+SPEF_SCALE_fast = 0.89
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typical = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+$(VIEWS_DIR)/crimper_sfc_%.spef: $(VIEWS_DIR)/work/crimper_sfc.nominal.spef views/corner_spef.py
+	if [ -f $(SIGNOFF_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef ]; then \
+	  cp $(SIGNOFF_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef $@; \
+	else \
+	  python3 views/corner_spef.py $< $(SPEF_SCALE_$*) $@; \
+	fi
+
+# Write each timing model in a session of its own corner
+$(VIEWS_DIR)/crimper_sfc_%.lib: $(VIEWS_DIR)/crimper_sfc_%.spef views/write_views.tcl constraints/func.sdc
+	$(VIEWS_RUN) VIEWS_KIND=liberty VIEWS_CORNER=$* VIEWS_SPEF=$< \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/liberty_$*.log views/write_views.tcl > /dev/null
+
+# Write the constraints of each mode
+$(VIEWS_DIR)/crimper_sfc_%.sdc: $(VIEWS_DIR)/crimper_sfc_slow.spef views/write_views.tcl constraints/%.sdc
+	$(VIEWS_RUN) VIEWS_KIND=sdc VIEWS_CORNER=slow VIEWS_MODE=$* VIEWS_SPEF=$< \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/sdc_$*.log views/write_views.tcl > /dev/null
+
+# Run the project's own sign-off scripts
+signoff-scripts: check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree
+
+check-twins: $(VIEWS_DIR)/crimper_sfc.lef
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/check_twins.py --lef $< --odb $(VIEWS_DB) | tee $(CHECKS_DIR)/twins.log
+
+check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).lib)
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/check_liberty.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --signoff $(SIGNOFF_DIR) \
+	  | tee $(CHECKS_DIR)/liberty.log
+
+check-abutment: $(foreach corner,slow fast,$(VIEWS_DIR)/crimper_sfc_$(corner).lib)
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/abutment.py --views $(VIEWS_DIR) | tee $(CHECKS_DIR)/abutment.log
+
+check-outline:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/check_outline.py --odb $(VIEWS_DB) | tee $(CHECKS_DIR)/outline.log
+
+check-topmetal2: $(VIEWS_DIR)/crimper_sfc.gds $(VIEWS_DIR)/crimper_sfc.lef
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/check_topmetal2.py --gds $(VIEWS_DIR)/crimper_sfc.gds --lef $(VIEWS_DIR)/crimper_sfc.lef \
+	  --odb $(VIEWS_DB) | tee $(CHECKS_DIR)/topmetal2.log
+
+check-clock-tree: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef)
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) \
+	  | tee $(CHECKS_DIR)/clock_tree.log
