@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 12
 include flow/ci.mk
 include views/views.mk
 
-.PHONY: all test ci model model-test function early signoff clean-signoff
+.PHONY: all test ci model model-test function early signoff scan-test fourstate-test
 
 all: flow-final
 
@@ -32,9 +32,17 @@ ci: model-test function ci-flow early
 
 test: ci
 
+# Shift and capture through every chain of two abutted instances
+scan-test: flow-final
+	$(PYTHON) tests/scan/run_scan.py $(FLOW_RESULTS)/6_final.odb
+
+# Check that no control output is unknown after reset
+fourstate-test: flow-final
+	$(PYTHON) tests/fourstate/run_fourstate.py $(FLOW_RESULTS)/6_final.odb
+
 # Rebuild to GDS, sign off, then write the views and run the project's own checks
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc || true
-	$(MAKE) views signoff-scripts
+	$(MAKE) views signoff-scripts scan-test fourstate-test
 	python3 -c "import json,sys; v=json.load(open('build/signoff/crimper_sfc/report.json'))['verdict']; print('signoff:', v); sys.exit(v not in ('PASS','OPEN'))"
 

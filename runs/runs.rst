@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run of the flow that decided something has a record in this folder.
+Timing is the func mode at the slow corner with the sign-off SDC (5% derate,
+340 ps setup uncertainty) unless a record says otherwise. Placement figures
+use placement parasitics, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 10 10 10 10 8 18
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - 12 and 6 multipliers
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63,370 cells (12), 55,797 cells (6)
+   * - R02
+     - 12 multipliers
+     - detailed placement
+     - -0.835
+     - -30.10
+     - not repaired
+     - not routed
+     - not routed
+     - 54.3% of the core
+   * - R03
+     - 12 multipliers
+     - detailed placement
+     - -0.068
+     - -0.26
+     - not repaired
+     - not routed
+     - not routed
+     - 54.6% of the core
+   * - R04
+     - 12 multipliers
+     - clock tree
+     - +0.043
+     - 0
+     - +0.080 (fast)
+     - not routed
+     - not routed
+     - 741 hold buffers added
+
+Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
+``r04_clock_tree.rst``.
