@@ -12,7 +12,7 @@ into the design, and the reason is given instead.
 
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
-``tests/test_model.py``. A run marked planned does not exist yet.
+``tests/test_model.py``. 
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,9 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - The first read of a pass is tied to the rise of
        ``s_carrier_tready``, the cadence is fixed in advancing cycles, and an
        assertion in ``combiner`` checks every cell.
-     - ``FIGURE cell_latency`` of every bench run. A run that cuts the bound
-       and sees the assertion fail is planned.
+     - ``FIGURE cell_latency`` of every bench run (8 at 6 multipliers), and
+       the sign-off fault ``tests/faults/latency_bound.patch``, which cuts the
+       bound to 6 and must fail the bench.
    * - DR-5
      - With 6 multipliers each pair is read twice. A write pointer that moved
        at the first read let the next symbol overwrite the word before the
@@ -70,9 +71,9 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - A pair of the next symbol is written only after the last read of that
        pair has been issued.
      - ``test=workload`` and ``test=sink_toggle`` (full-rate input during
-       every pass) at the committed 12, model check
-       ``test_multipliers_six_and_twelve_give_identical_cells``. A bench run
-       at 6 is planned.
+       every pass) at the committed 6 multipliers and, before the count was
+       set, at 12, model check
+       ``test_multipliers_six_and_twelve_give_identical_cells``
    * - DR-6
      - In test mode each instance takes its reset from the west neighbour's
        reset register. As a scan flop, every 0 shifted through it would
@@ -80,8 +81,9 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - serious
      - The registers that carry the resets, scan enable, test mode, BIST
        enable and BIST start are not scan flops.
-     - Scan shift simulation through every chain of two abutted instances,
-       planned
+     - ``tests/scan/run_scan.py`` on the placed and clock-tree netlists:
+       no feedthrough register is a scan flop, and shift and capture pass
+       through every chain of two abutted instances
    * - DR-7
      - After a reset, BIST or a pattern change, the interpolation and the
        continual-pilot correlation read history words that were never
@@ -90,8 +92,10 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - The history is cleared (1,024 cycles, carrier port not ready) at
        those events, and the first symbol after a clear takes zero rotation.
      - ``test=config`` (case ``pattern_change``), ``test=resets``, model
-       check ``test_pattern_change_clears_history``. The four-state gate
-       simulation from random and all-ones starts is planned.
+       check ``test_pattern_change_clears_history``, and
+       ``tests/fourstate/run_fourstate.py`` on the placed netlist. The gate
+       simulation of the sign-off command from random and all-ones starts
+       has not run yet.
    * - DR-8
      - One configuration copy, taken at each start of symbol, served the
        pass of symbol N and the input of N + 1, so a write at N + 1's start
@@ -143,33 +147,37 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - The external delay is the period less the setup uncertainty less the
        neighbour's budget: 7.088 ns on the core clock and 14.516 ns on the
        AXI clock in ``func``, 45.66 and 41.66 ns in ``shift``.
-     - Sign-off port budgets. The abutment check of four instances from the
-       Liberty views is planned.
+     - Sign-off port budgets, and ``scripts/abutment.py`` on four instances
+       from the Liberty views (so far only on views from the placed
+       database).
    * - DR-14
      - Scan enable and test mode crossed the macro without a register,
        against the rule of one register stage per instance.
      - serious
      - Both are registered once per instance, and the integration notes give
        the pipelined scan-enable depth.
-     - Scan shift simulation of two abutted instances, planned
+     - ``tests/scan/run_scan.py`` (the scan enable of the east instance
+       lags one clock)
    * - DR-15
      - The unit estimates summed to 34,000 cells against the 31,000 of the
        requirements.
      - minor
      - The unit table now sums to about 30,500 at 12 multipliers.
-     - Cell count by unit from the first synthesis, planned
+     - Run R01: 55,797 cells at 6 multipliers, 63,370 at 12
    * - DR-16
      - At 0.62 mm² of cells the central band is only 262 µm high, and it
        shrinks further with the cell area.
      - minor
      - The band is derived from the frozen outline, the combiner's density
        in it is reported, and the floorplan script fails below 100 µm.
-     - Floorplan check in CI, planned
+     - ``scripts/check_floorplan.py`` in CI (band 363.8 µm, combiner
+       density 40% in run R03)
    * - DR-17
      - The mid-edge point chosen for the clock pins lay over symbol bank 1.
      - minor
      - The clock pins are placed just east of that bank's halo.
-     - Floorplan check in CI, planned
+     - ``scripts/check_floorplan.py`` in CI (pins at x = 1720.32 and
+       1740.48 µm, the halo ends at 1700.48 µm)
    * - DR-18
      - Goals on the sign-off command's clock latency and skew figures were
        asked for.
@@ -177,7 +185,8 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - Those figures leave out the SRAM clock pins. The project's own script
        measures insertion and skew over every sink at the slow corner, and
        ``make signoff`` fails over 2.7 ns or 0.6 ns.
-     - Clock measurement in ``make signoff``, planned
+     - ``scripts/clock_tree.py`` in ``make signoff``. On the first tree
+       (run R04) core_clk missed both bars.
    * - DR-19
      - The ceiling of 62,000 cells was read as too loose.
      - none
@@ -185,7 +194,7 @@ stream are in ``tests/cases/``. Model checks are the tests in
        half, so the ceiling stands at twice it against a runaway netlist.
        The measured count is reported against 31,000 and ``MULTIPLIERS`` is
        set to come nearest it.
-     - Synthesis cell count, planned
+     - Run R01
    * - DR-20
      - A continual-pilot slot was written only when its carrier carried a
        continual pilot. On a carrier that is a scattered pilot in some
@@ -207,7 +216,7 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - serious
      - Every clock gate takes its test enable from the registered scan
        enable.
-     - Scan shift simulation through every chain, planned
+     - ``tests/scan/run_scan.py`` (capture cycle through every chain)
    * - DR-22
      - Edge pilots are inverted on the second transmitter in odd symbols,
        while their grid positions are even. Writing them in odd symbols
@@ -226,7 +235,8 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - Each chain ends in a plain flop that shifts on every clock, which
        gives the serial data the same one-clock delay as the scan enable.
        Chains gain one flop per instance.
-     - Scan shift simulation of two abutted instances, planned
+     - ``tests/scan/run_scan.py``, capture across the instance boundary,
+       seen to fail when one chain's end flop is bypassed
    * - DR-24
      - Enabling BIST during a pass withdrew a valid cell, which the stream
        protocol forbids, and left the end of the pass undefined.

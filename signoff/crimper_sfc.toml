@@ -33,3 +33,8 @@ reason = "scan chains are stitched after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The combiner's latency assertion must stop the bench when its bound is cut
+[[fault]]
+patch = "tests/faults/latency_bound.patch"
+fails = "bench"
