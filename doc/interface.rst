@@ -568,7 +568,7 @@ after the pin until n + 1 clocks after its release.
      - 0
      - as required by forwarding
    * - ``w_bist_done``, ``w_bist_fail``
-     - 0
+     - 0 from the second cycle of the reset
      - unaffected
      - valid from the second cycle
    * - ``e_core_rst_n``, ``e_scan_en``, ``e_test_mode``, ``e_bist_en``,

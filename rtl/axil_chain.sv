@@ -3,6 +3,7 @@
 module axil_chain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
   input  logic        scan_en,
   input  logic [1:0]  inst_id,
 
@@ -75,27 +76,34 @@ module axil_chain (
   } read_state_t;
 
   write_state_t write_state;
+  write_state_t write_state_next;
   read_state_t  read_state;
+  read_state_t  read_state_next;
 
   logic forward_enabled;
+  logic forward_enabled_next;
   logic write_timeout;
   logic read_timeout;
 
-  // Write address routing at the west handshake
-  logic       aw_take;
-  logic       aw_forward;
-  logic       aw_local;
-  logic       write_route_forward;
-  logic       write_route_local;
+  // Clear the port registers from the reset pin as well as from the reset register, so that every ready and valid
+  // on the pins is already low in the first cycle of the registered reset.
+  logic port_clear;
 
-  assign s_axil_awready = rst_n & (write_state == W_IDLE);
+  assign port_clear = ~rst_n | ~rst_pin_n;
+
+  // Write address routing at the west handshake
+  logic aw_take;
+  logic aw_forward;
+  logic aw_local;
+  logic write_route_forward;
+  logic write_route_local;
+
   assign aw_take = s_axil_awvalid & s_axil_awready;
   assign aw_forward = (s_axil_awaddr[11:10] > inst_id) & forward_enabled;
   assign aw_local = s_axil_awaddr[11:10] == inst_id;
 
   // Forwarded write address
   logic        aw_forward_clk;
-  logic        aw_valid_out;
   logic [11:0] aw_forward_addr;
   logic [2:0]  aw_forward_prot;
 
@@ -130,13 +138,11 @@ module axil_chain (
   logic        w_take;
   logic        w_forward_clk;
   logic        w_local_clk;
-  logic        w_valid_out;
   logic [31:0] w_forward_data;
   logic [3:0]  w_forward_strb;
   logic [31:0] w_local_data;
   logic [3:0]  w_local_strb;
 
-  assign s_axil_wready = rst_n & (write_state == W_DATA);
   assign w_take = s_axil_wvalid & s_axil_wready;
 
   clock_gate u_w_forward_gate (
@@ -174,121 +180,135 @@ module axil_chain (
   assign reg_write_strb = w_local_strb;
 
   // Write sequence
-  logic       b_ready_out;
-  logic       b_valid_out;
-  logic [1:0] b_resp;
+  logic       b_take;
   logic [5:0] write_timer;
 
-  assign write_timeout = (write_state == W_FORWARD) & (write_timer == TIMEOUT_LAST) & ~(m_axil_bvalid & b_ready_out);
+  // Note that m_axil_bready is always high in W_FORWARD
+  assign b_take = (write_state == W_FORWARD) & m_axil_bvalid;
+  assign write_timeout = (write_state == W_FORWARD) & (write_timer == TIMEOUT_LAST) & ~m_axil_bvalid;
+
+  always_comb begin
+    write_state_next = write_state;
+    case (write_state)
+      W_IDLE: begin
+        if (aw_take) begin
+          write_state_next = W_DATA;
+        end
+      end
+
+      W_DATA: begin
+        if (w_take) begin
+          if (write_route_forward) begin
+            write_state_next = W_FORWARD;
+          end else if (write_route_local) begin
+            write_state_next = W_LOCAL;
+          end else begin
+            write_state_next = W_RESPOND;
+          end
+        end
+      end
+
+      W_LOCAL: begin
+        write_state_next = W_RESPOND;
+      end
+
+      W_FORWARD: begin
+        if (b_take | write_timeout) begin
+          write_state_next = W_RESPOND;
+        end
+      end
+
+      W_RESPOND: begin
+        if (s_axil_bready) begin
+          write_state_next = W_IDLE;
+        end
+      end
+
+      default: begin
+        write_state_next = W_IDLE;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_state <= W_IDLE;
       write_route_forward <= 1'b0;
       write_route_local <= 1'b0;
-      b_ready_out <= 1'b0;
-      b_valid_out <= 1'b0;
-      b_resp <= RESP_OKAY;
+      s_axil_bresp <= RESP_OKAY;
       write_timer <= '0;
     end else begin
-      case (write_state)
-        W_IDLE: begin
-          if (aw_take) begin
-            write_route_forward <= aw_forward;
-            write_route_local <= aw_local;
-            write_state <= W_DATA;
-          end
-        end
+      write_state <= write_state_next;
+      if (aw_take) begin
+        write_route_forward <= aw_forward;
+        write_route_local <= aw_local;
+      end
+      if (write_state == W_DATA) begin
+        write_timer <= '0;
+      end else if (write_state == W_FORWARD) begin
+        write_timer <= write_timer + 6'd1;
+      end
+      if (write_state == W_LOCAL) begin
+        s_axil_bresp <= RESP_OKAY;
+      end else if (b_take) begin
+        s_axil_bresp <= m_axil_bresp;
+      end else if (write_timeout | (w_take & ~write_route_forward & ~write_route_local)) begin
+        s_axil_bresp <= RESP_DECERR;
+      end
+    end
+  end
 
-        W_DATA: begin
-          write_timer <= '0;
-          if (w_take) begin
-            if (write_route_forward) begin
-              b_ready_out <= 1'b1;
-              write_state <= W_FORWARD;
-            end else if (write_route_local) begin
-              write_state <= W_LOCAL;
-            end else begin
-              b_resp <= RESP_DECERR;
-              b_valid_out <= 1'b1;
-              write_state <= W_RESPOND;
-            end
-          end
-        end
-
-        W_LOCAL: begin
-          b_resp <= RESP_OKAY;
-          b_valid_out <= 1'b1;
-          write_state <= W_RESPOND;
-        end
-
-        W_FORWARD: begin
-          write_timer <= write_timer + 6'd1;
-          if (m_axil_bvalid & b_ready_out) begin
-            b_resp <= m_axil_bresp;
-            b_valid_out <= 1'b1;
-            b_ready_out <= 1'b0;
-            write_state <= W_RESPOND;
-          end else if (write_timeout) begin
-            b_resp <= RESP_DECERR;
-            b_valid_out <= 1'b1;
-            b_ready_out <= 1'b0;
-            write_state <= W_RESPOND;
-          end
-        end
-
-        W_RESPOND: begin
-          if (s_axil_bready) begin
-            b_valid_out <= 1'b0;
-            write_state <= W_IDLE;
-          end
-        end
-
-        default: begin
-          write_state <= W_IDLE;
-        end
-      endcase
+  // Register the write handshake outputs from the next state. The idle ready is set in the last cycle of reset,
+  // so a request in the first cycle after the reset can be taken.
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      m_axil_bready <= 1'b0;
+    end else if (!rst_n) begin
+      s_axil_awready <= 1'b1;
+      s_axil_wready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      m_axil_bready <= 1'b0;
+    end else begin
+      s_axil_awready <= write_state_next == W_IDLE;
+      s_axil_wready <= write_state_next == W_DATA;
+      s_axil_bvalid <= write_state_next == W_RESPOND;
+      m_axil_bready <= (write_state_next == W_FORWARD) | ~forward_enabled_next;
     end
   end
 
   // Keep each forwarded valid until the east takes it, also after a timeout
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid_out <= 1'b0;
-      w_valid_out <= 1'b0;
+    if (port_clear) begin
+      m_axil_awvalid <= 1'b0;
+      m_axil_wvalid <= 1'b0;
     end else begin
       if (aw_take & aw_forward) begin
-        aw_valid_out <= 1'b1;
+        m_axil_awvalid <= 1'b1;
       end else if (m_axil_awready) begin
-        aw_valid_out <= 1'b0;
+        m_axil_awvalid <= 1'b0;
       end
       if (w_take & write_route_forward) begin
-        w_valid_out <= 1'b1;
+        m_axil_wvalid <= 1'b1;
       end else if (m_axil_wready) begin
-        w_valid_out <= 1'b0;
+        m_axil_wvalid <= 1'b0;
       end
     end
   end
-
-  assign m_axil_awvalid = aw_valid_out & rst_n;
-  assign m_axil_wvalid = w_valid_out & rst_n;
-  assign m_axil_bready = (b_ready_out | ~forward_enabled) & rst_n;
-  assign s_axil_bvalid = b_valid_out & rst_n;
-  assign s_axil_bresp = b_resp;
 
   // Read address routing at the west handshake
   logic ar_take;
   logic ar_forward;
   logic ar_local;
 
-  assign s_axil_arready = rst_n & (read_state == R_IDLE);
   assign ar_take = s_axil_arvalid & s_axil_arready;
   assign ar_forward = (s_axil_araddr[11:10] > inst_id) & forward_enabled;
   assign ar_local = s_axil_araddr[11:10] == inst_id;
 
   // Forwarded read address
   logic        ar_forward_clk;
-  logic        ar_valid_out;
   logic [11:0] ar_forward_addr;
   logic [2:0]  ar_forward_prot;
 
@@ -325,84 +345,99 @@ module axil_chain (
   assign reg_read_offset = ar_local_offset;
 
   // Read sequence
-  logic        r_ready_out;
-  logic        r_valid_out;
-  logic [1:0]  r_resp;
+  logic        r_take;
   logic [5:0]  read_timer;
   logic        r_load;
   logic        r_clk;
   logic [31:0] r_data_next;
-  logic [31:0] r_data;
 
-  assign read_timeout = (read_state == R_FORWARD) & (read_timer == TIMEOUT_LAST) & ~(m_axil_rvalid & r_ready_out);
+  // Note that m_axil_rready is always high in R_FORWARD
+  assign r_take = (read_state == R_FORWARD) & m_axil_rvalid;
+  assign read_timeout = (read_state == R_FORWARD) & (read_timer == TIMEOUT_LAST) & ~m_axil_rvalid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_state <= R_IDLE;
-      r_ready_out <= 1'b0;
-      r_valid_out <= 1'b0;
-      r_resp <= RESP_OKAY;
-      read_timer <= '0;
-    end else begin
-      case (read_state)
-        R_IDLE: begin
-          read_timer <= '0;
-          if (ar_take) begin
-            if (ar_forward) begin
-              r_ready_out <= 1'b1;
-              read_state <= R_FORWARD;
-            end else if (ar_local) begin
-              read_state <= R_LOCAL;
-            end else begin
-              r_resp <= RESP_DECERR;
-              r_valid_out <= 1'b1;
-              read_state <= R_RESPOND;
-            end
+  always_comb begin
+    read_state_next = read_state;
+    case (read_state)
+      R_IDLE: begin
+        if (ar_take) begin
+          if (ar_forward) begin
+            read_state_next = R_FORWARD;
+          end else if (ar_local) begin
+            read_state_next = R_LOCAL;
+          end else begin
+            read_state_next = R_RESPOND;
           end
         end
+      end
 
-        R_LOCAL: begin
-          r_resp <= RESP_OKAY;
-          r_valid_out <= 1'b1;
-          read_state <= R_RESPOND;
-        end
+      R_LOCAL: begin
+        read_state_next = R_RESPOND;
+      end
 
-        R_FORWARD: begin
-          read_timer <= read_timer + 6'd1;
-          if (m_axil_rvalid & r_ready_out) begin
-            r_resp <= m_axil_rresp;
-            r_valid_out <= 1'b1;
-            r_ready_out <= 1'b0;
-            read_state <= R_RESPOND;
-          end else if (read_timeout) begin
-            r_resp <= RESP_DECERR;
-            r_valid_out <= 1'b1;
-            r_ready_out <= 1'b0;
-            read_state <= R_RESPOND;
-          end
+      R_FORWARD: begin
+        if (r_take | read_timeout) begin
+          read_state_next = R_RESPOND;
         end
+      end
 
-        R_RESPOND: begin
-          if (s_axil_rready) begin
-            r_valid_out <= 1'b0;
-            read_state <= R_IDLE;
-          end
+      R_RESPOND: begin
+        if (s_axil_rready) begin
+          read_state_next = R_IDLE;
         end
+      end
 
-        default: begin
-          read_state <= R_IDLE;
-        end
-      endcase
-    end
+      default: begin
+        read_state_next = R_IDLE;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_valid_out <= 1'b0;
+      read_state <= R_IDLE;
+      s_axil_rresp <= RESP_OKAY;
+      read_timer <= '0;
+    end else begin
+      read_state <= read_state_next;
+      if (read_state == R_IDLE) begin
+        read_timer <= '0;
+      end else if (read_state == R_FORWARD) begin
+        read_timer <= read_timer + 6'd1;
+      end
+      if (read_state == R_LOCAL) begin
+        s_axil_rresp <= RESP_OKAY;
+      end else if (r_take) begin
+        s_axil_rresp <= m_axil_rresp;
+      end else if (read_timeout | (ar_take & ~ar_forward & ~ar_local)) begin
+        s_axil_rresp <= RESP_DECERR;
+      end
+    end
+  end
+
+  // Register the read handshake outputs from the next state
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+      m_axil_rready <= 1'b0;
+    end else if (!rst_n) begin
+      s_axil_arready <= 1'b1;
+      s_axil_rvalid <= 1'b0;
+      m_axil_rready <= 1'b0;
+    end else begin
+      s_axil_arready <= read_state_next == R_IDLE;
+      s_axil_rvalid <= read_state_next == R_RESPOND;
+      m_axil_rready <= (read_state_next == R_FORWARD) | ~forward_enabled_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      m_axil_arvalid <= 1'b0;
     end else if (ar_take & ar_forward) begin
-      ar_valid_out <= 1'b1;
+      m_axil_arvalid <= 1'b1;
     end else if (m_axil_arready) begin
-      ar_valid_out <= 1'b0;
+      m_axil_arvalid <= 1'b0;
     end
   end
 
@@ -413,7 +448,7 @@ module axil_chain (
     if (read_state == R_LOCAL) begin
       r_load = 1'b1;
       r_data_next = reg_read_data;
-    end else if ((read_state == R_FORWARD) & m_axil_rvalid & r_ready_out) begin
+    end else if (r_take) begin
       r_load = 1'b1;
       r_data_next = m_axil_rdata;
     end else if (read_timeout | (ar_take & ~ar_forward & ~ar_local)) begin
@@ -429,21 +464,17 @@ module axil_chain (
   );
 
   always_ff @(posedge r_clk) begin
-    r_data <= r_data_next;
+    s_axil_rdata <= r_data_next;
   end
 
-  assign m_axil_arvalid = ar_valid_out & rst_n;
-  assign m_axil_rready = (r_ready_out | ~forward_enabled) & rst_n;
-  assign s_axil_rvalid = r_valid_out & rst_n;
-  assign s_axil_rresp = r_resp;
-  assign s_axil_rdata = r_data;
-
   // Stop forwarding after a timeout until reset
+  assign forward_enabled_next = forward_enabled & ~(write_timeout | read_timeout);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_enabled <= 1'b1;
-    end else if (write_timeout | read_timeout) begin
-      forward_enabled <= 1'b0;
+    end else begin
+      forward_enabled <= forward_enabled_next;
     end
   end
 

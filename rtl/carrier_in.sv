@@ -5,6 +5,7 @@ module carrier_in
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_pin_n,
   input  logic           scan_en,
 
   input  logic [23:0]    s_carrier_tdata,
@@ -14,6 +15,7 @@ module carrier_in
 
   input  symbol_config_t config_csr,
   input  logic           bist_hold,
+  input  logic           bist_hold_next,
 
   output logic           pilot_valid,
   input  logic           pilot_ready,
@@ -57,13 +59,14 @@ module carrier_in
   process_state_t state;
 
   logic flush;
-  logic tready;
+  logic flush_next;
   logic accept;
   logic start_accept;
   logic pop;
   logic start_pop;
 
   assign flush = ~rst_n | bist_hold;
+  assign flush_next = ~rst_pin_n | bist_hold_next;
 
   // Input queue, two entries
   logic        head_valid;
@@ -80,8 +83,6 @@ module carrier_in
   logic        head_valid_next;
   logic        tail_valid_next;
 
-  // Close the port in the first cycle of a reset or BIST hold, because the ready register only follows a cycle later
-  assign s_carrier_tready = tready & ~flush;
   assign accept = s_carrier_tvalid & s_carrier_tready;
   assign start_accept = accept & s_carrier_tuser[0];
 
@@ -212,17 +213,24 @@ module carrier_in
   assign start_block_next = (start_block | start_accept) & ~start_pop;
   assign clearing = (state == CLEAR_REQUEST) | (state == CLEAR_WAIT);
 
-  // Open the port in the cycle after interp_done even when a held start beat still waits for a history clear,
-  // so the first read of every pass lines up with the rise of tready
   always_ff @(posedge clk) begin
     if (flush) begin
       stopped <= 1'b0;
       start_block <= 1'b0;
-      tready <= 1'b0;
     end else begin
       stopped <= stopped_next;
       start_block <= start_block_next;
-      tready <= ~tail_valid_next & ~clearing & (interp_done | (~stopped_next & ~start_block_next));
+    end
+  end
+
+  // Open the port in the cycle after interp_done even when a held start beat still waits for a history clear,
+  // so the first read of every pass lines up with the rise of tready. Close it from the reset pin and the
+  // unregistered BIST hold, so that it is already low in the first cycle of the registered reset or hold.
+  always_ff @(posedge clk) begin
+    if (flush | flush_next) begin
+      s_carrier_tready <= 1'b0;
+    end else begin
+      s_carrier_tready <= ~tail_valid_next & ~clearing & (interp_done | (~stopped_next & ~start_block_next));
     end
   end
 

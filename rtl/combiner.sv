@@ -7,6 +7,7 @@ module combiner
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_pin_n,
   input  logic               scan_en,
 
   input  logic               pass_start,
@@ -467,13 +468,20 @@ module combiner
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_cell_tvalid <= 1'b0;
       m_cell_tuser <= 1'b0;
       m_cell_tlast <= 1'b0;
     end else if (advance) begin
-      m_cell_tvalid <= load_output && !bist_hold;
       m_cell_tuser <= load_output && stage_token[6].first;
       m_cell_tlast <= load_output && stage_token[6].last;
+    end
+  end
+
+  // Withdraw the cell from the reset pin, so that tvalid is already low in the first cycle of the registered reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_pin_n) begin
+      m_cell_tvalid <= 1'b0;
+    end else if (advance) begin
+      m_cell_tvalid <= load_output && !bist_hold;
     end
   end
 

@@ -157,13 +157,16 @@ module crimper_sfc
 
   // BIST hold window
   logic bist_enable_delayed;
+  logic bist_hold_next;
   logic bist_hold;
 
   // Hold the functional ports from the first cycle of bist_en to two cycles after it falls. The macros switch one
   // cycle after bist_en, so the hold covers one cycle on each side of their BIST enable.
+  assign bist_hold_next = w_bist_en | bist_en | bist_enable_delayed;
+
   always_ff @(posedge core_clk) begin
     bist_enable_delayed <= bist_en;
-    bist_hold <= w_bist_en | bist_en | bist_enable_delayed;
+    bist_hold <= bist_hold_next;
   end
 
   // Configuration and status
@@ -222,7 +225,6 @@ module crimper_sfc
   logic [11:0]    cell_i;
   logic [11:0]    cell_q;
   logic [15:0]    cell_w;
-  logic           combiner_tvalid;
   logic [8:0]     pass_index;
 
   // Memory requesters
@@ -274,6 +276,7 @@ module crimper_sfc
   axil_chain u_axil_chain (
     .clk              (axil_clk),
     .rst_n            (axil_rst_n),
+    .rst_pin_n        (s_axil_aresetn),
     .scan_en          (scan_en),
     .inst_id          (inst_id),
     .s_axil_awaddr    (s_axil_awaddr),
@@ -357,6 +360,7 @@ module crimper_sfc
   carrier_in u_carrier_in (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .rst_pin_n          (w_core_rst_n),
     .scan_en            (scan_en),
     .s_carrier_tdata    (s_carrier_tdata),
     .s_carrier_tuser    (s_carrier_tuser),
@@ -364,6 +368,7 @@ module crimper_sfc
     .s_carrier_tready   (s_carrier_tready),
     .config_csr         (config_csr),
     .bist_hold          (bist_hold),
+    .bist_hold_next     (bist_hold_next),
     .pilot_valid        (pilot_valid),
     .pilot_ready        (pilot_ready),
     .pilot_i            (pilot_i),
@@ -485,6 +490,7 @@ module crimper_sfc
   combiner u_combiner (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .rst_pin_n       (w_core_rst_n),
     .scan_en         (scan_en),
     .bist_hold       (bist_hold),
     .pass_start      (interp_done),
@@ -502,7 +508,7 @@ module crimper_sfc
     .m_cell_tdata    (m_cell_tdata),
     .m_cell_tuser    (m_cell_tuser),
     .m_cell_tlast    (m_cell_tlast),
-    .m_cell_tvalid   (combiner_tvalid),
+    .m_cell_tvalid   (m_cell_tvalid),
     .m_cell_tready   (m_cell_tready),
     .pass_active     (pass_active),
     .pass_done       (pass_done),
@@ -522,8 +528,6 @@ module crimper_sfc
     end
   end
 
-  // Offer no cell while the core is in reset
-  assign m_cell_tvalid = combiner_tvalid & core_rst_n;
   assign cell_accepted = m_cell_tvalid & m_cell_tready;
 
   // SRAM test

@@ -104,14 +104,16 @@ module fourstate_tb;
     .e_bist_fail      (1'b0)
   );
 
-  // Control outputs, one bit each
-  localparam int WATCHED = 34;
+  // Control outputs, one bit each.
+  // e_scan_out is left out: in functional mode it repeats the last flop of a
+  // chain, which has no reset, and the interface gives it no meaning there.
+  localparam int WATCHED = 26;
   wire [WATCHED-1:0] watched = {
     s_carrier_tready, m_cell_tvalid, m_cell_tuser, m_cell_tlast,
     s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rresp,
     m_axil_aresetn, m_axil_awvalid, m_axil_wvalid, m_axil_bready, m_axil_arvalid, m_axil_rready,
     w_bist_done, w_bist_fail,
-    e_core_rst_n, e_scan_en, e_test_mode, e_bist_en, e_bist_start, e_scan_out
+    e_core_rst_n, e_scan_en, e_test_mode, e_bist_en, e_bist_start
   };
   string names [WATCHED] = '{
     "s_carrier_tready", "m_cell_tvalid", "m_cell_tuser", "m_cell_tlast",
@@ -119,9 +121,7 @@ module fourstate_tb;
     "s_axil_rvalid", "s_axil_rresp[1]", "s_axil_rresp[0]",
     "m_axil_aresetn", "m_axil_awvalid", "m_axil_wvalid", "m_axil_bready", "m_axil_arvalid", "m_axil_rready",
     "w_bist_done", "w_bist_fail",
-    "e_core_rst_n", "e_scan_en", "e_test_mode", "e_bist_en", "e_bist_start",
-    "e_scan_out[7]", "e_scan_out[6]", "e_scan_out[5]", "e_scan_out[4]",
-    "e_scan_out[3]", "e_scan_out[2]", "e_scan_out[1]", "e_scan_out[0]"
+    "e_core_rst_n", "e_scan_en", "e_test_mode", "e_bist_en", "e_bist_start"
   };
 
   // Reset that the fault run drives unknown
