@@ -22,7 +22,7 @@ model-test:
 
 # Run the bench, coverage and the mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Judge the constraints and taps on the placed database
 early: flow-place

@@ -76,7 +76,7 @@ The project needs these tools on the path, as installed on the build machine:
 |---|---|
 | `bash .ci/run` | CI: installs pytest and runs `make ci` |
 | `make ci` | model tests, bench with coverage and mutants, flow through placement with its checks, early sign-off |
-| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants,goals` |
 | `make flow-place`, `make flow-cts`, `make flow-final` | the flow to placement, clock tree or GDS, rerunning only stages whose inputs changed in content |
 | `make signoff` | the flow to GDS, the full sign-off run, the views and the project's own checks |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC in `build/views/` |
