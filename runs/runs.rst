@@ -55,6 +55,15 @@ use placement parasitics, so they are estimates.
      - not routed
      - not routed
      - 741 hold buffers added
+   * - R05
+     - 6 multipliers, registered outputs
+     - detailed placement (CI, 4 threads)
+     - -0.064
+     - -0.20
+     - not repaired
+     - not routed
+     - not routed
+     - 55,157 cells, 54.3% of the core
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
-``r04_clock_tree.rst``.
+``r04_clock_tree.rst``, ``r05_six_multipliers.rst``.
