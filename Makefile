@@ -46,3 +46,8 @@ signoff: flow-final
 	$(MAKE) views signoff-scripts scan-test fourstate-test
 	python3 -c "import json,sys; v=json.load(open('build/signoff/crimper_sfc/report.json'))['verdict']; print('signoff:', v); sys.exit(v not in ('PASS','OPEN'))"
 
+
+# Feed points for the IR check where the chip's TopMetal2 straps cross the supply pins
+power-sources: flow-final
+	POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_OUT=signoff/power_sources.toml \
+	  openroad -exit -no_splash scripts/power_sources.tcl

@@ -166,7 +166,14 @@ stripes with horizontal TopMetal2 straps over the row.
    * - Item
      - Value
    * - TopMetal2 strap pitch assumed by the macro's IR-drop analysis
-     - not yet available (it comes from the routed macro's IR-drop run)
+     - 150 µm or less, one VDD and one VSS strap in each pitch
+   * - strap centres assumed for the feed points
+     - VDD at y = 37.5 µm + n × 150 µm and VSS at y = 112.5 µm + n × 150 µm
+       from the die's south edge
+   * - feed points
+     - 484 per net, at every crossing of a strap centre and a stripe
+       (``signoff/power_sources.toml``, written by
+       ``scripts/power_sources.tcl`` from the routed database)
 
 Where two of your TopMetal2 lines wider than 5 µm run side by side for more
 than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.

@@ -539,6 +539,10 @@ Each must be held low for at least four cycles of its own clock. Each
 instance registers it once, so instance n is in reset from n + 1 clocks
 after the pin until n + 1 clocks after its release.
 
+The table holds from the third clock of a reset that follows power-up. Until
+the first clock edge the registered scan enable and test mode keep their
+power-up values, so the scan flops can load chain data at that edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24

@@ -1,4 +1,4 @@
-include = "signoff/crimper_sfc.limits.toml"
+include = ["signoff/crimper_sfc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -25,14 +25,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
-hold = { w_scan_en = 0, w_test_mode = 0 }
+hold = { w_scan_en = 0, w_test_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "u_scan_end*/D" = 0 }
 ports = ["w_scan_in*", "e_scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-[power]
-mode = "func"
-workload = "test=workload"
+reason = "scan flops and chains are inserted after the floorplan; their scan enable is the registered copy of w_scan_en, held at 0 on the flops as in functional mode"
 
 # The combiner's latency assertion must stop the bench when its bound is cut
 [[fault]]

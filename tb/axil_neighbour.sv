@@ -53,6 +53,10 @@ module axil_neighbour (
 
   logic [31:0] store [int];
 
+  // Judge nothing until the forwarded reset has been seen low once, since the
+  // netlist can start from any state
+  bit armed = 0;
+
   bit aw_held, w_held, ar_held;
   logic [11:0] write_address;
   logic [11:0] read_address;
@@ -78,7 +82,9 @@ module axil_neighbour (
   endtask
 
   always @(posedge axil_clk) begin
-    if (aresetn !== 1'b1) begin
+    if (aresetn === 1'b0)
+      armed = 1;
+    if (aresetn !== 1'b1 || !armed) begin
       awready <= 1'b0;
       wready <= 1'b0;
       arready <= 1'b0;

@@ -69,8 +69,10 @@ module port_monitor (
   bit previous_cell_pending = 0;
 
   // Cycles left in which scan data may still sit in the flops
-  int core_shift_left = 0;
-  int axil_shift_left = 0;
+  // At power-up the registered scan enable holds its start value until the
+  // first clock, so the ports are judged from the third clock as after shift
+  int core_shift_left = 2;
+  int axil_shift_left = 2;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL port monitor (cycle %0d): %s", core_cycle, reason);
