@@ -11,7 +11,7 @@ STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_MACROS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 # Sources
-export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/crimper_pkg.sv \
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/crimper_pkg.sv \
   $(filter-out %/crimper_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
@@ -32,6 +32,7 @@ export LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONA
 
 # Synthesis
 export ABC_AREA = 1
+export SYNTH_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 11428
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
@@ -68,14 +69,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
 
-# Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Clock tree and routing settings stand apart, so that changing them keeps
+# the earlier stages
+include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk

@@ -16,8 +16,8 @@ INPUTS = {
                   "flow/pins.tcl", "flow/regions.tcl", "flow/macros.tcl", "flow/read_registers.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
                   "flow/fastroute.tcl"],
     "place": ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl"],
-    "cts": ["flow/post_cts.tcl"],
-    "route": [],
+    "cts": ["flow/cts.mk", "flow/cts*.tcl", "flow/post_cts.tcl", "flow/pre_cts.tcl"],
+    "route": ["flow/route.mk", "flow/*global_route.tcl", "flow/*detail_route.tcl"],
     "final": [],
 }
 

@@ -1,0 +1,48 @@
+# Before the clock tree
+
+set block [ord::get_db_block]
+
+# Estimate trunk nets on Metal4 and Metal5
+# The global router keeps the non-leaf clock nets on Metal4 to TopMetal1
+# (flow/pre_global_route.tcl), so the tree is sized for the Metal4 and Metal5
+# values instead of the platform's default clock wire, which has three to four
+# times their resistance. Vertical runs take the Metal4 value, because the grid
+# stripes leave few TopMetal1 columns free.
+set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 8.57431E-05 \
+  -v_resistance 6.31424E-04 -v_capacitance 1.66454E-04
+
+# Buffer each clock right at its pin
+# The sign-off constraints drive the clock pins with sg13g2_buf_4. Without a
+# buffer at the pin, that driver would see the whole root wire. The tree
+# builder skips a net that holds a buffer added by timing repair (CTS-0105), so
+# the new buffer is marked as part of the netlist.
+set microns [$block getDbUnitsPerMicron]
+set y [expr {[[$block getCoreArea] yMin] / double($microns) + 2.0}]
+foreach clock [all_clocks] {
+  set port [get_full_name [get_property $clock sources]]
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {0.5 * ([$pin_box xMin] + [$pin_box xMax]) / $microns}]
+  insert_buffer -net $port -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_tree
+  foreach inst [$block getInsts] {
+    if {[string match ${port}_pin_buffer* [$inst getName]]} { $inst setSourceType NETLIST }
+  }
+  puts "pre_cts: sg13g2_buf_8 at ($x, $y) on $port"
+}
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give them a macro tree of their own, clocked later
+# than the read-data registers. flow/post_cts.tcl hangs them on the register
+# tree next to their pin edge instead.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::sram_clock_pins [list [$inst getName] $name [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"

@@ -1,0 +1,39 @@
+# Before global routing
+
+set block [ord::get_db_block]
+
+# Keep the clock trunk on the upper layers
+# The router applies this range to non-leaf clock nets only, which are the nets
+# that flow/pre_cts.tcl sized for these layers. Leaf nets stay on the signal
+# layers. Metal4 is needed for the vertical runs, because the TopMetal1 grid
+# stripes close whole columns of routing cells to a trunk held to TopMetal1.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-TopMetal1
+
+# Derate the lower layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Put a diode beside the first gate of every input
+# The chip's own wire reaches these pins from outside, where this block's
+# antenna check cannot see it.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [odb::dbInst_create $block $diode input_diode_$added]
+    lassign [[$iterm getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr added
+  }
+}
+puts "pre_global_route: $added input diodes"
+detailed_placement
+global_connect
