@@ -46,7 +46,9 @@ export SYNTH_KEEP_MODULES = $(foreach unit,$(SYNTH_UNITS),$(unit)$$crimper_sfc.u
 # Floorplan
 # The outline follows flow/floorplan.py. FLOORPLAN_CELL_AREA fixes the standard-cell
 # area it sizes for; left empty, the synthesized area is measured instead.
-export FLOORPLAN_CELL_AREA ?=
+# Frozen at RTL freeze: the synthesized 601,136 um2 and 4,225 flops of the
+# frozen RTL, grown for scan and repair, give this area and the outline.
+export FLOORPLAN_CELL_AREA ?= 784123
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl

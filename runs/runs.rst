@@ -64,6 +64,28 @@ use placement parasitics, so they are estimates.
      - not routed
      - not routed
      - 55,157 cells, 54.3% of the core
+   * - R06
+     - 6 multipliers, Booth
+     - GDS (variant run3)
+     - +0.368
+     - 0
+     - -0.123 (fast)
+     - 0
+     - 0
+     - 57,469 cells, 55.7% of the core
+   * - R07
+     - 6 multipliers, Booth
+     - GDS (base)
+     - +0.199
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 60,965 cells, 56.8% of the core
+
+R06 and R07 figures are from the routed database, extracted with the kit's
+rules and scaled to the corners as sign-off does; the sign-off run on R07 is
+in ``r07_signoff.rst``.
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
-``r04_clock_tree.rst``, ``r05_six_multipliers.rst``.
+``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``, ``r07_signoff.rst``.

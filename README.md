@@ -8,35 +8,54 @@ combines every Alamouti pair into two cells with a channel-power weight for the
 demapper. It is hardened as an IHP SG13G2 macro with an 87.5 MHz core clock and
 five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 
-![Placed layout, run R03](runs/images/r03_place.png)
+![Routed layout, run R07](runs/images/r07_final.png)
 
-The picture is the placement of run R03: the four 2048-word banks in two
+The picture is the routed layout of run R07: the four 2048-word banks in two
 columns facing the central band that holds the combiner, the pilot history in
-the south-east corner, and the front end in the east part.
+the south-east corner, and the front end in the east part. The die is
+3333.96 x 1666.98 um.
 
-**The design is not signed off.** It has been placed and its clock tree built;
-routing, the GDS and the full sign-off run are open (see Status).
+**The design is not signed off.** Run R07 is routed to GDS and the sign-off
+command has run every check on it, in groups. Electrical limits, clock-pin
+slew at the typical corner, clock skew and the Liberty arc bound are missed;
+each stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`) and,
-for the bench, from `make function` on the RTL of the commit that carries this
-README.
+Sign-off figures come from `signoff run` on run R07 (records in `runs/`),
+bench figures from `make function`. The RTL, flow and scripts are those of the
+commit that carries this README; R07 was built from the same RTL and flow
+files.
 
-| Target | Specification | Measured | Run | Status |
+| Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 11.428 ns, setup uncertainty 340 ps, 5% derate | WNS +0.043 ns after the clock tree (12 multipliers) | R04 | met at the clock tree, not routed |
-| Placement timing | worst slack no lower than -0.57 ns | -0.068 ns | R03 | met |
-| Hold, fast corner | uncertainty 50 ps | +0.080 ns after the clock tree | R04 | met at the clock tree |
-| Insertion delay, every sink | at most 2.7 ns | core_clk 3.29 ns, axil_clk 1.95 ns | R04 | missed |
-| Clock skew, every sink | at most 0.6 ns | core_clk 0.65 ns, axil_clk 0.55 ns | R04 | missed on core_clk |
+| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.242 ns | sign-off, R07 | met |
+| Hold, every mode and corner | 50 ps uncertainty | worst slack +0.131 ns | sign-off, R07 | met |
+| Insertion delay, every sink | at most 2.7 ns | core_clk 2.59 ns, axil_clk 2.46 ns | `scripts/clock_tree.py`, R07 | met |
+| Clock skew, every sink | at most 0.6 ns | core_clk 1.75 ns, axil_clk 0.70 ns | `scripts/clock_tree.py`, R07 | missed |
+| Slew, capacitance, fanout | Liberty and SDC limits | 118 pins over capacitance, 65 over slew at slow | sign-off, R07 | missed |
+| Clock-pin slew, typical | at most 150 ps | 155.7 ps at 6 pins | sign-off, R07 | missed |
+| Static IR drop | at most 3% per rail | 0.04% (0.50 mV) from the TopMetal2 strap crossings | sign-off, R07 | met |
+| Boundary arcs in the Liberty views | within 3% of the period | 12 of 656 input setup arcs outside at slow, 1 at typical | `scripts/check_liberty.py`, R07 | missed |
+| Four abutted instances | every crossing met | worst setup +5.36 ns, worst hold +0.76 ns | `scripts/abutment.py`, R07 views | met |
+| West and east twins | same offset, layer, shape | 128 of 128 pairs | `scripts/check_twins.py` | met |
+| Outline | 2:1 at 56% utilization | 2.0000:1, 56.8% | `scripts/check_outline.py`, R07 | met |
+| TopMetal2 | nothing drawn | no shape | `scripts/check_topmetal2.py` | met |
 | Cell latency | at most 9 cycles | 8 | bench, every run | met |
-| Throughput ratio | at most 1.02 | 1.0006 (13,463 cycles for 6,728 cells, 6 multipliers) | bench `test=workload` | met |
-| Cells | about 31,000 (bar 62,000) | 55,797 at 6 multipliers | R01 | above the estimate |
-| Outline | 2:1 rectangle at 56% utilization | 3439.80 x 1719.90 um die, 54.6% | R03 | met at placement, not frozen |
-| Static IR drop | at most 3% per rail | not measured | | open |
+| Throughput ratio | at most 1.02 | 1.0005 (13,463 cycles for 6,728 cells) | bench `test=workload` | met |
+| Cells | about 31,000 (bar 62,000) | 45,747 after synthesis, 60,965 placed with repair and clock buffers | R07 | above the estimate |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | `make function` | met |
 | Coverage | 90% of lines and branches | passed | `make function` | met |
+
+## RTL freeze
+
+The RTL is frozen at the commit that carries this README. The outline is
+fixed from the frozen RTL's measured area (601,136 um2 of cells and 4,225
+flops after synthesis, grown for scan and repair to 0.784 mm2, with 2.230 mm2
+of SRAM at 56%): die 3333.96 x 1666.98 um, core 3310.56 x 1644.30 um. The
+routed run R07 is placed on that outline at 56.8% utilization.
+`FLOORPLAN_CELL_AREA` in `flow/config.mk` holds it. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Status
 
@@ -47,18 +66,27 @@ Closed:
   (`doc/integration.rst`).
 - Bit-exact reference model and its vectors (`model/`, `tests/cases/`).
 - RTL of every unit at full size, with `crimper_pkg::MULTIPLIERS = 6`.
-- Self-checking testbench: 11 runs, bit-exact against the model, in about 9 s.
-- Constraints for `func` and `shift`, the flow through the clock tree, the
-  floorplan check, the scan shift and four-state simulations.
+- Self-checking testbench: 11 runs, bit-exact against the model, in about 10 s.
+- Constraints for `func` and `shift`, and the flow to GDS.
+- Sign-off on R07, passed: lock, design, bench, coverage, mutants, gatesim,
+  size, equiv, structure, crossings, placement, macros, grid, routing,
+  antenna, power, ir, corners, parasitics, slack, constrained, exceptions,
+  sdc, goals, faults.
+- Scan shift and capture through every chain of two abutted instances, and
+  the four-state simulation, on the R07 netlist.
 
 Open:
 
-- Routing, fill, GDS and the full `signoff run` in both modes.
-- The core_clk tree misses the insertion and skew targets.
-- The cell count is 1.8 times the planned 31,000.
-- Hand-off views and the project's own checks have run only as trials on the
-  placed database.
-- RTL freeze and the frozen outline.
+- `electrical`, `clocks` and `record` of the sign-off command, and the
+  project's clock-skew and Liberty-arc checks, as `signoff/pending` lists.
+  These are the next work: repair with capacitance and slew margins, an ECO
+  on the routed database, and the read-data clock gates placed at their
+  registers.
+- `drc`, `lvs` and `rtl` were still running on R07 when this README was
+  written; their results are in `runs/r07_signoff.rst`.
+- The sign-off has run as separate groups (`--only`), not as one
+  `make signoff` from a clean checkout.
+- The cell count is 1.5 times the planned 31,000 after synthesis.
 
 ## Tools
 
