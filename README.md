@@ -77,7 +77,7 @@ Closed:
 
 Open:
 
-- `electrical`, `clocks` and `record` of the sign-off command, and the
+- `electrical` and `clocks` of the sign-off command, and the
   project's clock-skew and Liberty-arc checks, as `signoff/pending` lists.
   These are the next work: repair with capacitance and slew margins, an ECO
   on the routed database, and the read-data clock gates placed at their
