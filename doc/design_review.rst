@@ -92,10 +92,9 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - The history is cleared (1,024 cycles, carrier port not ready) at
        those events, and the first symbol after a clear takes zero rotation.
      - ``test=config`` (case ``pattern_change``), ``test=resets``, model
-       check ``test_pattern_change_clears_history``, and
-       ``tests/fourstate/run_fourstate.py`` on the placed netlist. The gate
-       simulation of the sign-off command from random and all-ones starts
-       has not run yet.
+       check ``test_pattern_change_clears_history``,
+       ``tests/fourstate/run_fourstate.py`` on the routed netlist, and the
+       sign-off gate simulation from random and all-ones starts (run R07).
    * - DR-8
      - One configuration copy, taken at each start of symbol, served the
        pass of symbol N and the input of N + 1, so a write at N + 1's start
@@ -148,8 +147,8 @@ stream are in ``tests/cases/``. Model checks are the tests in
        neighbour's budget: 7.088 ns on the core clock and 14.516 ns on the
        AXI clock in ``func``, 45.66 and 41.66 ns in ``shift``.
      - Sign-off port budgets, and ``scripts/abutment.py`` on four instances
-       from the Liberty views (so far only on views from the placed
-       database).
+       from the Liberty views of run R07 (every crossing met, worst hold
+       +0.76 ns).
    * - DR-14
      - Scan enable and test mode crossed the macro without a register,
        against the rule of one register stage per instance.
@@ -185,8 +184,9 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - Those figures leave out the SRAM clock pins. The project's own script
        measures insertion and skew over every sink at the slow corner, and
        ``make signoff`` fails over 2.7 ns or 0.6 ns.
-     - ``scripts/clock_tree.py`` in ``make signoff``. On the first tree
-       (run R04) core_clk missed both bars.
+     - ``scripts/clock_tree.py`` in ``make signoff``. On run R07 insertion
+       meets 2.7 ns (core_clk 2.59 ns) and skew misses 0.6 ns (core_clk
+       1.75 ns over every sink), so the item stands open.
    * - DR-19
      - The ceiling of 62,000 cells was read as too loose.
      - none
