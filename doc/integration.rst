@@ -10,8 +10,7 @@ instance's carrier port is on its south edge and its cell port on its north
 edge, and those connect to the FFT and the demapper of its channel.
 
 Instance n (0 at the west end) is at x = n × die width. The die is
-3,281.04 × 1,640.52 µm at the planning estimate, and the hand-off LEF gives
-the frozen size.
+3,333.96 × 1,666.98 µm, frozen at RTL freeze, as the hand-off LEF gives.
 
 
 Straps and end connections
@@ -76,7 +75,7 @@ Clocks
 
 ``core_clk`` and ``axil_clk`` enter on the south edge of every instance, just
 east of symbol bank 1's halo (x = 1,720.32 and 1,740.48 µm from the
-instance's west edge at the estimate). Drive ``axil_clk`` from ``core_clk``
+instance's west edge). Drive ``axil_clk`` from ``core_clk``
 divided by two, with its rising edges on every second rising core edge,
 because the macro times the paths between the two clocks as synchronous and
 has no synchronizer. In scan shift both clocks run at 20 MHz in phase, with
@@ -221,11 +220,11 @@ carrier port, followed by ``inst_id``, west to east along the south edge.
    * - Edge
      - Pins
      - Layer
-     - Range at the estimate
+     - Range at the frozen outline
    * - West, east
      - ``s_axil_*`` and ``w_*``, twins ``m_axil_*`` and ``e_*`` (128 pairs)
      - Metal3
-     - y = 713.58 to 926.94 µm at 1.68 µm pitch
+     - y = 700.14 to 966.84 µm at 2.10 µm pitch
    * - North
      - ``m_cell_*`` (44)
      - Metal2
@@ -233,7 +232,7 @@ carrier port, followed by ``inst_id``, west to east along the south edge.
    * - South
      - ``s_carrier_*``, ``inst_id`` (30)
      - Metal2
-     - x = 1,796.64 to 2,409.12 µm
+     - x = 1,795.20 to 2,463.36 µm
    * - South
      - ``core_clk``, ``axil_clk``
      - Metal2

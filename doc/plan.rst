@@ -982,29 +982,32 @@ Floorplan
 The outline is a rectangle twice as wide as it is tall, at 56% utilization
 of standard cells and SRAMs together. The SRAM area is fixed by the kit:
 four 2048-word macros of 784.48 × 626.7 µm and one 1024-word macro of
-784.48 × 336.46 µm, 2.230 mm² in all. The planning estimate of the standard
-cells after scan and repair is 0.700 mm², and the outline is fixed at RTL
-freeze from the measured area by ``flow/floorplan.py``. The figures below are
-derived from the estimate.
+784.48 × 336.46 µm, 2.230 mm² in all. The outline is fixed at RTL freeze by
+``flow/floorplan.py`` from the frozen RTL's synthesized area (601,136 µm² and
+4,225 flops), grown by 15 µm² a flop for scan and by 18% for repair and the
+clock tree, which gives 0.784 mm² (``FLOORPLAN_CELL_AREA`` in
+``flow/config.mk``).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
-     - Derivation at 0.700 mm²
+     - Derivation at 0.784 mm²
    * - Core area needed
-     - (0.700 + 2.230) / 0.56 = 5.232 mm²
+     - (0.784 + 2.230) / 0.56 = 5.382 mm²
    * - Core height
-     - √(5.232 / 2) = 1,617.4 µm, rounded up to 428 rows of 3.78 µm,
-       1,617.84 µm
+     - √(5.382 / 2) = 1,640.4 µm, rounded up to 435 rows of 3.78 µm,
+       1,644.30 µm
    * - Die
-     - core height plus two 11.34 µm margins, 1,640.52 µm high and
-       3,281.04 µm wide
+     - core height plus two 11.34 µm margins, 1,666.98 µm high and
+       3,333.96 µm wide
    * - Core width
-     - die width less two 11.52 µm margins, 3,258.00 µm
-   * - Utilization
-     - 2.930 / 5.271 mm² = 55.6%
+     - die width less two 11.70 µm margins, 3,310.56 µm
+   * - Planned utilization
+     - 3.014 / 5.444 mm² = 55.4%
+   * - Measured utilization, run R07
+     - 56.8%, with 0.862 mm² of cells after repair
 
 Central band
 ~~~~~~~~~~~~
@@ -1015,18 +1018,17 @@ south edge, with their pin edges facing a central band. Each macro has a
 40 µm halo. The band is the core height less two macro heights and two
 halos:
 
-   band = 1,617.84 − 2 × 626.7 − 2 × 40 = 1,617.84 − 1,333.4 = 284.44 µm
+   band = 1,644.30 − 2 × 626.7 − 2 × 40 = 1,644.30 − 1,333.4 = 310.90 µm
 
-It spans y = 678.04 to 962.48 µm in die coordinates. The band narrows by
-about 28 µm for every 0.1 mm² of cell area below the estimate (265.5 µm at
-0.620 mm² with the same rounding), so the floorplan script derives it from
-the outline, reports the placement density of ``combiner`` there, and fails
-below 100 µm.
+It spans y = 678.04 to 988.94 µm in die coordinates. The band narrows by
+about 28 µm for every 0.1 mm² of cell area less, so the floorplan script
+derives it from the outline, reports the placement density of ``combiner``
+there, and fails below 100 µm.
 
 ``combiner`` and the read-data registers sit in the band, so no read bus runs
 more than about 900 µm.
 
-.. list-table:: Macro placement at the estimate (lower-left corner, die coordinates)
+.. list-table:: Macro placement at the frozen outline (lower-left corner, die coordinates)
    :header-rows: 1
 
    * - Instance
@@ -1036,12 +1038,12 @@ more than about 900 µm.
      - Pin edge
    * - ``u_channel_bank0``
      - 11.52
-     - 1,002.48
+     - 1,028.94
      - R0
      - south
    * - ``u_channel_bank1``
      - 876.00
-     - 1,002.48
+     - 1,028.94
      - R0
      - south
    * - ``u_symbol_bank0``
@@ -1055,7 +1057,7 @@ more than about 900 µm.
      - MX
      - north
    * - ``u_pilot_history``
-     - 2,485.04
+     - 2,537.60
      - 11.34
      - MX
      - north
@@ -1082,7 +1084,7 @@ Pins
    * - South
      - ``s_carrier_*``, ``inst_id``
      - Metal2, between the west part and the pilot history's halo
-       (x = 1,796.6 to 2,409.1 µm at the estimate)
+       (x = 1,795.20 to 2,463.36 µm at the frozen outline)
    * - South
      - ``core_clk``, ``axil_clk``
      - Metal2, just east of symbol bank 1's halo (x = 1,720.32 and
@@ -1108,8 +1110,7 @@ Power grid
 The standard-cell rows have Metal1 rails, which connect straight up to
 vertical TopMetal1 stripes. The TopMetal1 stripes are the block's supply
 pins, 4.0 µm wide, with VDD and VSS alternating at 37.8 µm, which is a pitch
-of 75.6 µm (ten rail pairs) per net and 43 pairs across the core at the
-estimate. The chip joins them from TopMetal2, and nothing is drawn on
+of 75.6 µm (ten rail pairs) per net and 44 pairs across the core. The chip joins them from TopMetal2, and nothing is drawn on
 TopMetal2 in the block.
 
 The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4, and
