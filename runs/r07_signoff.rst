@@ -42,7 +42,10 @@ checkout.
    * - rtl
      - FAIL, 5 of 6
      - 620 registers of the pilot unit's boost pipeline reported different
-   * - drc, lvs
+   * - lvs
+     - PASS, 11 of 11
+     - every pin and port on its database net
+   * - drc
      - see below
      -
 

@@ -71,7 +71,7 @@ Closed:
 - Sign-off on R07, passed: lock, design, bench, coverage, mutants, gatesim,
   size, equiv, structure, crossings, placement, macros, grid, routing,
   antenna, power, ir, corners, parasitics, slack, constrained, exceptions,
-  sdc, goals, faults.
+  sdc, lvs, goals, faults, record.
 - Scan shift and capture through every chain of two abutted instances, and
   the four-state simulation, on the R07 netlist.
 
@@ -82,8 +82,8 @@ Open:
   These are the next work: repair with capacitance and slew margins, an ECO
   on the routed database, and the read-data clock gates placed at their
   registers.
-- `drc`, `lvs` and `rtl` were still running on R07 when this README was
-  written; their results are in `runs/r07_signoff.rst`.
+- `rtl`, as `signoff/pending` lists. `lvs` passes on R07; `drc` is recorded
+  in `runs/r07_signoff.rst`.
 - The sign-off has run as separate groups (`--only`), not as one
   `make signoff` from a clean checkout.
 - The cell count is 1.5 times the planned 31,000 after synthesis.
