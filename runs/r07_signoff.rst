@@ -7,7 +7,10 @@ separate groups, each with its own output folder: timing, layout, decks,
 gatesim, and size, structure, crossings, equiv and rtl. The function and
 project checks ran with ``make function`` and the fault and goal runs. This is
 every check of the command, but not one ``make signoff`` from a clean
-checkout.
+checkout. The main DRC rules ran in a run of their own with the kit's extra
+rules switched off, as a release runs a design of over 10,000 cells, because
+the extra rules take over an hour on this die; the run with them was still
+going when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +48,12 @@ checkout.
    * - lvs
      - PASS, 11 of 11
      - every pin and port on its database net
-   * - drc
-     - see below
-     -
+   * - drc, main rules
+     - PASS, 3 of 3
+     - no marker (SRAMs as the kit's black boxes, density not checked)
+   * - drc, extra rules
+     - not finished
+     - two of six rule groups ended with no marker
 
 Lines from the reports::
 

@@ -82,8 +82,8 @@ Open:
   These are the next work: repair with capacitance and slew margins, an ECO
   on the routed database, and the read-data clock gates placed at their
   registers.
-- `rtl`, as `signoff/pending` lists. `lvs` passes on R07; `drc` is recorded
-  in `runs/r07_signoff.rst`.
+- `rtl`, and the DRC extra rules, which had not finished, as `signoff/pending`
+  lists. `lvs` and the main DRC rules pass on R07.
 - The sign-off has run as separate groups (`--only`), not as one
   `make signoff` from a clean checkout.
 - The cell count is 1.5 times the planned 31,000 after synthesis.
