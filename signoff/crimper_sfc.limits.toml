@@ -110,3 +110,8 @@ min = 6000
 [[goal]]
 figure = "bench_max_cell_latency"
 max = 9
+
+# Outline fixed at RTL freeze: 3333.96 x 1666.98 um, twice as wide as tall, at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5557650
