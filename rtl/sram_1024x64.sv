@@ -23,7 +23,8 @@ module sram_1024x64 (
 
   logic [63:0] dout;
   logic        read_pending;
-  logic        read_clk;
+  logic        read_clk_low;
+  logic        read_clk_high;
 
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -50,16 +51,30 @@ module sram_1024x64 (
     read_pending <= bist_en ? (bist_men & bist_ren) : (men & ren);
   end
 
-  clock_gate u_read_gate (
+  // Gate each half of the read data on its own
+  // Each gate and its 32 registers cover half of the pin edge, so the clock
+  // tree builds and balances each subtree beside its registers.
+  clock_gate u_read_gate_low (
     .clk         (clk),
     .enable      (read_pending),
     .test_enable (test_enable),
-    .gated_clk   (read_clk)
+    .gated_clk   (read_clk_low)
+  );
+
+  clock_gate u_read_gate_high (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk_high)
   );
 
   // Capture the macro output at the edge after the access
-  always_ff @(posedge read_clk) begin
-    rdata <= dout;
+  always_ff @(posedge read_clk_low) begin
+    rdata[31:0] <= dout[31:0];
+  end
+
+  always_ff @(posedge read_clk_high) begin
+    rdata[63:32] <= dout[63:32];
   end
 
 endmodule
