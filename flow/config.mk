@@ -32,7 +32,10 @@ export LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONA
 
 # Synthesis
 export ABC_AREA = 1
-export SYNTH_ARGS = -booth
+# Keep every register as the RTL codes it. Without -nofsm, FSM extraction
+# recoded the pilot unit's 2-bit gain register into three bits, and the
+# register-level comparison against the RTL failed on its whole pipeline.
+export SYNTH_ARGS = -booth -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 11428
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
@@ -69,7 +72,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+
+# Repair slew and capacitance with margin
+# Sign-off reads 1.12 times the nominal capacitance at the slow corner, and
+# the antenna diodes that routing adds come on top of the estimate.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
