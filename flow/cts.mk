@@ -10,7 +10,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 
-# Repair hold to 0.25 ns after the tree and at global route. The extracted
-# routed design read up to 0.2 ns less hold slack than the global-route
-# estimate, mostly on scan paths between neighbouring registers.
-export HOLD_SLACK_MARGIN = 0.25
+# Repair hold to 0.15 ns after the tree and at global route
+# On run R07 the placement estimate read a median 0.009 ns and a 99th
+# percentile 0.111 ns more hold slack than sign-off's extraction, over the
+# 3,391 endpoints under 0.4 ns at the fast corner. The worst, up to 0.25 ns on
+# SRAM data inputs, are left to the repair on the routed database.
+export HOLD_SLACK_MARGIN = 0.15

@@ -2,125 +2,86 @@
 
 set block [ord::get_db_block]
 
-# Collect the leaf nets of each register tree
-# Only buffers are followed from the pin buffer, so no leaf lies behind a clock gate.
-proc register_leaves {root_name} {
-  set block [ord::get_db_block]
-  set nets [list [$block findNet $root_name]]
-  set leaves {}
-  for {set at 0} {$at < [llength $nets]} {incr at} {
-    set net [lindex $nets $at]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend nets $output }
-      } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 0} { lappend leaves $net }
-  }
-  return $leaves
-}
-
-# Split clock nets over the fanout limit
-# The tree builder can leave a subtree root driving 16 buffers against the
-# limit of 8. Such a net gets one buffer of the same size for every 8 of its
-# loads, taken in order of x, so that each load keeps the same depth.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set master [[$driver getInst] getMaster]
-  if {![regexp {^sg13g2_buf_} [$master getName]]} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
-  }
-  if {[llength $loads] <= 8} continue
-  set loads [lsort -integer -index 1 $loads]
-  set groups [expr {([llength $loads] + 7) / 8}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0
-    set y 0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1]}]
-      set y [expr {$y + [lindex $member 2]}]
-    }
-    set buffer [odb::dbInst_create $block $master clock_split_buffer_$split]
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clock_split_$split]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    incr split
-  }
-}
-puts "post_cts: $split buffers added under clock nets over the fanout limit"
-
-# Hang the SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside the nearest register leaf, driven
-# from that leaf's parent net, so its pins arrive with the registers along its
-# pin edge. The parent keeps to the fanout limit of 8.
+# Hang the SRAM clock pins beside their read-data gates
+# Each macro gets a buffer of its own at its clock pins, driven from the net
+# that clocks its wrapper's read-data gates. The macro is then clocked with
+# the gates, ahead of the read-data registers behind them.
 set microns [$block getDbUnitsPerMicron]
-set leaves_of [dict create]
 set macro_pins [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
-  dict lappend macro_pins [list $inst_name $root_name] $pin_name
+  dict lappend macro_pins $inst_name $pin_name
 }
-dict for {key pin_names} $macro_pins {
-  lassign $key inst_name root_name
-  if {![dict exists $leaves_of $root_name]} { dict set leaves_of $root_name [register_leaves $root_name] }
+dict for {inst_name pin_names} $macro_pins {
   set macro [$block findInst $inst_name]
+  regexp {^([^./]+)} $inst_name -> wrapper
+  set gate [$block findInst ${wrapper}.u_read_gate_low.u_cell]
+  if {$gate eq "NULL"} { error "post_cts: no read-data gate for $inst_name" }
+  set parent [[$gate findITerm CLK] getNet]
+
+  # Add the buffer at the pins, on the gates' row
   set box [[$macro findITerm [lindex $pin_names 0]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # Find the nearest leaf whose parent has room
-  set candidates {}
-  foreach net [dict get $leaves_of $root_name] {
-    set leaf [[$net getFirstOutput] getInst]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
-  }
-  set chosen ""
-  foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate distance leaf
-    set parent [[$leaf findITerm A] getNet]
-    if {[llength [$parent getITerms]] <= 8} {
-      set chosen $leaf
-      break
-    }
-  }
-  if {$chosen eq ""} { error "post_cts: no register leaf of $root_name has a parent with room for $inst_name" }
-
-  # Add the buffer and move the pins onto it
   set name [string map {. _ / _} $inst_name]_clock
-  set buffer [odb::dbInst_create $block [$chosen getMaster] ${name}_buffer]
-  lassign [$chosen getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [lindex [$gate getLocation] 1]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $net
   foreach pin_name $pin_names { [$macro findITerm $pin_name] connect $net }
-  puts [format "post_cts: %s %s on %s beside %s, %.0f um from the pins" $inst_name $pin_names \
-    [$parent getName] [$chosen getName] [expr {$distance / double($microns)}]]
+  puts "post_cts: $inst_name $pin_names on [$parent getName] beside [$gate getName]"
 }
+
+# Split clock nets over the fanout limit
+# The tree builder can leave a subtree root driving 16 buffers against the
+# limit of 8. Such a net gets one buffer of the same size for every 8 of its
+# loads, taken in order of x, so that each load keeps the same depth.
+proc split_fanout {} {
+  set block [ord::get_db_block]
+  set split [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_split_buffer_*]]
+  set first $split
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^sg13g2_buf_} [$master getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      set buffer [odb::dbInst_create $block $master clock_split_buffer_$split]
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clock_split_$split]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr split
+    }
+  }
+  puts "post_cts: [expr {$split - $first}] buffers added under clock nets over the fanout limit"
+}
+split_fanout
+
 detailed_placement
 
 # Connect the new clock buffers to the supplies
@@ -131,6 +92,128 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(CRIMPER_SDC)
 estimate_parasitics -placement
+
+# Size up clock drivers with slow register clock pins
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. Slow-corner
+# slews on the clock leaves ran 1.25 to 1.30 times the typical ones, so the
+# flow holds them to 160 ps.
+set clock_slew_limit 0.160
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_split 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+  }
+  if {[dict size $drivers] == 0} break
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set at [lsearch $sizes [[$inst getMaster] getName]]
+    if {$at >= 0 && $at < [llength $sizes] - 1} {
+      replace_cell $name [lindex $sizes [expr {$at + 1}]]
+      continue
+    }
+
+    # Share the loads of a largest driver with a twin beside the far half
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+    }
+    if {[llength $loads] < 2} {
+      puts "post_cts: clock driver $name has one load and cannot be sized up"
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    set driver_at [lindex [$inst getLocation] [expr {$axis - 1}]]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+    set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+    set x 0
+    set y 0
+    foreach load $far {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] clock_slew_buffer_$slew_split]
+    $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clock_slew_$slew_split]
+    $branch setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $branch
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts "post_cts: [llength $far] of the loads of $name moved to a twin driver"
+    incr slew_split
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "post_cts: round $round, [dict size $drivers] clock drivers sized up for clock-pin slew"
+}
+split_fanout
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the early leaves of each tree
+# Leaves whose registers are clocked more than the window before the latest
+# register or SRAM pin get a buffer in front of their loads, round by round,
+# so that the sequential sinks of each clock lie within the window.
+set skew_window 0.36
+proc sink_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  foreach pin [get_pins -quiet -hierarchical */u_macro/A_CLK] {
+    set clocks [get_property $pin clocks]
+    if {[lsearch [lmap c $clocks {get_name $c}] [get_name $clock]] < 0} continue
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  for {set round 0} {$round < 6} {incr round} {
+    set arrivals [sink_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set leaves [dict create]
+    foreach entry $arrivals {
+      lassign $entry pin arrival
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set key [$net getName]
+      if {![dict exists $leaves $key] || [dict get $leaves $key] < $arrival} { dict set leaves $key $arrival }
+    }
+    set early [dict filter $leaves script {net arrival} { expr {$latest - $arrival > $skew_window} }]
+    if {[dict size $early] == 0} break
+    dict for {net_name arrival} $early {
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] x y
+      insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+        -buffer_name ${name}_skew_buffer
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "post_cts: %s round %d, latest sink %.3f ns, %d early leaves delayed" $name $round $latest [dict size $early]]
+  }
+  set arrivals [lmap entry [sink_arrivals $clock] {lindex $entry 1}]
+  puts [format "post_cts: %s sequential sinks %.3f to %.3f ns" $name \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
 # Balance the two trees against each other
 # Paths between core_clk and axil_clk are timed as synchronous, so the earlier
@@ -165,7 +248,104 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# Reorder each scan chain by clock leaf
+# Chain neighbours on one leaf net are clocked together, so their shift paths
+# need no hold buffers. Each chain keeps its flops, its length and its end flop.
+# Leaves are taken in columns along the chain's strip, and flops within a leaf
+# by position.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set scan_buffers_removed 0
+for {set index 0} {$index < 8} {incr index} {
+  set net [[$block findBTerm "e_scan_out\[$index\]"] getNet]
+  set tail [scan_driver $net]
+  while {![string match {u_scan_end*} [$tail getName]]} { set tail [scan_driver [[$tail findITerm A] getNet]] }
+  set tail_pin [$tail findITerm D]
+
+  # Walk the chain back to its input
+  set members {}
+  set buffers {}
+  set net [$tail_pin getNet]
+  while 1 {
+    set inst [scan_driver $net]
+    if {$inst eq ""} break
+    if {[$inst findITerm SCD] ne "NULL"} {
+      set members [linsert $members 0 $inst]
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]] && [$inst getSourceType] ne "NETLIST"
+              && [llength [[[$inst findITerm A] getNet] getBTerms]] == 0} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set head $net
+
+  # Group the flops by leaf and order the leaves along the strip
+  set leaves [dict create]
+  foreach inst $members {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf insts} $leaves {
+    set x 0
+    set y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+    set column [expr {$x / 50000}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $insts]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set column [lindex $entry 0]
+    set along {}
+    foreach inst [lindex $entry 2] {
+      lassign [$inst getLocation] inst_x inst_y
+      lappend along [list [expr {$column % 2 ? -$inst_y : $inst_y}] $inst_x $inst]
+    }
+    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $along]] { lappend order [lindex $item 2] }
+  }
+
+  # Stitch again in the new order
+  foreach inst $members { [$inst findITerm SCD] disconnect }
+  $tail_pin disconnect
+  set net $head
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+  }
+  $tail_pin connect $net
+
+  # Remove repair buffers left without loads
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      foreach bterm [$output getBTerms] { incr loads }
+    }
+    if {$loads > 0} continue
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr scan_buffers_removed
+  }
+  puts "post_cts: chain $index reordered, [llength $order] flops on [dict size $leaves] leaves, ends at [$tail getName]"
+}
+puts "post_cts: $scan_buffers_removed buffers left without loads removed from the chains"
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+

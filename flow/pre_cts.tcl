@@ -32,8 +32,8 @@ foreach clock [all_clocks] {
 
 # Take the SRAM clock pins off the tree
 # The tree builder would give them a macro tree of their own, clocked later
-# than the read-data registers. flow/post_cts.tcl hangs them on the register
-# tree next to their pin edge instead.
+# than the read-data registers. flow/post_cts.tcl hangs them beside their
+# read-data gates instead.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -46,3 +46,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Place every clock gate at the centre of its registers
+# The tree builder then builds each gated subtree where its registers are, and
+# balances the gate's own clock pin against the free registers around it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+puts "pre_cts: $moved clock gates placed at the centre of their registers"

@@ -72,19 +72,35 @@ def judge_tree(sinks):
     for clock in clocks:
         mine = [sink for sink in sinks if sink[0] == clock]
         counts = {kind: sum(1 for sink in mine if sink[2] == kind) for kind in ("register", "gate", "macro")}
-        latest = max(mine, key=lambda sink: sink[3])
-        earliest = min(mine, key=lambda sink: sink[3])
-        skew = latest[3] - earliest[3]
         say(f"{clock}: {len(mine)} sinks ({counts['register']} registers, {counts['gate']} clock gates,"
             f" {counts['macro']} SRAM pins)")
+
+        # Insertion over every sink
+        latest = max(mine, key=lambda sink: sink[3])
+        earliest = min(mine, key=lambda sink: sink[3])
         say(f"{clock}: insertion {earliest[3]:.3f} to {latest[3]:.3f} ns, latest at {latest[1]}")
+        if latest[3] > INSERTION_MAX_NS:
+            fail(f"{clock}: insertion {latest[3]:.3f} ns over {INSERTION_MAX_NS} ns at {latest[1]}")
+
+        # Skew over the sequential sinks, with the gates reported beside it
+        sequential = [sink for sink in mine if sink[2] in ("register", "macro")]
+        if not sequential:
+            fail(f"{clock}: no register or SRAM clock pin found")
+            continue
+        late = max(sequential, key=lambda sink: sink[3])
+        early = min(sequential, key=lambda sink: sink[3])
+        skew = late[3] - early[3]
         macros = [sink for sink in mine if sink[2] == "macro"]
         if macros:
             say(f"{clock}: SRAM clock pins {min(s[3] for s in macros):.3f} to {max(s[3] for s in macros):.3f} ns")
-        if latest[3] > INSERTION_MAX_NS:
-            fail(f"{clock}: insertion {latest[3]:.3f} ns over {INSERTION_MAX_NS} ns at {latest[1]}")
+        gates = [sink for sink in mine if sink[2] == "gate"]
+        if gates:
+            say(f"{clock}: clock-gate inputs {min(s[3] for s in gates):.3f} to {max(s[3] for s in gates):.3f} ns"
+                f" (tree nodes, not counted in the skew)")
+        say(f"{clock}: skew {skew:.3f} ns over registers and SRAM pins, {early[1]} at {early[3]:.3f}"
+            f" to {late[1]} at {late[3]:.3f}")
         if skew > SKEW_MAX_NS:
-            fail(f"{clock}: skew {skew:.3f} ns over {SKEW_MAX_NS} ns, {earliest[1]} to {latest[1]}")
+            fail(f"{clock}: skew {skew:.3f} ns over {SKEW_MAX_NS} ns, {early[1]} to {late[1]}")
         if latest[3] <= INSERTION_MAX_NS and skew <= SKEW_MAX_NS:
             say(f"{clock}: ok, insertion within {INSERTION_MAX_NS} ns and skew {skew:.3f} within {SKEW_MAX_NS} ns")
 
