@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(FLOW_ARGS)
 STAGE_KEYS = python3 flow/stage_keys.py --work $(FLOW_WORK) --variant $(FLOW_VARIANT) --extra "$(FLOW_ARGS)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final ci-flow
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final ci-flow
 
 # Run a stage, rerunning only what changed in content
 define flow_stage
@@ -23,7 +23,21 @@ $(eval $(call flow_stage,floorplan,floorplan))
 $(eval $(call flow_stage,place,place))
 $(eval $(call flow_stage,cts,cts))
 $(eval $(call flow_stage,route,route))
-$(eval $(call flow_stage,final,finish))
+
+# Repair the routed database, then finish from it
+flow-eco: flow-route
+	$(STAGE_KEYS) prepare
+	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || exit 1; \
+	  test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "flow-eco: no 5_4_eco.odb"; exit 1; }; \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	$(STAGE_KEYS) commit
+
+flow-final: flow-eco
+	$(STAGE_KEYS) prepare
+	$(ORFS) finish
+	$(STAGE_KEYS) commit
 
 # Check the placed design: constraints in both modes, placement, supplies, floorplan and scan
 ci-flow: flow-place
