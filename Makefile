@@ -7,8 +7,9 @@ SIGNOFF_CORES ?= 12
 
 include flow/ci.mk
 include views/views.mk
+-include views/handoff.mk
 
-.PHONY: all test ci model model-test function early signoff scan-test fourstate-test
+.PHONY: all test ci model model-test function early signoff scan-test fourstate-test power-sources
 
 all: flow-final
 
@@ -20,15 +21,16 @@ model:
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# Run the bench, coverage and the mutants on the RTL
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_CORES) --out build/signoff/function
+# Run the bench, coverage and the mutants on the RTL, and the goals
+# The outline's goal is judged on the placed database, since CI routes nothing.
+function: flow-place
+	signoff run signoff/ci.toml --only lock,design,bench,coverage,mutants,placement,goals -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Judge the constraints and taps on the placed database
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-test function ci-flow early
+ci: model-test ci-flow function early
 
 test: ci
 
@@ -41,11 +43,18 @@ fourstate-test: flow-final
 	$(PYTHON) tests/fourstate/run_fourstate.py $(FLOW_RESULTS)/6_final.odb
 
 # Rebuild to GDS, sign off, then write the views and run the project's own checks
+# Every step runs whatever the earlier ones gave, and the target fails unless
+# the verdict is SIGNOFF PASS and every step passed.
+SIGNOFF_STEPS = views signoff-scripts $(HANDOFF_CHECKS) scan-test fourstate-test
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc || true
-	$(MAKE) views signoff-scripts scan-test fourstate-test
-	python3 -c "import json,sys; v=json.load(open('build/signoff/crimper_sfc/report.json'))['verdict']; print('signoff:', v); sys.exit(v not in ('PASS','OPEN'))"
-
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory -k $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	python3 -c "import json,sys; v=json.load(open('build/signoff/crimper_sfc/report.json'))['verdict']; print('signoff: verdict', v); sys.exit(v != 'PASS')" || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; else echo "signoff: signed off"; fi; \
+	exit $$status
 
 # Feed points for the IR check where the chip's TopMetal2 straps cross the supply pins
 power-sources: flow-final

@@ -1,36 +1,6 @@
-include = ["signoff/crimper_sfc.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
-patience = 4
-
-# The AXI4-Lite clock is divided from the core clock by the chip, edges aligned
-related_clocks = [["core_clk", "axil_clk"]]
+include = ["signoff/crimper_sfc.limits.toml", "signoff/power_sources.toml", "signoff/crimper_sfc.setup.toml"]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/crimper_sfc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/crimper_sfc/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/crimper_sfc/base/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { w_scan_en = 0, w_test_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "u_scan_end*/D" = 0 }
-ports = ["w_scan_in*", "e_scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan; their scan enable is the registered copy of w_scan_en, held at 0 on the flops as in functional mode"
-
-# The combiner's latency assertion must stop the bench when its bound is cut
-[[fault]]
-patch = "tests/faults/latency_bound.patch"
-fails = "bench"

@@ -1,0 +1,32 @@
+# Sign-off settings of crimper_sfc, read by the release and CI configurations
+
+design = "design.json"
+patience = 4
+
+# The AXI4-Lite clock is divided from the core clock by the chip, edges aligned
+related_clocks = [["core_clk", "axil_clk"]]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { w_scan_en = 0, w_test_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "u_scan_end*/D" = 0 }
+ports = ["w_scan_in*", "e_scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; their scan enable is the registered copy of w_scan_en, held at 0 on the flops as in functional mode"
+
+# The combiner's latency assertion must stop the bench when its bound is cut
+[[fault]]
+patch = "tests/faults/latency_bound.patch"
+fails = "bench"
