@@ -81,10 +81,16 @@ because the macro times the paths between the two clocks as synchronous and
 has no synchronizer. In scan shift both clocks run at 20 MHz in phase, with
 the divider bypassed.
 
-Inside each instance the insertion delay from the clock pin to every sink,
-SRAM clock pins included, is at most 2.7 ns at the slow corner on each
-clock, and the skew is at most 0.6 ns. Balance the four instances' clock
-pins on one tree with that insertion delay. The Liberty models carry the
+The macro's targets are an insertion delay from the clock pin to every sink
+of at most 2.7 ns at the slow corner on each clock, and a skew of at most
+0.6 ns over the sequential sinks (register and SRAM clock pins). Clock-gate
+inputs are nodes of the tree, so their arrivals are given beside the skew
+but not counted in it, because the chip balances the registers and SRAMs
+behind them. On the routed run R07 the insertion was at most 2.59 ns on
+``core_clk`` and 2.46 ns on ``axil_clk``, and the skew over registers and SRAM
+pins was 0.656 ns on ``core_clk`` and 0.213 ns on ``axil_clk``, so the skew
+target was missed on ``core_clk``. Balance the four instances' clock pins on
+one tree with the insertion delay of the Liberty models, which carry the
 clock arcs of the routed macro.
 
 
@@ -197,8 +203,9 @@ The chip receives these views of the routed macro:
      - outline, pins, and blockages on Metal1 to TopMetal1
    * - Liberty
      - slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V,
-       −55 °C) corners, each boundary arc within 3% of its clock period of
-       the macro's own sign-off timing
+       −55 °C) corners. The target is every boundary arc within 3% of its
+       clock period of the macro's own sign-off timing. On run R07, 12 of
+       656 input setup arcs at slow and 1 at typical were outside it.
    * - Netlist
      - the final gate-level Verilog
    * - SPEF
