@@ -6,8 +6,9 @@ receiver for transmitter-network monitoring. It takes the 8K carriers of one
 RF channel from the FFT, estimates the channels H1 and H2 of the two MISO
 transmitters from the scattered pilots, tracks the common phase, and combines
 each Alamouti pair into two cells with a channel-power weight for the
-demapper. The block is hardened once as an IHP SG13G2 macro of about 31,000
-standard cells and five SRAMs, with an 87.5 MHz core clock (11.428 ns), and
+demapper. The block is hardened once as an IHP SG13G2 macro of five SRAMs
+and about 46,000 standard cells after synthesis (the first estimate was
+31,000), with an 87.5 MHz core clock (11.428 ns), and
 the chip abuts four copies in a row, one per RF channel.
 
 The output is bit-exact against the reference model in ``model/``. Every
@@ -638,9 +639,66 @@ multipliers in ``combiner`` to 12 or 6.
   write to that word waits for the second read.
 
 24 multipliers would produce two cells a cycle, which the one-cell north port
-cannot carry, so it is not offered. The parameter is set after the first
-synthesis to whichever value brings the cell count nearest 31,000, and the
-committed value is 12.
+cannot carry, so it is not offered. The parameter was set after the first
+synthesis (run R01) to whichever value brought the cell count nearest the
+planned 31,000: 55,797 cells at 6 against 63,370 at 12. The committed value
+is 6.
+
+The planned 31,000 cells were an estimate made before any RTL existed. The
+synthesized design is larger, mainly because the interpolator keeps its
+frequency windows in registers. The table gives the cells of the committed
+RTL by unit, counted by ``flow/unit_cells.py`` from the synthesis report of
+run R08, without buffers. Scan, the clock trees and repair add about a third
+on top, to about 61,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (µm²)
+   * - ``interpolator``
+     - 16,262
+     - 1,132
+     - 203,438
+   * - ``combiner``
+     - 8,900
+     - 550
+     - 108,544
+   * - ``pilot_unit``
+     - 8,875
+     - 685
+     - 110,529
+   * - ``phase_tracker``
+     - 7,577
+     - 744
+     - 96,684
+   * - ``carrier_in``
+     - 2,389
+     - 474
+     - 39,773
+   * - top level (wrappers, feedthrough and reset registers)
+     - 718
+     - 352
+     - 21,813
+   * - ``mbist``
+     - 481
+     - 32
+     - 5,893
+   * - ``axil_chain``
+     - 465
+     - 188
+     - 11,512
+   * - ``csr``
+     - 413
+     - 55
+     - 5,704
+   * - Total
+     - 46,080
+     - 4,212
+     - 603,891
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -1102,6 +1160,123 @@ Pins
 Every west pin and its east twin sit at the same offset, on the same layer
 and with the same shape. The core-clock feedthrough registers sit near mid
 width, so each side of the crossing has under 1.7 mm of wire.
+
+
+Clock trees
+-----------
+
+Each clock enters on the south edge just east of symbol bank 1's halo and
+drives an ``sg13g2_buf_8`` at its pin. From there the tree builder lays an
+H-tree over the sinks of the clock, with ``sg13g2_buf_16`` buffers. Its
+non-leaf nets are held to Metal4 and above (Metal4 for vertical runs, Metal5
+for horizontal ones), and its leaves drive at most 8 sinks within 60 µm,
+because the kit's fanout limit of 8 applies to clock nets too. The leaf nets
+are routed on the signal layers.
+
+Every clock gate is placed at the centre of the registers that it feeds
+before the tree is built. The tree builder then builds each gated subtree
+where its registers are and takes the subtree's delay into account when it
+balances the gate against the free registers. Each SRAM wrapper has two
+read-data gates, one for each half of the 64 read-data registers along the
+pin edge, so a gated subtree spans 350 µm instead of 760 µm. The SRAM clock
+pins are taken off the tree and driven by a buffer at the pins, from the net
+that clocks the wrapper's read-data gates, so a macro is never clocked after
+its read-data registers.
+
+Trunk spacing
+~~~~~~~~~~~~~
+
+The trunk buffers sit every 200 µm. ``flow/trunk_plan.py`` gives the delay of
+a repeated trunk stage at the slow corner from the buffer's Liberty tables
+and the Metal4 and Metal5 wire values that the tree builder is given:
+
+.. list-table:: ``sg13g2_buf_16`` stages at the slow corner
+   :header-rows: 1
+
+   * - Spacing
+     - Metal5 delay
+     - Metal5 far-end slew
+     - Metal4 delay
+     - Metal4 far-end slew
+   * - 200 µm
+     - 0.525 ns/mm
+     - 0.036 ns
+     - 0.571 ns/mm
+     - 0.042 ns
+   * - 400 µm
+     - 0.301 ns/mm
+     - 0.046 ns
+     - 0.353 ns/mm
+     - 0.061 ns
+   * - 600 µm
+     - 0.234 ns/mm
+     - 0.061 ns
+     - 0.293 ns/mm
+     - 0.087 ns
+   * - 800 µm
+     - 0.206 ns/mm
+     - 0.082 ns
+     - 0.269 ns/mm
+     - 0.122 ns
+
+The buffer delay dominates, so a longer spacing shortens the trunk, and the
+far-end slew stays under the 0.16 ns held at the leaves up to 800 µm. A
+trial at 600 µm (variant c2) moved the latest register only 41 ps earlier,
+because most of the insertion delay lies in the lower levels and the gated
+subtrees, and it raised the register skew from 0.433 to 0.567 ns, because the
+coarser H-tree balances its branches less closely. The 200 µm spacing is
+therefore kept. It also keeps every subtree root within the fanout limit.
+
+Skew, balance and slew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Skew is taken over the sequential sinks, which are the register clock pins
+and the SRAM clock pins. A clock-gate input is a node of the tree, clocked
+ahead of its registers by its own delay and its subtree's, and the chip
+balances only the registers and SRAMs behind it, so gate arrivals are
+reported beside the skew but not counted in it. The targets are a skew of at
+most 0.6 ns and an insertion delay of at most 2.7 ns on each clock at the
+slow corner, over every sink.
+
+After the tree, every leaf whose sinks are clocked more than 0.36 ns before
+the latest sequential sink of its clock gets a delay buffer, round by round.
+The window leaves 0.24 ns for the difference between the flow's estimate and
+the extracted layout. ``axil_clk`` then gets delay buffers at its pin until
+its median register arrival is within 0.03 ns of ``core_clk``'s, because the
+paths between the two clocks are timed as synchronous.
+
+Sign-off holds the clock-pin slew to 150 ps at the typical corner. On run
+R07 the slow-corner slew at the slowest clock pins was 1.25 to 1.30 times
+the typical one, so the flow holds every register and SRAM clock pin to
+160 ps at the slow corner. A driver over it is sized up, and the largest
+buffer shares its loads with a twin placed beside the far half.
+
+Scan chains are stitched by position after placement and reordered by clock
+leaf after the tree, so chain neighbours mostly share a leaf and their
+shift paths need no hold buffers. Each chain keeps its flops, its length and
+its end flop.
+
+
+Repair margins
+--------------
+
+The flow repairs setup with 0.05 ns of margin at every stage. Hold is
+repaired to 0.15 ns after the tree and at global route. On run R07 the
+placement estimate read a median 0.009 ns and a 99th percentile 0.111 ns
+more hold slack than sign-off's extraction, over the 3,391 endpoints under
+0.4 ns at the fast corner, so 0.15 ns covers all but the worst few. Those,
+up to 0.25 ns on SRAM data inputs, are repaired on the routed database.
+
+Slew and capacitance are repaired with 20% margin. Sign-off reads 1.12 times
+the nominal capacitance at the slow corner, and the antenna diodes that
+routing adds are not in the flow's estimate. On run R07, which had no
+margin, 118 pins were over the capacitance limit and 65 over the slew limit
+at the slow corner.
+
+The routed database then gets one more repair (``flow/eco.tcl``). It
+extracts the routed wires, repairs slew and capacitance with the same 20%,
+hold to 0.03 ns and setup to 0, routes the changed nets again and refills the
+rows.
 
 
 Power grid
