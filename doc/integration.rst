@@ -203,9 +203,9 @@ The chip receives these views of the routed macro:
      - outline, pins, and blockages on Metal1 to TopMetal1
    * - Liberty
      - slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V,
-       −55 °C) corners. The target is every boundary arc within 3% of its
-       clock period of the macro's own sign-off timing. On run R07, 12 of
-       656 input setup arcs at slow and 1 at typical were outside it.
+       −40 °C, with the SRAMs' −55 °C view) corners. The target is every
+       boundary arc within 3% of its clock period of the macro's own
+       sign-off timing, under the conditions given below.
    * - Netlist
      - the final gate-level Verilog
    * - SPEF
@@ -214,6 +214,62 @@ The chip receives these views of the routed macro:
      - the macro's constraints for ``func`` and ``shift``
    * - Pin order
      - the pin table below, with the offsets from the LEF
+
+The Liberty models are written from the routed macro with the sign-off
+parasitics of each corner. Their arcs hold when you time the macro's ports
+under the conditions of its own functional SDC:
+
+* Every input is driven by ``sg13g2_buf_4`` (``set_driving_cell -lib_cell
+  sg13g2_buf_4 -pin X``). The setup and hold arcs are single values, taken at
+  the slew that this cell gives into each port's own net. The driver's delay
+  is not in them, because your timer adds it at the port.
+* The ``s_axil_*``, ``m_axil_*``, ``w_*`` and ``e_*`` ports are loaded with
+  10 fF and the other outputs with 20 fF. The clock-to-output arcs are tables
+  over the output load, so another load is read from the table.
+* Cell and net delays are derated by 5% early and late, as in the macro's
+  sign-off. This derate reaches the clock-to-output and clock-tree arcs,
+  which are written without it. It does not reach a setup or hold arc, so
+  those arcs already contain the macro's derate on its internal paths.
+
+The setup and hold arcs do not follow the slew of another driver. A slower
+input slew delays the logic behind the port, which makes the setup arcs
+optimistic, and a faster one makes the hold arcs optimistic. On run R07 the
+step from an ideal input to ``sg13g2_buf_4`` moved setup arcs by up to
+0.49 ns and hold arcs by up to 0.37 ns at the slow corner. Drive the ports
+with a cell of similar strength, or time them on the netlist and SPEF
+instead.
+
+``scripts/check_liberty.py`` (``make check-liberty``) first ties its own
+timing of the routed layout to the sign-off slacks at the ports, and then
+compares every boundary arc of each view with it. It applies the SDC's
+clocks and loads to the view, but no driver and no derate. The
+clock-to-output deviations below are therefore the derate that your timer
+adds to those arcs. On run R07 all 656 arcs are within the bound at every
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest deviation
+     - Share of the period
+     - Arc
+     - Largest setup or hold deviation
+   * - slow
+     - −0.286 ns
+     - 2.51%
+     - ``m_cell_tdata[18]``, clock to output
+     - 0.37% (hold of ``m_cell_tready``)
+   * - typical
+     - −0.175 ns
+     - 1.53%
+     - ``m_cell_tdata[18]``, clock to output
+     - 0.23% (hold of ``w_core_rst_n``)
+   * - fast
+     - −0.111 ns
+     - 0.97%
+     - ``m_cell_tdata[18]``, clock to output
+     - 0.10% (hold of ``w_core_rst_n``)
 
 Pins on each edge are placed in dictionary order of their names. West pins
 run from the bottom of the band upwards, and each east twin sits at the
