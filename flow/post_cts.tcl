@@ -2,6 +2,19 @@
 
 set block [ord::get_db_block]
 
+# Rename clock nets that carry a hierarchy divider
+# The tree builder names its nets after the gated net (u_interpolator/clk_stage3)
+# with the divider escaped, and parasitics written without the escape no
+# longer match them.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match clknet_* $name] || [string first / $name] < 0} continue
+  $net rename [string map {\\/ _ / _} $name]
+  incr renamed
+}
+puts "post_cts: $renamed clock nets renamed"
+
 # Hang the SRAM clock pins beside their read-data gates
 # Each macro gets a buffer of its own at its clock pins, driven from the net
 # that clocks its wrapper's read-data gates. The macro is then clocked with

@@ -47,6 +47,8 @@ def run(tool, script, log):
     if result.returncode != 0 or re.search(r"^Error", text, re.M):
         tail = "\n".join(text.splitlines()[-5:])
         raise RuntimeError(f"{tool} stopped, see {log}\n{tail}")
+    if "STA-1650" in text:
+        raise RuntimeError(f"the parasitics name nets that the database lacks, see {log}")
     return text
 
 
