@@ -8,9 +8,11 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[mode]]
 name = "func"
