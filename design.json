@@ -74,7 +74,7 @@
       "+test=config",
       "+test=symbols",
       "+test=axil",
-      "+test=bist"
+      "+test=bist +sram_fault=u_channel_bank1,1234,37,1"
     ]
   },
   "spec": "doc/plan.rst",

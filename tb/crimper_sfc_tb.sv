@@ -1734,6 +1734,55 @@ module crimper_sfc_tb;
 
   localparam string BIST_CASE = "pp5_extended";
 
+  // SRAM instances in the order of the BIST_FAIL bits
+  localparam string BIST_BANKS [5] = '{"u_symbol_bank0", "u_symbol_bank1", "u_channel_bank0", "u_channel_bank1",
+                                       "u_pilot_history"};
+
+  // Stuck bit for the last run, from +sram_fault=<instance>,<address>,<bit>,<value>
+  string fault_instance = "";
+  int    fault_bank = -1;
+  int    fault_address = -1;
+  int    fault_bit = -1;
+  int    fault_value = -1;
+
+  task automatic read_sram_fault();
+    string text;
+    string fields [4];
+    int    field;
+    int    start;
+
+    if (!$value$plusargs("sram_fault=%s", text))
+      fail("test bist needs +sram_fault=<instance>,<address>,<bit>,<value>");
+
+    // Split at the commas
+    field = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (field < 4)
+          fields[field] = text.substr(start, i - 1);
+        field++;
+        start = i + 1;
+      end
+    end
+    if (field != 4)
+      fail($sformatf("+sram_fault=%s does not have four fields", text));
+
+    fault_instance = fields[0];
+    fault_address = fields[1].atoi();
+    fault_bit = fields[2].atoi();
+    fault_value = fields[3].atoi();
+    foreach (BIST_BANKS[bank])
+      if (BIST_BANKS[bank] == fault_instance)
+        fault_bank = bank;
+    if (fault_bank < 0)
+      fail($sformatf("+sram_fault names %s, which is not an SRAM instance", fault_instance));
+    if (fault_address < 0 || fault_address >= (fault_bank == 4 ? 1024 : 2048))
+      fail($sformatf("+sram_fault address %0d is outside %s", fault_address, fault_instance));
+    if (fault_bit < 0 || fault_bit > 63 || fault_value < 0 || fault_value > 1)
+      fail($sformatf("+sram_fault bit %0d or value %0d is out of range", fault_bit, fault_value));
+  endtask
+
   task automatic wait_bist_done(input int least, input int most);
     int waited;
 
@@ -1766,6 +1815,8 @@ module crimper_sfc_tb;
   task automatic test_bist();
     int cells;
     logic [31:0] status;
+
+    read_sram_fault();
 
     // Start without enable is ignored
     pulse_bist_start();
@@ -1863,9 +1914,38 @@ module crimper_sfc_tb;
     // Ignore the done of an earlier run while the start travels along the row
     repeat (8) @(negedge core_clk);
     wait_bist_done(19990, 22000);
+    if (w_bist_fail !== 1'b0)
+      fail("w_bist_fail is high after the run that followed the core reset");
+    expect_register(own(REG_BIST_FAIL), 32'h0);
     w_bist_start = 1'b0;
     w_bist_en = 1'b0;
     wait_bist_done_low();
+    wait_history_clear();
+
+    // Stick one bit, then only its SRAM may fail
+    note($sformatf("BIST with bit %0d of word %0d in %s stuck at %0d", fault_bit, fault_address, fault_instance,
+                   fault_value));
+    sram_fault::instance_name = fault_instance;
+    sram_fault::address = fault_address;
+    sram_fault::bit_index = fault_bit;
+    sram_fault::value = fault_value[0];
+    @(negedge core_clk);
+    w_bist_en = 1'b1;
+    repeat (4) @(negedge core_clk);
+    pulse_bist_start();
+    wait_bist_done(20000, 22000);
+    if (w_bist_fail !== 1'b1)
+      fail("w_bist_fail is low with a stuck bit");
+    expect_register(own(REG_STATUS), 32'hE, 32'hE);
+    expect_register(own(REG_BIST_FAIL), 32'h1 << fault_bank);
+
+    // Keep the fail flag once BIST is disabled
+    w_bist_en = 1'b0;
+    wait_bist_done_low();
+    if (w_bist_fail !== 1'b1)
+      fail("w_bist_fail fell when BIST was disabled");
+    expect_register(own(REG_BIST_FAIL), 32'h1 << fault_bank);
+    sram_fault::instance_name = "";
     wait_history_clear();
   endtask
 
