@@ -1,0 +1,37 @@
+# Hand-off checks of the four-instance row
+
+VIEWS_DIR ?= build/views
+HANDOFF_DIR = build/handoff
+HANDOFF_LEF = $(VIEWS_DIR)/crimper_sfc.lef
+HANDOFF_GDS = $(VIEWS_DIR)/crimper_sfc.gds
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+HANDOFF_THREADS ?= 4
+HANDOFF_CHECKS = check-pin-order check-row check-seams
+
+.PHONY: pin-order check-pin-order check-row check-seams handoff-bad-inputs
+
+# Regenerate the pin-order document from the abstract
+pin-order: $(HANDOFF_LEF)
+	python3 scripts/pin_order.py --lef $< --out doc/pin_order.rst
+
+check-pin-order: $(HANDOFF_LEF)
+	@mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; timeout 120 python3 scripts/pin_order.py --check --lef $< --out doc/pin_order.rst \
+	  | tee $(HANDOFF_DIR)/pin_order.log
+
+# Abut four abstracts and four streams, and write the row for the seam DRC
+check-row: $(HANDOFF_LEF) $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; timeout 1800 $(HANDOFF_PYTHON) scripts/check_row.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_GDS) \
+	  --out $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/row.log
+
+# Run the kit's deck around the three seams of the row
+check-seams: check-row
+	set -o pipefail; timeout 7200 $(HANDOFF_PYTHON) scripts/seam_drc.py --row $(HANDOFF_DIR)/row4.gds \
+	  --out $(HANDOFF_DIR)/seam_drc --threads $(HANDOFF_THREADS) | tee $(HANDOFF_DIR)/seam_drc.log
+
+# Every check above must fail on a moved twin and on a wire pulled across a seam
+handoff-bad-inputs: $(HANDOFF_LEF) $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; timeout 7200 $(HANDOFF_PYTHON) tests/handoff/run_bad_inputs.py --lef $(HANDOFF_LEF) \
+	  --gds $(HANDOFF_GDS) --doc doc/pin_order.rst --out $(HANDOFF_DIR)/bad | tee $(HANDOFF_DIR)/bad_inputs.log
