@@ -82,10 +82,24 @@ use placement parasitics, so they are estimates.
      - 0
      - 0
      - 60,965 cells, 56.8% of the core
+   * - R07 row
+     - 6 multipliers, Booth
+     - four-instance row from the R07 views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 at 3 seams (30 µm strips)
+     - 4 × 3333.96 × 1666.98 µm, 384 twins met
 
 R06 and R07 figures are from the routed database, extracted with the kit's
 rules and scaled to the corners as sign-off does; the sign-off run on R07 is
 in ``r07_signoff.rst``.
 
+Bench-only sign-off runs reach no flow stage and have no row in the table.
+Their record is ``mutants.rst``, where run ``mutants_bist`` catches the BIST
+read mutant with a stuck SRAM bit (29 of 30 and 17 of 20).
+
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
-``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``, ``r07_signoff.rst``.
+``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
+``r07_signoff.rst``, ``r07_handoff.rst``, ``mutants.rst``.
