@@ -42,33 +42,40 @@ foreach inst [$block getInsts] {
 # sign-off's extraction.
 remove_fillers
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/place_ties.tcl
 repair_design -cap_margin 20 -slew_margin 20 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 repair_timing -setup -setup_margin 0.0 -verbose
+
+# Repair the limits again
+# Timing repair left a few nets over the fanout limit of 8 on run R08.
+repair_design -cap_margin 20 -slew_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every net whose pins were added, moved or resized
-set touched [dict create]
+# Destroy every signal and clock wire
+# Routing only the changed nets on the routed database left the router with
+# 389,419 violations after its first pass, against 983 for the whole design
+# from guides, so the whole design is routed again from the updated guides.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
 }
-dict for {name net} $touched {
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $changed cells added, moved or resized, $destroyed nets to route again"
 global_route -end_incremental
 
 # Route the changed nets and repair antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -1,5 +1,8 @@
 # After detailed placement
 
+source $::env(FLOW_SCRIPTS)/place_ties.tcl
+detailed_placement
+
 # Repair setup on ideal clocks, so that the tree starts from a placement near closure
 estimate_parasitics -placement
 repair_timing_helper -setup

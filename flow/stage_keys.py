@@ -15,11 +15,11 @@ INPUTS = {
     "floorplan": ["flow/floorplan.py", "flow/outline.tcl", "flow/post_floorplan.tcl", "flow/scan_replace.tcl",
                   "flow/pins.tcl", "flow/regions.tcl", "flow/macros.tcl", "flow/read_registers.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
                   "flow/fastroute.tcl"],
-    "place": ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl"],
+    "place": ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl", "flow/place_ties.tcl"],
     "cts": ["flow/cts.mk", "flow/cts*.tcl", "flow/post_cts.tcl", "flow/pre_cts.tcl"],
     "route": ["flow/route.mk", "flow/*global_route.tcl", "flow/*detail_route.tcl"],
     "eco": ["flow/eco.tcl"],
-    "final": [],
+    "final": ["flow/sram_gds.py"],
 }
 
 
