@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 12
 
 include flow/ci.mk
 include views/views.mk
--include views/handoff.mk
+include views/handoff.mk
 
 .PHONY: all test ci model model-test function early signoff scan-test fourstate-test power-sources
 
@@ -45,7 +45,7 @@ fourstate-test: flow-final
 # Rebuild to GDS, sign off, then write the views and run the project's own checks
 # Every step runs whatever the earlier ones gave, and the target fails unless
 # the verdict is SIGNOFF PASS and every step passed.
-SIGNOFF_STEPS = views signoff-scripts $(HANDOFF_CHECKS) scan-test fourstate-test
+SIGNOFF_STEPS = views signoff-scripts $(HANDOFF_CHECKS) scan-test fourstate-test check-faults handoff-bad-inputs
 signoff: flow-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc || status=1; \

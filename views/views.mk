@@ -15,7 +15,7 @@ VIEW_FILES = $(VIEWS_DIR)/crimper_sfc.gds $(VIEWS_DIR)/crimper_sfc.lef $(VIEWS_D
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef $(VIEWS_DIR)/crimper_sfc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/crimper_sfc_$(mode).sdc)
 
-.PHONY: views signoff-scripts check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree
+.PHONY: views signoff-scripts check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree check-faults
 
 # Every view and check runs one openroad session at a time
 .NOTPARALLEL: views signoff-scripts
@@ -96,3 +96,27 @@ check-clock-tree: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(co
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) \
 	  | tee $(CHECKS_DIR)/clock_tree.log
+
+# Run every check on a bad input, where each must fail
+FAULTS_DIR = build/checks/faults
+check-faults: views
+	@mkdir -p $(FAULTS_DIR)
+	@status=0; \
+	for check in \
+	  "scripts/check_twins.py --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
+	  "scripts/check_outline.py --odb $(VIEWS_DB) --inject-fault" \
+	  "scripts/check_topmetal2.py --gds $(VIEWS_DIR)/crimper_sfc.gds --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
+	  "scripts/abutment.py --views $(VIEWS_DIR) --inject-fault" \
+	  "scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --work $(FAULTS_DIR)/clock_tree --inject-fault"; do \
+	  name=$$(basename $${check%% *} .py); \
+	  if python3 $$check > $(FAULTS_DIR)/$$name.log 2>&1; then \
+	    echo "check-faults: $$name passed a bad input"; status=1; \
+	  elif ! grep -q "fault planted" $(FAULTS_DIR)/$$name.log; then \
+	    echo "check-faults: $$name stopped before its fault was planted"; status=1; \
+	  else \
+	    echo "check-faults: $$name failed on its bad input, as it must"; \
+	  fi; \
+	done; \
+	python3 tests/views/run_liberty_fault.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --signoff $(SIGNOFF_DIR) \
+	  > $(FAULTS_DIR)/liberty.log 2>&1 || { echo "check-faults: the Liberty fault test failed"; status=1; }; \
+	exit $$status
