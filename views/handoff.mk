@@ -6,7 +6,7 @@ HANDOFF_LEF = $(VIEWS_DIR)/crimper_sfc.lef
 HANDOFF_GDS = $(VIEWS_DIR)/crimper_sfc.gds
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 HANDOFF_THREADS ?= 4
-HANDOFF_CHECKS = check-pin-order check-row check-seams
+HANDOFF_CHECKS = check-pin-order check-row check-seams check-sram-cells
 
 .PHONY: pin-order check-pin-order check-row check-seams handoff-bad-inputs
 
@@ -35,3 +35,10 @@ handoff-bad-inputs: $(HANDOFF_LEF) $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	set -o pipefail; timeout 7200 $(HANDOFF_PYTHON) tests/handoff/run_bad_inputs.py --lef $(HANDOFF_LEF) \
 	  --gds $(HANDOFF_GDS) --doc doc/pin_order.rst --out $(HANDOFF_DIR)/bad | tee $(HANDOFF_DIR)/bad_inputs.log
+
+# Compare each SRAM in the stream with the kit's own layout
+.PHONY: check-sram-cells
+check-sram-cells: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; timeout 600 $(HANDOFF_PYTHON) scripts/check_sram_cells.py --gds $(HANDOFF_GDS) \
+	  | tee $(HANDOFF_DIR)/sram_cells.log
