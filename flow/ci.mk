@@ -34,7 +34,15 @@ flow-eco: flow-route
 	fi
 	$(STAGE_KEYS) commit
 
-flow-final: flow-eco
+# Copy the SRAM streams with their macro's name on every inner cell
+# The rule always runs, but the generator rewrites the copies only when its own
+# content or a kit stream has changed. Whether the merge reruns is decided by
+# the final stage's key, which holds the generator.
+.PHONY: sram-gds
+sram-gds:
+	python3 flow/sram_gds.py --out build/sram_gds RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+flow-final: flow-eco sram-gds
 	$(STAGE_KEYS) prepare
 	$(ORFS) finish
 	$(STAGE_KEYS) commit

@@ -19,7 +19,9 @@ export CRIMPER_SDC = $(SDC_FILE)
 
 # Macros
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(m).lef)
-export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(m).gds)
+# The two kit streams name some cells alike with different contents, and the
+# merge would mix them, so merge copies whose inner cells carry their macro's name.
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PROJECT_ROOT)/build/sram_gds/$(m).gds)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
