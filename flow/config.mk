@@ -19,8 +19,8 @@ export CRIMPER_SDC = $(SDC_FILE)
 
 # Macros
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(m).lef)
-# The two kit streams name some cells alike with different contents, and the
-# merge would mix them, so merge copies whose inner cells carry their macro's name.
+# The two kit streams name 82 inner cells alike, and the merge drew the shapes
+# of each such cell twice, so merge copies whose inner cells carry their macro's name.
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PROJECT_ROOT)/build/sram_gds/$(m).gds)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
@@ -35,9 +35,10 @@ export LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONA
 # Synthesis
 export ABC_AREA = 1
 # Keep every register as the RTL codes it. Without -nofsm, FSM extraction
-# recoded the pilot unit's 2-bit gain register into three bits, and the
-# register-level comparison against the RTL failed on its whole pipeline.
-export SYNTH_ARGS = -booth -nofsm
+# recoded the pilot unit's 2-bit gain register into three bits, and without
+# -nordff the registers after the weight and arctangent tables moved into the
+# tables' read ports, so the register-level comparison against the RTL failed.
+export SYNTH_ARGS = -booth -nofsm -nordff
 export ABC_CLOCK_PERIOD_IN_PS = 11428
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0

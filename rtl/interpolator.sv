@@ -282,7 +282,7 @@ module interpolator
   logic       h_pop;
   logic [9:0] h_word;
   logic [1:0] h_used;
-  logic       h_arrive [1:3];
+  logic [3:1] h_arrive;
   logic [11:0] processed;
   logic       pairs_left;
 
@@ -474,6 +474,9 @@ module interpolator
   logic [1:0]         window_fill;
   logic [9:0]         taken;
   logic [12:0]        location_high;
+  logic [12:2]        location_upper;
+  logic               location_odd;
+  logic [12:0]        start_location;
   logic               window_full;
   logic               advance;
   logic               advance_again;
@@ -482,6 +485,12 @@ module interpolator
   logic [4:0]         d;
 
   assign window_full = (window_fill == 2'd2);
+  // Hold only the location bits that change
+  // Both start locations (15 and 30) have bit 1 set, and the span is a
+  // multiple of 4, so bit 1 of every location is 1 and bit 0 keeps its start value.
+  assign start_location = span + (dx >> 1);
+  assign location_high = {location_upper, 1'b1, location_odd};
+
   assign advance = window_full & k_valid & (k_head >= location_high) & (taken != points);
   assign advance_again = advance & ({1'b0, k_head} >= {1'b0, location_high} + {1'b0, span}) & (taken + 10'd1 != points);
   assign h_pop = h_valid & (~window_full | advance);
@@ -511,12 +520,13 @@ module interpolator
 
   always_ff @(posedge clk_window) begin
     if (state == IDLE) begin
-      location_high <= span + (dx >> 1);
+      location_upper <= start_location[12:2];
+      location_odd <= start_location[0];
     end else begin
       window_low <= window_high;
       window_high <= h_head;
       if (window_full) begin
-        location_high <= location_high + span;
+        location_upper <= location_upper + span[12:2];
       end
     end
   end
@@ -624,17 +634,17 @@ module interpolator
 
   for (genvar part = 0; part < 4; part++) begin : g_slope
     logic signed [16:0] slope;
-    logic signed [28:0] product;
+    logic signed [27:0] product;
     logic signed [15:0] low;
 
     assign slope = 17'(signed'(window_high[16 * part +: 16])) - 17'(signed'(window_low[16 * part +: 16]));
 
     always_ff @(posedge clk_stage2) begin
-      product <= slope * signed'({1'b0, stage1_weight});
+      product <= 28'(slope * signed'({1'b0, stage1_weight}));
       low <= window_low[16 * part +: 16];
     end
 
-    assign stage2_product[part] = product;
+    assign stage2_product[part] = 29'(product);
     assign stage2_low[part] = low;
   end
 
