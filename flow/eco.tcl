@@ -38,18 +38,19 @@ foreach inst [$block getInsts] {
 
 # Repair electrical limits, then hold, then setup
 # The margins cover sign-off's slow-corner scaling of the extracted capacitance
-# (1.12) and leave hold room for the difference between the platform's and
-# sign-off's extraction.
+# (1.12) and the longer wires of the second routing, which took a net repaired
+# with 20% margin on R08 to 326 fF against 300 at sign-off. The hold margin
+# leaves room for the difference between the platform's and sign-off's extraction.
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/place_ties.tcl
-repair_design -cap_margin 20 -slew_margin 20 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_design -cap_margin 35 -slew_margin 35 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.0 -verbose
 
 # Repair the limits again
 # Timing repair left a few nets over the fanout limit of 8 on run R08.
-repair_design -cap_margin 20 -slew_margin 20 -verbose
+repair_design -cap_margin 35 -slew_margin 35 -verbose
 detailed_placement
 check_placement -verbose
 
