@@ -108,6 +108,17 @@ def judge_tree(sinks):
             say(f"{clock}: ok, insertion within {INSERTION_MAX_NS} ns and skew {skew:.3f} within {SKEW_MAX_NS} ns")
 
 
+def report_corner(corner, sinks):
+    for clock in sorted({sink[0] for sink in sinks}):
+        mine = [sink for sink in sinks if sink[0] == clock]
+        sequential = [sink[3] for sink in mine if sink[2] in ("register", "macro")]
+        if not sequential:
+            fail(f"{corner} {clock}: no register or SRAM clock pin found")
+            continue
+        say(f"{corner} {clock}: insertion {min(sink[3] for sink in mine):.3f} to {max(sink[3] for sink in mine):.3f} ns,"
+            f" skew {max(sequential) - min(sequential):.3f} ns over registers and SRAM pins")
+
+
 def judge_slew(mode, corner, limits, pins):
     for clock, limit in sorted(limits.items()):
         mine = [pin for pin in pins if pin[0] == clock]
@@ -152,6 +163,15 @@ def main():
         fail(str(error))
         return 1
     judge_tree(measured[("func", "slow")][1])
+
+    # Insertion and skew at the other corners, for the integration notes
+    for corner in CORNERS[1:]:
+        try:
+            measured[("func", corner)] = measure(args, corner, "func")
+        except (RuntimeError, subprocess.TimeoutExpired) as error:
+            fail(str(error))
+            continue
+        report_corner(corner, measured[("func", corner)][1])
 
     # Clock-path slew in every mode and corner where the SDC limits it
     for mode in MODES:
