@@ -1274,9 +1274,14 @@ margin, 118 pins were over the capacitance limit and 65 over the slew limit
 at the slow corner.
 
 The routed database then gets one more repair (``flow/eco.tcl``). It
-extracts the routed wires, repairs slew and capacitance with the same 20%,
-hold to 0.03 ns and setup to 0, routes the changed nets again and refills the
-rows.
+extracts the routed wires, places the tie cells beside their pins, repairs
+slew and capacitance with 35% margin, hold to 0.05 ns and setup to 0, and
+repairs the limits once more after timing repair. It then routes the whole
+design again from the updated guides and refills the rows. The margin is
+larger than the flow's because the second routing lengthens some nets: on
+run R08 a net repaired with 20% margin reached 326 fF against 300 fF at
+sign-off. Only the changed nets could not be routed on the routed database
+(``runs/r08_closure.rst``).
 
 
 Power grid
