@@ -47,7 +47,7 @@ def run(tool, script, log):
     if result.returncode != 0 or re.search(r"^Error", text, re.M):
         tail = "\n".join(text.splitlines()[-5:])
         raise RuntimeError(f"{tool} stopped, see {log}\n{tail}")
-    if "STA-1650" in text:
+    if "STA-1650" in text or "STA-1648" in text:
         raise RuntimeError(f"the parasitics name nets that the database lacks, see {log}")
     return text
 
@@ -169,6 +169,7 @@ def main():
         reference = f"{args.work}/reference_{corner}.tsv"
         session = [f"read_liberty {lib_file}" for lib_file in corner_libs(corner)]
         session.append(f"read_db {args.db}")
+        session += ["source scripts/spef_names.tcl", "spef_names_bare"]
         read_spef = ["sta::set_path_divider [lindex [exec grep -m1 DIVIDER %s] 1]" % spef, f"read_spef {spef}",
                      "sta::set_path_divider /"]
         session += read_spef if spef else ["source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl"]

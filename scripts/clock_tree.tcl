@@ -12,6 +12,8 @@ foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_suffix.lib
 }
 read_db $::env(CLOCK_DB)
+source scripts/spef_names.tcl
+spef_names_bare
 
 # Record the clock-path slew limits that the SDC sets
 set clock_path_limits {}

@@ -60,7 +60,7 @@ $(VIEWS_DIR)/crimper_sfc_%.spef: $(VIEWS_DIR)/work/crimper_sfc.nominal.spef view
 $(VIEWS_DIR)/crimper_sfc_%.lib: $(VIEWS_DIR)/crimper_sfc_%.spef views/write_views.tcl constraints/func.sdc
 	$(VIEWS_RUN) VIEWS_KIND=liberty VIEWS_CORNER=$* VIEWS_SPEF=$< \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/liberty_$*.log views/write_views.tcl > /dev/null
-	@! grep -m1 "STA-1650" $(VIEWS_DIR)/work/liberty_$*.log || { rm -f $@; echo "views: $< names nets that the database lacks"; exit 1; }
+	@! grep -m1 -E "STA-16(48|50)" $(VIEWS_DIR)/work/liberty_$*.log || { rm -f $@; echo "views: $< names nets that the database lacks"; exit 1; }
 
 # Write the constraints of each mode
 $(VIEWS_DIR)/crimper_sfc_%.sdc: $(VIEWS_DIR)/crimper_sfc_slow.spef views/write_views.tcl constraints/%.sdc

@@ -14,6 +14,7 @@ foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_suffix.lib
 }
 read_db $::env(VIEWS_DB)
+source scripts/spef_names.tcl
 
 # Write the abstract and the netlist
 if {$kind eq "abstract"} {
@@ -44,7 +45,9 @@ if {$kind eq "spef"} {
 proc load_parasitics {} {
   if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VIEWS_SPEF)] 1]
+    spef_names_bare
     read_spef $::env(VIEWS_SPEF)
+    spef_names_restore
     sta::set_path_divider /
   } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
