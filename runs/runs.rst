@@ -82,6 +82,33 @@ use placement parasitics, so they are estimates.
      - 0
      - 0
      - 60,965 cells, 56.8% of the core
+   * - R08
+     - 6 multipliers, split read gates
+     - GDS (variant c1)
+     - +0.302
+     - 0
+     - +0.021 (fast)
+     - 0
+     - not run
+     - 58,395 cells, 55.9% of the core
+   * - c2
+     - as R08
+     - clock tree, trunk buffers 600 µm apart
+     - n/a
+     - n/a
+     - not repaired
+     - not routed
+     - not routed
+     - register skew 0.567 ns by the placement estimate (R08 0.433)
+   * - c3
+     - as R09
+     - detailed routing, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree window 0.22 ns on a Metal3 clock estimate: the latest sink grew from 2.54 to 3.28 ns over six rounds
    * - R07 row
      - 6 multipliers, Booth
      - four-instance row from the R07 views
@@ -102,4 +129,5 @@ read mutant with a stuck SRAM bit (29 of 30 and 17 of 20).
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
-``r07_signoff.rst``, ``r07_handoff.rst``, ``mutants.rst``.
+``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
+``r08_closure.rst``, ``mutants.rst``.
