@@ -134,6 +134,28 @@ one-clock delay. For the test program this means:
   on different clocks from a path inside one. Generate the row's patterns
   with the stagger modelled, or mask the flops at the instance boundaries.
 
+The chains of one instance have these lengths, end flop included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops in one instance
+     - Flops in the row
+   * - 0, 1, 3, 5
+     - ``core_clk``
+     - 563
+     - 2,252
+   * - 2, 4, 6
+     - ``core_clk``
+     - 564
+     - 2,256
+   * - 7
+     - ``axil_clk``
+     - 179
+     - 716
+
 The SRAMs are outside the chains and are tested by BIST.
 
 
@@ -300,3 +322,42 @@ carrier port, followed by ``inst_id``, west to east along the south edge.
      - ``core_clk``, ``axil_clk``
      - Metal2
      - x = 1,720.32 and 1,740.48 µm
+
+Every pin, with its layer, offset, width and twin, is listed in
+``doc/pin_order.rst``, which ``scripts/pin_order.py`` generates from the LEF
+abstract. ``make check-pin-order`` fails when the table and the abstract of a
+run differ.
+
+
+Four instances in a row
+-----------------------
+
+``make check-row`` places four abstracts and, separately, four streams at
+x = n × 3,333.96 µm in R0. It checks that every east pin meets its
+neighbour's west twin on the same layer with the same shape, and that no
+other shape of one instance touches or comes within the layer's minimum
+spacing of its neighbour's. ``make check-seams`` runs the kit's DRC deck,
+main and extra rules without density, on strips of ±55 µm around each of the
+three seams over the full height, and judges the 30 µm next to each seam.
+``scripts/abutment.py`` (``make check-abutment``) times every path between
+neighbours from the Liberty views with the chip's abutment budgets
+(7.088 ns in ``func`` for the core-clock crossings, 14.516 ns for the AXI
+clock) at each corner. Each of these checks was seen to fail on a bad input
+(``make check-faults`` and ``make handoff-bad-inputs``).
+
+
+Not checked in the block
+------------------------
+
+* Density is not checked. The chip's fill sets it, so the block's DRC runs
+  without the density rules.
+* The SRAMs are the kit's black boxes in DRC and LVS. ``make
+  check-sram-cells`` shows that each SRAM in the stream has the kit's cells,
+  shape for shape.
+* Antennas on the chip's own wires into the macro's inputs are not seen by
+  the block. Every input has a diode beside its first gate, and the outputs
+  are driven by buffers, but the chip must check its wires to the pins.
+* The scan chains are checked by shift and capture simulation of two
+  abutted instances. No pattern generation or fault coverage was run.
+* Hold inside the block with the chip's clock tree attached was not timed
+  flat. The views carry the macro's clock insertion at each corner.
