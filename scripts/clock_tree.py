@@ -50,8 +50,8 @@ def measure(args, corner, mode):
     text = open(log).read()
     if finished.returncode != 0 or re.search(r"^Error", text, re.M) or not os.path.isfile(out):
         raise RuntimeError(f"the session stopped, see {log}")
-    missing = re.findall(r"STA-1650\].*net (\S+) not found", text)
-    if missing or "STA-1650] message limit" in text:
+    missing = re.findall(r"STA-16(?:48|50)\].*(?:net|instance) (\S+) not found", text)
+    if missing or re.search(r"STA-16(?:48|50)\] message limit", text):
         raise RuntimeError(f"{spef} names nets that the database lacks ({len(missing)} or more, first {missing[:1]})")
     planted = re.search(r"^clock_tree: fault planted.*$", text, re.M)
     if planted:
