@@ -1273,15 +1273,14 @@ routing adds are not in the flow's estimate. On run R07, which had no
 margin, 118 pins were over the capacitance limit and 65 over the slew limit
 at the slow corner.
 
-The routed database then gets one more repair (``flow/eco.tcl``). It
-extracts the routed wires, places the tie cells beside their pins, repairs
-slew and capacitance with 35% margin, hold to 0.05 ns and setup to 0, and
-repairs the limits once more after timing repair. It then routes the whole
-design again from the updated guides and refills the rows. The margin is
-larger than the flow's because the second routing lengthens some nets: on
-run R08 a net repaired with 20% margin reached 326 fF against 300 fF at
-sign-off. Only the changed nets could not be routed on the routed database
-(``runs/r08_closure.rst``).
+A repair of the routed database (``flow/eco.tcl``, ``make flow-eco``) is kept
+as a trial beside the flow and is not part of ``make signoff``. It extracts
+the routed wires, repairs slew and capacitance with 35% margin and hold to
+0.05 ns, and routes the whole design again, because routing only the changed
+nets could not be completed on the routed database. On run R09 its second
+routing lacked the router's minimum-area patches (16,747 Metal2 misses in
+sign-off's routing check) and moved a path to −0.369 ns of setup, so the
+release finishes from the first routing (``runs/r09_signoff.rst``).
 
 
 Power grid

@@ -24,15 +24,13 @@ $(eval $(call flow_stage,place,place))
 $(eval $(call flow_stage,cts,cts))
 $(eval $(call flow_stage,route,route))
 
-# Repair the routed database, then finish from it
+# Repair the routed database, as a trial beside the flow
+# The repair's second routing left Metal2 minimum-area and width misses on run
+# R09, so make signoff finishes from the routed database as it is. This writes
+# 5_4_eco.odb and leaves the flow's results alone.
 flow-eco: flow-route
-	$(STAGE_KEYS) prepare
-	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || exit 1; \
-	  test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "flow-eco: no 5_4_eco.odb"; exit 1; }; \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	fi
-	$(STAGE_KEYS) commit
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
 
 # Copy the SRAM streams with their macro's name on every inner cell
 # The rule always runs, but the generator rewrites the copies only when its own
@@ -42,7 +40,7 @@ flow-eco: flow-route
 sram-gds:
 	python3 flow/sram_gds.py --out build/sram_gds RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-flow-final: flow-eco sram-gds
+flow-final: flow-route sram-gds
 	$(STAGE_KEYS) prepare
 	$(ORFS) finish
 	$(STAGE_KEYS) commit

@@ -7,9 +7,9 @@ import hashlib
 import os
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 PATTERNS = {"synth": ["clock_period.txt", "mem*.json", "1_*"], "floorplan": ["floorplan.tcl", "2_*"],
-            "place": ["3_*"], "cts": ["4_*"], "route": ["5_1_*", "5_2_*", "5_3_*", "5_route*"], "eco": ["5_4_*"], "final": ["6_*"]}
+            "place": ["3_*"], "cts": ["4_*"], "route": ["5_1_*", "5_2_*", "5_3_*", "5_route*"], "final": ["6_*"]}
 INPUTS = {
     "synth": ["rtl/*.sv", "flow/config.mk", "flow/flow.sdc", "constraints/func.sdc"],
     "floorplan": ["flow/floorplan.py", "flow/outline.tcl", "flow/post_floorplan.tcl", "flow/scan_replace.tcl",
@@ -18,7 +18,6 @@ INPUTS = {
     "place": ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl", "flow/place_ties.tcl"],
     "cts": ["flow/cts.mk", "flow/cts*.tcl", "flow/post_cts.tcl", "flow/pre_cts.tcl"],
     "route": ["flow/route.mk", "flow/*global_route.tcl", "flow/*detail_route.tcl"],
-    "eco": ["flow/eco.tcl"],
     "final": ["flow/sram_gds.py"],
 }
 

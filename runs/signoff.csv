@@ -1,12 +1,12 @@
 name,figure,value
-crimper_sfc,cell_area_um2,861853
+crimper_sfc,cell_area_um2,810850
 crimper_sfc,core_area_um2,5.44355e+06
 crimper_sfc,die_area_um2,5.55764e+06
 crimper_sfc,excepted_endpoints,0
 crimper_sfc,exceptions,5
-crimper_sfc,hold_slack_ns,0.130642
+crimper_sfc,hold_slack_ns,0.002755
 crimper_sfc,period_ns,11.428
-crimper_sfc,power_mw,25.1366
-crimper_sfc,setup_slack_ns,0.241894
-crimper_sfc,timed_endpoints,18716
-crimper_sfc,wire_length_um,3.7168e+06
+crimper_sfc,power_mw,24.1388
+crimper_sfc,setup_slack_ns,0.524867
+crimper_sfc,timed_endpoints,18618
+crimper_sfc,wire_length_um,3.57965e+06
