@@ -109,6 +109,24 @@ use placement parasitics, so they are estimates.
      - n/a
      - n/a
      - tree window 0.22 ns on a Metal3 clock estimate: the latest sink grew from 2.54 to 3.28 ns over six rounds
+   * - R09
+     - as R08, interpolator recoded
+     - GDS, clean make signoff with the routed repair
+     - -0.369
+     - -1.509
+     - +0.063 (fast)
+     - 0
+     - 19,558 routing, 12 DRC
+     - 24.14 mW, 55.9% of the core
+   * - n1
+     - as R09
+     - GDS, R09 finished from its first routing
+     - +0.525
+     - 0
+     - +0.003 (fast)
+     - 0
+     - routing check passes, DRC not run
+     - 810,850 µm² of cells
    * - R07 row
      - 6 multipliers, Booth
      - four-instance row from the R07 views
@@ -130,4 +148,4 @@ read mutant with a stuck SRAM bit (29 of 30 and 17 of 20).
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
 ``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
-``r08_closure.rst``, ``mutants.rst``.
+``r08_closure.rst``, ``r09_signoff.rst``, ``mutants.rst``.
