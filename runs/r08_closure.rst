@@ -41,6 +41,13 @@ closely, while its insertion reads about 0.5 ns long.
      - 0.257 ns
      - 502
 
+The hold margin came from R07. On its routed database, the placement
+estimate read a median 0.009 ns and a 99th percentile 0.111 ns more hold
+slack than sign-off's extraction at the fast corner, over the 3,391
+endpoints under 0.4 ns, with the worst 0.247 ns on SRAM data inputs. A margin
+of 0.15 ns covers all but those few, where 0.25 ns covered them all at the
+price of a hold buffer on almost every scan path.
+
 Placing each gate at its registers removed the late read-data subtrees, and
 the chain reorder with the 0.15 ns hold margin cut the hold buffers after
 the tree from 3,813 to 561, with 36 more at global route. The
