@@ -182,11 +182,12 @@ stream are in ``tests/cases/``. Model checks are the tests in
        asked for.
      - none
      - Those figures leave out the SRAM clock pins. The project's own script
-       measures insertion and skew over every sink at the slow corner, and
-       ``make signoff`` fails over 2.7 ns or 0.6 ns.
-     - ``scripts/clock_tree.py`` in ``make signoff``. On run R07 insertion
-       meets 2.7 ns (core_clk 2.59 ns) and skew misses 0.6 ns (core_clk
-       1.75 ns over every sink), so the item stands open.
+       measures insertion over every sink and skew over the register and
+       SRAM clock pins at the slow corner, and ``make signoff`` fails over
+       2.7 ns or 0.6 ns.
+     - ``scripts/clock_tree.py`` in ``make signoff``. On run R10 insertion is
+       at most 2.395 ns and skew 0.597 ns on ``core_clk``, 2.311 and 0.310 ns
+       on ``axil_clk``.
    * - DR-19
      - The ceiling of 62,000 cells was read as too loose.
      - none

@@ -84,14 +84,47 @@ the divider bypassed.
 The macro's targets are an insertion delay from the clock pin to every sink
 of at most 2.7 ns at the slow corner on each clock, and a skew of at most
 0.6 ns over the sequential sinks (register and SRAM clock pins). Clock-gate
-inputs are nodes of the tree, so their arrivals are given beside the skew
-but not counted in it, because the chip balances the registers and SRAMs
-behind them. On the routed run R07 the insertion was at most 2.59 ns on
-``core_clk`` and 2.46 ns on ``axil_clk``, and the skew over registers and SRAM
-pins was 0.656 ns on ``core_clk`` and 0.213 ns on ``axil_clk``, so the skew
-target was missed on ``core_clk``. Balance the four instances' clock pins on
-one tree with the insertion delay of the Liberty models, which carry the
-clock arcs of the routed macro.
+inputs are nodes of the tree, so their arrivals are given beside the skew but
+not counted in it, because only the registers and SRAMs behind them take
+part in timing. Run R10 measured, with sign-off's parasitics of each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion
+     - ``core_clk`` skew
+     - ``axil_clk`` insertion
+     - ``axil_clk`` skew
+   * - slow
+     - 0.924 to 2.395 ns
+     - 0.597 ns
+     - 1.492 to 2.311 ns
+     - 0.310 ns
+   * - typical
+     - 0.603 to 1.532 ns
+     - 0.362 ns
+     - 0.951 to 1.479 ns
+     - 0.198 ns
+   * - fast
+     - 0.425 to 1.048 ns
+     - 0.233 ns
+     - 0.661 to 1.029 ns
+     - 0.147 ns
+
+The lowest insertion on ``core_clk`` is a clock gate's input. Its registers
+and SRAM pins lie between 1.797 and 2.395 ns at the slow corner, and the
+SRAM clock pins between 1.892 and 2.192 ns.
+
+To balance the four instances on one tree, bring the chip's tree to the four
+``core_clk`` pins with equal arrival, and the same for ``axil_clk``. The pins
+of neighbouring instances are 3,333.96 µm apart on the south edge, so a
+fishbone along the row or an H-tree over the four pins serves. Inside each
+instance ``axil_clk`` is delayed at its pin until its median register arrival
+matches ``core_clk``'s, so the two clock pins of one instance need the same
+arrival too. The Liberty views carry each instance's clock insertion at each
+corner, so time the row with them and the abutment budgets, or flat with the
+netlist and SPEF of each instance.
 
 
 Resets along the row
@@ -204,9 +237,10 @@ stripes with horizontal TopMetal2 straps over the row.
 
 Where two of your TopMetal2 lines wider than 5 µm run side by side for more
 than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.
-The macro holds its static IR drop to 3% per rail from the strap crossings.
-Your grid's drop to those crossings adds to it, so the chip's own budget has
-to allow for the macro's share.
+The macro holds its static IR drop to 3% per rail from the strap crossings,
+and run R10 measured 0.036% (0.43 mV) on the workload's 24.1 mW. Your grid's
+drop to those crossings adds to it, so the chip's own budget has to allow for
+the macro's share, which is small at this strap pitch.
 
 
 Hand-off views
@@ -220,7 +254,11 @@ The chip receives these views of the routed macro:
    * - View
      - Contents
    * - GDS
-     - the routed layout, with the SRAM macros referenced from the kit
+     - the routed layout with the kit's SRAM layouts, whose inner cells carry
+       their macro's name so that the two macros' streams do not merge
+       (``make check-sram-cells`` compares them with the kit cell by cell).
+       Merge your own copy of the kit's SRAM streams the same way, since
+       the two kit files name 82 inner cells alike.
    * - LEF abstract
      - outline, pins, and blockages on Metal1 to TopMetal1
    * - Liberty
@@ -266,31 +304,31 @@ timing of the routed layout to the sign-off slacks at the ports, and then
 compares every boundary arc of each view with it. It applies the SDC's
 clocks and loads to the view, but no driver and no derate. The
 clock-to-output deviations below are therefore the derate that your timer
-adds to those arcs. On run R07 all 656 arcs are within the bound at every
-corner:
+adds to those arcs. On run R10 all 656 arcs are within the bound at every
+corner. The largest setup or hold deviation was measured on run R07 only.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Largest deviation
+     - Largest deviation, R10
      - Share of the period
      - Arc
-     - Largest setup or hold deviation
+     - Largest setup or hold deviation, R07
    * - slow
-     - −0.286 ns
+     - −0.287 ns
      - 2.51%
-     - ``m_cell_tdata[18]``, clock to output
+     - ``m_cell_tdata[30]``, clock to output
      - 0.37% (hold of ``m_cell_tready``)
    * - typical
-     - −0.175 ns
+     - −0.174 ns
      - 1.53%
-     - ``m_cell_tdata[18]``, clock to output
+     - ``m_cell_tdata[30]``, clock to output
      - 0.23% (hold of ``w_core_rst_n``)
    * - fast
-     - −0.111 ns
-     - 0.97%
-     - ``m_cell_tdata[18]``, clock to output
+     - −0.109 ns
+     - 0.95%
+     - ``m_cell_tdata[30]``, clock to output
      - 0.10% (hold of ``w_core_rst_n``)
 
 Pins on each edge are placed in dictionary order of their names. West pins
