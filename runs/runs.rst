@@ -127,6 +127,15 @@ use placement parasitics, so they are estimates.
      - 0
      - routing check passes, DRC not run
      - 810,850 µm² of cells
+   * - R10
+     - as R09
+     - GDS, clean make signoff of the release
+     - +0.525
+     - 0
+     - +0.003 (fast)
+     - 0
+     - 0 (main rules)
+     - 58,184 cells, 55.9% of the core
    * - R07 row
      - 6 multipliers, Booth
      - four-instance row from the R07 views
@@ -148,4 +157,4 @@ read mutant with a stuck SRAM bit (29 of 30 and 17 of 20).
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
 ``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
-``r08_closure.rst``, ``r09_signoff.rst``, ``mutants.rst``.
+``r08_closure.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``mutants.rst``.
