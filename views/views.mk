@@ -20,7 +20,11 @@ VIEW_FILES = $(VIEWS_DIR)/crimper_sfc.gds $(VIEWS_DIR)/crimper_sfc.lef $(VIEWS_D
 # Every view and check runs one openroad session at a time
 .NOTPARALLEL: views signoff-scripts
 
-views: $(VIEW_FILES)
+views: $(VIEWS_DIR)/MANIFEST
+
+# List every view with its size, checksum and commit
+$(VIEWS_DIR)/MANIFEST: $(VIEW_FILES) views/manifest.py
+	python3 views/manifest.py --views $(VIEWS_DIR) $(VIEW_FILES)
 
 # Copy the stream
 $(VIEWS_DIR)/crimper_sfc.gds: $(VIEWS_GDS)
