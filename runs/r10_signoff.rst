@@ -128,6 +128,27 @@ The project's scripts
      - PASS
    * - ``check_row.py``
      - PASS, 384 twins met in the abstracts and the streams
+   * - ``seam_drc.py``
+     - PASS, no marker within 30 µm of any of the 3 seams, main and extra
+       rules without density, about 12 minutes a seam
+   * - ``check_sram_cells.py``
+     - PASS, both SRAMs match the kit cell by cell
+   * - ``tests/scan/run_scan.py``
+     - PASS, all 8 chains of two abutted instances shift and capture
+   * - ``tests/fourstate/run_fourstate.py``
+     - PASS, no control output unknown for 1,200 cycles after reset
+   * - ``make check-faults``
+     - each of twins, outline, TopMetal2, abutment, clock tree and the
+       Liberty bound failed on its bad input
+   * - ``make handoff-bad-inputs``
+     - 4 of 4 hand-off checks failed on their bad input
+
+``make signoff`` ended with ``signoff: verdict FAIL`` and exit status 2, since
+the verdict was not SIGNOFF PASS. Every other step passed. The views were
+written twice, because the scan and four-state targets rerun the flow's
+stage check, which marks the database newer. The views' manifest
+(``views/manifest.py``) was added after R10 and written for R10's views from
+its checkout.
 
 Sign-off again with the complete record
 ---------------------------------------
