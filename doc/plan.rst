@@ -1064,8 +1064,8 @@ clock tree, which gives 0.784 mm² (``FLOORPLAN_CELL_AREA`` in
      - die width less two 11.70 µm margins, 3,310.56 µm
    * - Planned utilization
      - 3.014 / 5.444 mm² = 55.4%
-   * - Measured utilization, run R07
-     - 56.8%, with 0.862 mm² of cells after repair
+   * - Measured utilization, run R10
+     - 55.9%, with 0.811 mm² of cells after repair
 
 Central band
 ~~~~~~~~~~~~
