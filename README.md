@@ -74,8 +74,8 @@ signoff` from this commit rebuilds R10's databases.
   part of the release, because its second routing broke the routing and DRC
   checks on R09.
 - The kit's extra DRC rules are left out of a release of over 10,000 cells.
-  They were started on R10's GDS in a run of their own (`signoff run
-  signoff/crimper_sfc.toml --only drc`), started at 15:31. By 16:40, four of
+  They were started on R10's GDS at 15:31, in a run of their own (`signoff
+  run signoff/crimper_sfc.toml --only drc`). By 16:40, four of
   the six extra rule groups and the front-end, back-end and well groups had
   ended with no marker, and the other two extra groups were still running.
 - Rebuild: from a clean checkout, link `build/` to an empty folder and run
