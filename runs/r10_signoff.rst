@@ -168,7 +168,8 @@ DRC with the kit's extra rules
 The release leaves the kit's extra rules out for a design of over 10,000
 cells. They were started on R10's GDS at 15:31 in a run of their own
 (``signoff run signoff/crimper_sfc.toml --only drc``, output ``drc_extra``).
-By 16:40 the front-end, back-end and well groups and four of the six extra
+By 16:58 the front-end, back-end and well groups and four of the six extra
 rule groups (``extra1``, ``extra2``, ``extra3`` and ``extra5``, 7 to 15
 minutes each) had ended with no marker. ``extra0`` and ``extra4`` had run
-for an hour without a result.
+for 76 minutes without a result, so the extra rules are not yet run to
+completion.

@@ -75,9 +75,10 @@ signoff` from this commit rebuilds R10's databases.
   checks on R09.
 - The kit's extra DRC rules are left out of a release of over 10,000 cells.
   They were started on R10's GDS at 15:31, in a run of their own (`signoff
-  run signoff/crimper_sfc.toml --only drc`). By 16:40, four of
+  run signoff/crimper_sfc.toml --only drc`). By 16:58, four of
   the six extra rule groups and the front-end, back-end and well groups had
-  ended with no marker, and the other two extra groups were still running.
+  ended with no marker, and the other two extra groups were still running
+  after 76 minutes. Their result is open.
 - Rebuild: from a clean checkout, link `build/` to an empty folder and run
   `make signoff` (about one hour forty minutes on 15 cores, the flow taking
   47 minutes).
