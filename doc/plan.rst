@@ -1273,6 +1273,67 @@ routing adds are not in the flow's estimate. On run R07, which had no
 margin, 118 pins were over the capacitance limit and 65 over the slew limit
 at the slow corner.
 
+The margin alone did not close them: R10 still had 17 pins over the
+capacitance limit and 4 over the slew limit at the slow corner. The cause is
+the estimate of Metal5, which carries the long west-east runs across the
+central band. The platform gives Metal5 0.086 fF/µm. A least-squares fit of
+sign-off's extracted capacitance at the typical corner against the routed
+length per layer, over the 7,960 nets of R10 with at least 100 µm of
+routing, gives (``scripts/cap_correlation.py``):
+
+.. list-table:: Extracted capacitance per layer, run R10
+   :header-rows: 1
+
+   * - layer
+     - platform estimate, fF/µm
+     - fit to the extraction, fF/µm
+   * - Metal2
+     - 0.169
+     - 0.105
+   * - Metal3
+     - 0.183
+     - 0.158
+   * - Metal4
+     - 0.166
+     - 0.115
+   * - Metal5
+     - 0.086
+     - 0.170
+
+Single nets routed over 95% on Metal5 beside other long runs read 0.18 to
+0.26 fF/µm. Against a second global routing of R10's database
+(``scripts/grt_estimate.tcl``), the extracted
+capacitance of nets over 250 fF was a median 1.99 and at most 2.98 times the
+estimate, so the repair after global routing saw them at half their load.
+From the route stage on, the estimate takes Metal5 at 0.26 fF/µm, the upper
+end (``flow/pre_global_route.tcl``). With that value the same comparison gave
+a median of 0.77 and a maximum of 1.07 for nets over 250 fF, and 1.38 at most
+for nets of 200 to 250 fF (Metal3 buses). Counting a net as repaired when its
+estimate is over 240 fF (the 20% margin) and as a miss when it is not and its
+extracted load at the slow corner is over 300 fF, R10's nets gave 105 misses
+with the platform's value and none with 0.26 fF/µm. That count takes 300 fF
+as every driver's limit, so it is an upper bound, and it leaves out the
+nets that the repair changes. The other layers keep the platform's values,
+which lie above the fit. Timing at global route is
+pessimistic on long Metal5 nets as a result, and setup is repaired there to
+that estimate.
+
+The pessimistic estimate makes data paths slow, which hides hold misses.
+Trial m1, the route stage with Metal5 at 0.26 fF/µm alone, cleared every
+electrical miss but missed hold at three SRAM data inputs, by up to
+0.055 ns at the fast corner, on paths that the electrical repair had
+buffered. Over the 836 SRAM inputs of m1 (``scripts/sram_hold.tcl``,
+``scripts/hold_correlation.py``), the global-route estimate read a median
+0.136 ns and at most 0.330 ns more hold slack than sign-off's extraction;
+on the fitted capacitance of the table above, a median 0.057 ns and at most
+0.178 ns, against 0.111 ns at the 99th percentile over all endpoints on R07.
+So after the global-route step's own repair, ``flow/post_global_route.tcl``
+sets the fitted values and repairs hold alone once more, leaving setup and
+the electrical repair as they are: to the flow's 0.15 ns everywhere, and to
+0.20 ns at the SRAM inputs, whose clock pins carry 0.05 ns more hold
+uncertainty during that repair only. On trial m3 this added 121 hold
+buffers; trial m2, with 0.20 ns at every endpoint, added 2,004.
+
 A repair of the routed database (``flow/eco.tcl``, ``make flow-eco``) is kept
 as a trial beside the flow and is not part of ``make signoff``. It extracts
 the routed wires, repairs slew and capacitance with 35% margin and hold to
@@ -1281,6 +1342,11 @@ nets could not be completed on the routed database. On run R09 its second
 routing lacked the router's minimum-area patches (16,747 Metal2 misses in
 sign-off's routing check) and moved a path to −0.369 ns of setup, so the
 release finishes from the first routing (``runs/r09_signoff.rst``).
+Trial e2 repaired R10's routed database and cleared the wires of the changed
+nets only: the detailed router first stopped with DRT-1010 (a non-orthogonal
+wire) on 45 untouched nets whose wires carry extended points, and with those
+cleared as well it routed every net again from its guides over the standing
+wires, with 366,178 violations after its first pass (``runs/r11_signoff.rst``).
 
 
 Power grid

@@ -1,3 +1,10 @@
 # Routing settings
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
+# Repair hold once more after global routing, on the fitted layer estimate
+# The flow's margin of 0.15 ns holds everywhere; the SRAM inputs get 0.05 ns
+# more, since on trial m1 their hold slack at global route, on the fitted
+# estimate, read at most 0.178 ns more than sign-off's at the fast corner.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export SRAM_HOLD_EXTRA = 0.05
