@@ -185,8 +185,8 @@ stream are in ``tests/cases/``. Model checks are the tests in
        measures insertion over every sink and skew over the register and
        SRAM clock pins at the slow corner, and ``make signoff`` fails over
        2.7 ns or 0.6 ns.
-     - ``scripts/clock_tree.py`` in ``make signoff``. On run R10 insertion is
-       at most 2.395 ns and skew 0.597 ns on ``core_clk``, 2.311 and 0.310 ns
+     - ``scripts/clock_tree.py`` in ``make signoff``. On run R11 insertion is
+       at most 2.367 ns and skew 0.563 ns on ``core_clk``, 2.315 and 0.314 ns
        on ``axil_clk``.
    * - DR-19
      - The ceiling of 62,000 cells was read as too loose.

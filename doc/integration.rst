@@ -86,7 +86,7 @@ of at most 2.7 ns at the slow corner on each clock, and a skew of at most
 0.6 ns over the sequential sinks (register and SRAM clock pins). Clock-gate
 inputs are nodes of the tree, so their arrivals are given beside the skew but
 not counted in it, because only the registers and SRAMs behind them take
-part in timing. Run R10 measured, with sign-off's parasitics of each corner:
+part in timing. Run R11 measured, with sign-off's parasitics of each corner:
 
 .. list-table::
    :header-rows: 1
@@ -97,24 +97,24 @@ part in timing. Run R10 measured, with sign-off's parasitics of each corner:
      - ``axil_clk`` insertion
      - ``axil_clk`` skew
    * - slow
-     - 0.924 to 2.395 ns
-     - 0.597 ns
-     - 1.492 to 2.311 ns
-     - 0.310 ns
+     - 0.928 to 2.367 ns
+     - 0.563 ns
+     - 1.492 to 2.315 ns
+     - 0.314 ns
    * - typical
-     - 0.603 to 1.532 ns
-     - 0.362 ns
-     - 0.951 to 1.479 ns
-     - 0.198 ns
+     - 0.606 to 1.524 ns
+     - 0.349 ns
+     - 0.952 to 1.482 ns
+     - 0.200 ns
    * - fast
-     - 0.425 to 1.048 ns
-     - 0.233 ns
-     - 0.661 to 1.029 ns
-     - 0.147 ns
+     - 0.427 to 1.047 ns
+     - 0.232 ns
+     - 0.661 to 1.031 ns
+     - 0.148 ns
 
 The lowest insertion on ``core_clk`` is a clock gate's input. Its registers
-and SRAM pins lie between 1.797 and 2.395 ns at the slow corner, and the
-SRAM clock pins between 1.892 and 2.192 ns.
+and SRAM pins lie between 1.804 and 2.367 ns at the slow corner, and the
+SRAM clock pins between 1.909 and 2.158 ns.
 
 To balance the four instances on one tree, bring the chip's tree to the four
 ``core_clk`` pins with equal arrival, and the same for ``axil_clk``. The pins
@@ -238,7 +238,7 @@ stripes with horizontal TopMetal2 straps over the row.
 Where two of your TopMetal2 lines wider than 5 µm run side by side for more
 than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.
 The macro holds its static IR drop to 3% per rail from the strap crossings,
-and run R10 measured 0.036% (0.43 mV) on the workload's 24.1 mW. Your grid's
+and run R11 measured 0.036% (0.43 mV) on the workload's 24.2 mW. Your grid's
 drop to those crossings adds to it, so the chip's own budget has to allow for
 the macro's share, which is small at this strap pitch.
 
@@ -304,31 +304,31 @@ timing of the routed layout to the sign-off slacks at the ports, and then
 compares every boundary arc of each view with it. It applies the SDC's
 clocks and loads to the view, but no driver and no derate. The
 clock-to-output deviations below are therefore the derate that your timer
-adds to those arcs. On run R10 all 656 arcs are within the bound at every
+adds to those arcs. On run R11 all 656 arcs are within the bound at every
 corner. The largest setup or hold deviation was measured on run R07 only.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Largest deviation, R10
+     - Largest deviation, R11
      - Share of the period
      - Arc
      - Largest setup or hold deviation, R07
    * - slow
-     - −0.287 ns
-     - 2.51%
-     - ``m_cell_tdata[30]``, clock to output
+     - −0.228 ns
+     - 1.99%
+     - ``m_cell_tdata[22]``, clock to output
      - 0.37% (hold of ``m_cell_tready``)
    * - typical
-     - −0.174 ns
-     - 1.53%
-     - ``m_cell_tdata[30]``, clock to output
+     - −0.141 ns
+     - 1.24%
+     - ``m_cell_tdata[22]``, clock to output
      - 0.23% (hold of ``w_core_rst_n``)
    * - fast
-     - −0.109 ns
-     - 0.95%
-     - ``m_cell_tdata[30]``, clock to output
+     - −0.092 ns
+     - 0.81%
+     - ``m_cell_tdata[22]``, clock to output
      - 0.10% (hold of ``w_core_rst_n``)
 
 Pins on each edge are placed in dictionary order of their names. West pins

@@ -1064,8 +1064,8 @@ clock tree, which gives 0.784 mm² (``FLOORPLAN_CELL_AREA`` in
      - die width less two 11.70 µm margins, 3,310.56 µm
    * - Planned utilization
      - 3.014 / 5.444 mm² = 55.4%
-   * - Measured utilization, run R10
-     - 55.9%, with 0.811 mm² of cells after repair
+   * - Measured utilization, run R11
+     - 56.0%, with 0.819 mm² of cells after repair
 
 Central band
 ~~~~~~~~~~~~
@@ -1265,7 +1265,8 @@ repaired to 0.15 ns after the tree and at global route. On run R07 the
 placement estimate read a median 0.009 ns and a 99th percentile 0.111 ns
 more hold slack than sign-off's extraction, over the 3,391 endpoints under
 0.4 ns at the fast corner, so 0.15 ns covers all but the worst few. Those,
-up to 0.25 ns on SRAM data inputs, are repaired on the routed database.
+up to 0.25 ns on SRAM data inputs on R07, get 0.20 ns in a second hold
+repair after global routing (below).
 
 Slew and capacitance are repaired with 20% margin. Sign-off reads 1.12 times
 the nominal capacitance at the slow corner, and the antenna diodes that

@@ -167,12 +167,163 @@ worst setup +5.663 ns and hold +0.293 ns; twins, outline and TopMetal2.
 
 The worst capacitance stays within 2.2% of its limit on m3, and m2 came
 within 0.1%: the margin on the fitted estimate is thin for the longest
-nets, and it is a weakness.
-
-.. image:: images/m3_final.png
-   :alt: Routed layout of trial m3
+nets, and it is a weakness. m3's layout is R11's (below).
 
 R11: clean make signoff
 -----------------------
 
-(This section is written when R11 ends.)
+R11 is one ``make signoff`` from a clean checkout of commit ``a959401`` with
+an empty ``build/``, on 8 flow threads and 12 sign-off jobs. It started at
+19:50, reached GDS at 20:34, and the sign-off command's release run ended at
+20:56. The views and the project's scripts followed, and ``make signoff``
+ended at 21:28 (1 h 38 min) with::
+
+    SIGNOFF PASS crimper_sfc: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff: verdict PASS
+    signoff: signed off
+
+The databases of synthesis, placement and the tree have the same checksums
+as R10's, and global and detailed routing made the same repairs and
+violation counts as m3 in every iteration. R11's ``6_final.odb`` has the
+same SHA-256 as m3's (``a047c915...``), and ``scripts/gds_same.py`` found the
+two streams equal apart from their dates (9,646,754 records). Every sign-off
+figure equals m3's except the simulation's run time.
+
+.. image:: images/r11_final.png
+   :alt: Routed layout of run R11
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or first failure
+   * - slack
+     - PASS, 30 of 30
+     - setup +0.819 ns (slow, ``u_combiner/chan_rd_en[0]`` to
+       ``u_carrier_in/head_data[17]``), hold +0.068 ns (fast, into the scan
+       end stage), both modes
+   * - electrical
+     - PASS, 19 of 19
+     - no pin over; worst capacitance ``output4971/X`` 293.4 fF of 300 at
+       slow, worst slew 0.524 ns of 0.595 on an SRAM BIST input
+   * - clocks
+     - PASS, 16 of 16
+     - clock-pin slew at typical at most 61.7 ps
+   * - routing, antenna, placement, macros, grid, power, ir
+     - PASS
+     - 24.17 mW on the workload, IR drop 0.036% (0.43 mV)
+   * - drc, main rules
+     - PASS, 3 of 3
+     - no marker; extra rules left out of the release, density not checked
+   * - lvs
+     - PASS, 11 of 11
+     -
+   * - rtl, equiv, structure, crossings, size
+     - PASS
+     - 7 of 7 items of the register comparison
+   * - lock, design, bench, coverage, mutants, gatesim, goals, faults
+     - PASS
+     - 99.7% of lines, 98.9% of branches, mutants 29 of 30 and 18 of 20
+   * - record
+     - PASS, 19 of 19
+     - m3's figures in ``runs/signoff.csv``
+
+Clock trees
+~~~~~~~~~~~
+
+``scripts/clock_tree.py`` in ``make signoff``, with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion
+     - core_clk skew
+     - axil_clk insertion
+     - axil_clk skew
+   * - slow
+     - 0.928 to 2.367 ns
+     - 0.563 ns
+     - 1.492 to 2.315 ns
+     - 0.314 ns
+   * - typical
+     - 0.606 to 1.524 ns
+     - 0.349 ns
+     - 0.952 to 1.482 ns
+     - 0.200 ns
+   * - fast
+     - 0.427 to 1.047 ns
+     - 0.232 ns
+     - 0.661 to 1.031 ns
+     - 0.148 ns
+
+The tree is R10's; its skew fell from 0.597 to 0.563 ns with the new
+routing. The SRAM clock pins lie between 1.909 and 2.158 ns at slow.
+
+The project's scripts
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on R11
+   * - ``check_twins.py``
+     - PASS, 128 pairs in the abstract and the database
+   * - ``check_liberty.py``
+     - PASS, 656 arcs at each corner, worst 1.99% (slow), 1.24% (typical),
+       0.81% (fast), all clock to output of ``m_cell_tdata[22]``
+   * - ``abutment.py``
+     - PASS, 378 crossings timed, worst setup +5.663 ns, worst hold
+       +0.293 ns (``e_scan_out[3]``)
+   * - ``check_outline.py``
+     - PASS, 2.0000 to 1, 56.0% (58,571 cells, 0.819 mm²)
+   * - ``check_topmetal2.py``
+     - PASS
+   * - ``clock_tree.py``
+     - PASS, as above
+   * - ``pin_order.py --check``
+     - PASS
+   * - ``check_row.py``
+     - PASS, in the abstracts and the streams
+   * - ``seam_drc.py``
+     - PASS, no marker within 30 µm of any of the 3 seams, about 13 minutes a
+       seam
+   * - ``check_sram_cells.py``
+     - PASS, both SRAMs match the kit cell by cell
+   * - ``tests/scan/run_scan.py``
+     - PASS, 4,115 scan flops on 8 chains, two abutted instances shift and
+       capture
+   * - ``tests/fourstate/run_fourstate.py``
+     - PASS
+   * - ``make check-faults``
+     - each of twins, outline, TopMetal2, abutment, clock tree and the
+       Liberty bound failed on its bad input
+   * - ``make handoff-bad-inputs``
+     - 4 of 4 hand-off checks failed on their bad input
+
+``scripts/gds_same.py``, added after R11, was seen to fail on a bad input:
+trial m2's stream against m3's gave ``gds_same: FAIL, the layouts differ``
+(9,691,953 against 9,646,754 records).
+
+As in R10, the views were written twice, because the scan and four-state
+targets rerun the flow's stage check, which marks the database newer.
+
+DRC with the kit's extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release leaves the kit's extra rules out for a design of over 10,000
+cells. They were started at 20:01 on trial m3's GDS, the same layout as
+R11's, in a run of their own (``signoff run signoff/crimper_sfc.toml --only
+drc``, output ``drc_extra`` of m3). By 21:30 the front-end, back-end and
+well groups and ``extra1``, ``extra2``, ``extra3`` and ``extra5`` had ended
+with no marker (9 to 17 minutes each); ``extra0`` and ``extra4`` were still
+running, and the extra rules are not yet run to completion on this layout.
+
+The run on R10's GDS, started at 17:22, had ended ``extra0`` at 19:32, after
+2 h 6 min, with no marker; its ``extra4`` (the latch-up rules) had run for
+over four hours by 21:30.

@@ -136,6 +136,51 @@ use placement parasitics, so they are estimates.
      - 0
      - 0 (main rules)
      - 58,184 cells, 55.9% of the core
+   * - e2
+     - as R09
+     - R10's routing repaired, stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 366,178 router violations after the first pass
+     - 44 buffers added
+   * - m1
+     - as R09
+     - GDS, route stage from R10's tree, Metal5 estimated at 0.26 fF/µm
+     - +0.798
+     - 0
+     - −0.055 (fast)
+     - 0
+     - 0 (main rules)
+     - 58,455 cells, 816,859 µm² of cells
+   * - m2
+     - as R09
+     - GDS, as m1 with hold repaired to 0.20 ns on the fitted estimate
+     - +0.758
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (main rules)
+     - 60,487 cells, 849,736 µm² of cells
+   * - m3
+     - as R09
+     - GDS, as m1 with hold repaired to 0.15 ns, SRAM inputs 0.20 ns
+     - +0.819
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0 (main rules)
+     - 58,571 cells, 818,808 µm² of cells
+   * - R11
+     - as R09
+     - GDS, clean make signoff of release 1.1
+     - +0.819
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0 (main rules)
+     - 58,571 cells, 56.0% of the core
    * - R07 row
      - 6 multipliers, Booth
      - four-instance row from the R07 views
@@ -157,4 +202,5 @@ read mutant with a stuck SRAM bit (29 of 30 and 17 of 20).
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
 ``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
-``r08_closure.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``mutants.rst``.
+``r08_closure.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``,
+``r11_signoff.rst``, ``mutants.rst``.
