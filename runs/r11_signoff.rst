@@ -324,6 +324,10 @@ well groups and ``extra1``, ``extra2``, ``extra3`` and ``extra5`` had ended
 with no marker (9 to 17 minutes each); ``extra0`` and ``extra4`` were still
 running, and the extra rules are not yet run to completion on this layout.
 
-The run on R10's GDS, started at 17:22, had ended ``extra0`` at 19:32, after
-2 h 6 min, with no marker; its ``extra4`` (the latch-up rules) had run for
-over four hours by 21:30.
+The same run on R10's GDS (release 1.0), started at 17:22 with ``-j 4``,
+ended at 22:08::
+
+    PASS  drc          3 of 3 items passed, 17372 s
+
+with no marker in any group. ``extra0`` took 2 h 6 min and ``extra4`` (the
+latch-up rules ``LU.c`` and ``LU.c1``) 4 h 41 min, each on one thread.

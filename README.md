@@ -80,10 +80,11 @@ input, so `make signoff` from this commit rebuilds R11's databases.
   dates (`scripts/gds_same.py`). The run started at 20:01. By 21:30 the
   front-end, back-end and well groups and four of the six extra rule groups
   (`extra1`, `extra2`, `extra3`, `extra5`) had ended with no marker, and
-  `extra0` and `extra4` (the latch-up rules) were still running. On R10's
-  GDS, `extra0` ended with no marker after 2 h 6 min and `extra4` was still
-  running after four hours. So the extra rules on the release's layout are
-  open until that run ends.
+  `extra0` and `extra4` (the latch-up rules) were still running. The same
+  run on release 1.0's GDS (R10) ended at 22:08 with `drc` PASS, 3 of 3,
+  and no marker in any group, after 4 h 50 min, of which `extra4` took
+  4 h 41 min. So the extra rules on the release's layout are open until
+  their own run ends, at about that pace near 00:50.
 - Rebuild: from a clean checkout, link `build/` to an empty folder and run
   `make signoff` (1 h 38 min on 15 cores for R11, the flow taking 44 minutes).
 
