@@ -321,8 +321,9 @@ cells. They were started at 20:01 on trial m3's GDS, the same layout as
 R11's, in a run of their own (``signoff run signoff/crimper_sfc.toml --only
 drc``, output ``drc_extra`` of m3). By 21:30 the front-end, back-end and
 well groups and ``extra1``, ``extra2``, ``extra3`` and ``extra5`` had ended
-with no marker (9 to 17 minutes each); ``extra0`` and ``extra4`` were still
-running, and the extra rules are not yet run to completion on this layout.
+with no marker (9 to 17 minutes each), and ``extra0`` ended at 22:29 with
+no marker after 2 h 28 min. ``extra4`` was still running, and the extra
+rules are not yet run to completion on this layout.
 
 The same run on R10's GDS (release 1.0), started at 17:22 with ``-j 4``,
 ended at 22:08::

@@ -77,10 +77,10 @@ input, so `make signoff` from this commit rebuilds R11's databases.
   10,000 cells, so they run on their own (`signoff run
   signoff/crimper_sfc.toml --only drc`), on the GDS of trial m3, whose final database has the same
   checksum as R11's and whose stream holds the same records apart from the
-  dates (`scripts/gds_same.py`). The run started at 20:01. By 21:30 the
-  front-end, back-end and well groups and four of the six extra rule groups
-  (`extra1`, `extra2`, `extra3`, `extra5`) had ended with no marker, and
-  `extra0` and `extra4` (the latch-up rules) were still running. The same
+  dates (`scripts/gds_same.py`). The run started at 20:01. By 22:30 the
+  front-end, back-end and well groups and five of the six extra rule groups
+  (`extra0`, `extra1`, `extra2`, `extra3`, `extra5`) had ended with no
+  marker, and `extra4` (the latch-up rules) was still running. The same
   run on release 1.0's GDS (R10) ended at 22:08 with `drc` PASS, 3 of 3,
   and no marker in any group, after 4 h 50 min, of which `extra4` took
   4 h 41 min. So the extra rules on the release's layout are open until
