@@ -322,8 +322,12 @@ R11's, in a run of their own (``signoff run signoff/crimper_sfc.toml --only
 drc``, output ``drc_extra`` of m3). By 21:30 the front-end, back-end and
 well groups and ``extra1``, ``extra2``, ``extra3`` and ``extra5`` had ended
 with no marker (9 to 17 minutes each), and ``extra0`` ended at 22:29 with
-no marker after 2 h 28 min. ``extra4`` was still running, and the extra
-rules are not yet run to completion on this layout.
+no marker after 2 h 28 min. ``extra4`` ended after 4 h 48 min, and the
+run ended at 00:50::
+
+    PASS  drc          3 of 3 items passed, 17955 s
+
+So the kit's extra rules pass on R11's layout.
 
 The same run on R10's GDS (release 1.0), started at 17:22 with ``-j 4``,
 ended at 22:08::

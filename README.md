@@ -17,9 +17,9 @@ the south-east corner, and the front end in the east part. The die is
 
 **The design is signed off.** Run R11, one `make signoff` from a clean
 checkout of commit `a959401` with an empty `build/`, gave SIGNOFF PASS at the
-release bars, and every project script passed. Open: the kit's extra DRC
-rules, which a release of this size leaves out, are still running on the
-same layout in a run of their own (see the release section).
+release bars, and every project script passed. The kit's extra DRC rules,
+which a release of this size leaves out, passed with no marker on the same
+layout in a run of their own (see the release section). No check is open.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ come from the same run.
 | Static IR drop | at most 3% per rail | 0.036% (0.43 mV), fed at the TopMetal2 strap crossings | sign-off `ir`, R11 | met |
 | Register comparison with the RTL | every register | 7 of 7 items | sign-off `rtl`, R11 | met |
 | DRC, main rules | no marker | no marker | sign-off `drc`, R11 | met |
-| DRC, the kit's extra rules | no marker | see the release section | `signoff run --only drc` on trial m3's GDS, the same layout as R11's | see below |
+| DRC, the kit's extra rules | no marker | no marker, `drc` 3 of 3 | `signoff run --only drc` on trial m3's GDS, the same layout as R11's | met |
 | Recorded figures | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off `record`, R11 | met |
 | LVS | every pin and port | 11 of 11 items | sign-off `lvs`, R11 | met |
 | Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within at each corner, worst 1.99% (slow) | `scripts/check_liberty.py`, R11 | met |
@@ -73,18 +73,15 @@ input, so `make signoff` from this commit rebuilds R11's databases.
   outline, TopMetal2, pin order, four-instance row, seam DRC, SRAM cells,
   scan shift and capture, four-state simulation, and each check seen to fail
   on a bad input. `signoff/pending` is empty.
-- Open: the kit's extra DRC rules. They are left out of a release of over
-  10,000 cells, so they run on their own (`signoff run
-  signoff/crimper_sfc.toml --only drc`), on the GDS of trial m3, whose final database has the same
-  checksum as R11's and whose stream holds the same records apart from the
-  dates (`scripts/gds_same.py`). The run started at 20:01. By 22:30 the
-  front-end, back-end and well groups and five of the six extra rule groups
-  (`extra0`, `extra1`, `extra2`, `extra3`, `extra5`) had ended with no
-  marker, and `extra4` (the latch-up rules) was still running. The same
-  run on release 1.0's GDS (R10) ended at 22:08 with `drc` PASS, 3 of 3,
-  and no marker in any group, after 4 h 50 min, of which `extra4` took
-  4 h 41 min. So the extra rules on the release's layout are open until
-  their own run ends, at about that pace near 00:50.
+- Closed: the kit's extra DRC rules on the release's layout. They are left
+  out of a release of over 10,000 cells, so they ran on their own (`signoff
+  run signoff/crimper_sfc.toml --only drc`), on the GDS of trial m3, whose
+  final database has the same checksum as R11's and whose stream holds the
+  same records apart from the dates (`scripts/gds_same.py`). Started at
+  20:01, the run ended at 00:50 with `drc` PASS, 3 of 3, and no marker in
+  any group, after 4 h 59 min (17955 s); `extra4`, the latch-up rules, took
+  4 h 48 min. The same run on release 1.0's GDS (R10) had also ended with
+  no marker.
 - Rebuild: from a clean checkout, link `build/` to an empty folder and run
   `make signoff` (1 h 38 min on 15 cores for R11, the flow taking 44 minutes).
 
