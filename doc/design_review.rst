@@ -10,6 +10,13 @@ second reading of the plan, and DR-25 from a later change to the phase
 tracking. A finding marked "none" for its fix was not taken
 into the design, and the reason is given instead.
 
+Release 1.2 adds the weight threshold ``DDWEIGHT`` as an ECO, and its change
+request had a design review of its own against the requirements and the
+specification. DR-E1 to DR-E5 and the risk that follows them come from that
+review, and every fix was taken into the request before it was filed.
+Their covering runs are those of release 1.2, whose run record is
+``runs/r12_eco.rst``.
+
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
 ``tests/test_model.py``. 
@@ -257,3 +264,68 @@ stream are in ``tests/cases/``. Model checks are the tests in
        interpolated since the clear.
      - Every bench case, since each starts after the clear that follows its
        reset, and ``test=config`` (case ``pattern_change``)
+   * - DR-E1
+     - The 16 bits added to the symbol configuration become 16 ``axil_clk``
+       flops in ``csr`` and about 80 ``core_clk`` flops along the
+       configuration pipeline. Taken from synthesis they are plain flops,
+       and the flow swaps and stitches scan flops only in its own stages. The ECO would then break
+       full scan while the scan checks, which count only scan flops, still
+       pass.
+     - serious
+     - The ECO must replace every new register by a scan flop and stitch
+       it into a chain by position, with the ``DDWEIGHT`` flops in the
+       ``axil_clk`` chain. The integration notes must give the chain lengths
+       of release 1.2.
+     - ``make scan-test`` on release 1.2's database (shift and capture on
+       the ECO netlist), and a count of the ECO netlist's flops against the
+       registers of the patched RTL. The results are given in
+       ``runs/r12_eco.rst``.
+   * - DR-E2
+     - A ``DDWEIGHT`` write whose handshake and response enclose the
+       acceptance of a start beat leaves two outcomes, and the model cannot
+       know whether that symbol takes the old or the new threshold.
+     - medium
+     - ``DDWEIGHT`` follows the rule of ``CONFIG`` for concurrent requests.
+       The test must accept either model run for that symbol and check
+       every later cell against the run that matched.
+     - Bench run ``test=dd_threshold_write``. The result is given in
+       ``runs/r12_eco.rst``.
+   * - DR-E3
+     - The ``axil`` run probes the unmapped offsets with 0x024. It writes all
+       ones there and expects 0, which fails once ``DDWEIGHT`` is mapped.
+     - medium
+     - The bench patch must move the probe to another unmapped offset and
+       add a read-back check of 0x024.
+     - Bench run ``test=axil`` of the patched bench. The result is given
+       in ``runs/r12_eco.rst``.
+   * - DR-E4
+     - A draw of 50 mutants over the whole RTL rarely reaches the few
+       changed expressions, and a fault planted in ``rtl/`` is never read by
+       the ECO's bench, which reads the patched copy.
+     - medium
+     - The ECO's sign-off configuration must plant its faults in the
+       patched copy, and each fault rebuilds the copy.
+     - The three planted faults of ``signoff/crimper_sfc_eco.setup.toml``
+       (comparison inverted, a threshold bit stuck at 0, threshold not
+       carried with the symbol), each of which must fail the bench. The
+       result is given in ``runs/r12_eco.rst``.
+   * - DR-E5
+     - A threshold of 0xFFFF does not skip every cell. W saturates at
+       0xFFFF, so a saturated cell is still sliced, and thresholds up to the
+       lowest W with U ≥ 1 (12, 26, 52 and 105 from QPSK to 256-QAM) act
+       like 0.
+     - minor
+     - The specification says so. The test expectations must say so too,
+       and the threshold of the faded-channel case must lie above those
+       weights.
+     - Bench runs ``test=dd_threshold`` and ``test=dd_threshold_max``.
+       The results are given in ``runs/r12_eco.rst``.
+   * - Risk
+     - Not shown as a failure. Release 1.1 leaves 37 ps of ``core_clk``
+       skew margin at the slow corner, and an added leaf level of the clock
+       tree costs about 0.1 ns.
+     - risk
+     - The new registers must be placed on existing clock leaves.
+     - The ``clock_tree`` check of release 1.2's sign-off run, and
+       ``scripts/clock_tree.py`` on its views. The results are given in
+       ``runs/r12_eco.rst``.

@@ -10,6 +10,11 @@ one register stage per instance. A testbench can be written from this
 description alone, and the arithmetic behind the cells is given in the
 specification.
 
+The description is that of release 1.1. Release 1.2 adds the ``DDWEIGHT``
+register and changes the version in ``ID``, and every statement that holds
+for one release only names it. The ports and all other registers are the
+same in both releases.
+
 
 Ports
 -----
@@ -246,10 +251,11 @@ the combining pass starts.
      - The symbol count wraps to 0, and the wrapped symbols 0 and 1 are
        treated as P2.
 
-A symbol's configuration is the content of ``CONFIG`` and ``FRAME`` in the
-cycle in which its start beat is accepted. P2 symbols (l = 0 and 1) produce
-no cells and cause no stall. The short and long events are set for every
-symbol, P2 symbols and symbols before the first frame start included.
+A symbol's configuration is the content of ``CONFIG`` and ``FRAME``, and in
+release 1.2 also of ``DDWEIGHT``, in the cycle in which its start beat is
+accepted. P2 symbols (l = 0 and 1) produce no cells and cause no stall. The
+short and long events are set for every symbol, P2 symbols and symbols
+before the first frame start included.
 
 
 Cell port
@@ -284,17 +290,18 @@ The latency of a cell is measured from the pins as follows.
 * n(t) is the number of advancing cycles from T0 up to, but not including,
   cycle t.
 
-With ``MULTIPLIERS`` = 12 (the committed value), the read address of pair p
-is issued at n = 2p, and cell 2p + i (i = 0, 1) is first presented in the
-cycle t with n(t) = 2p + 7 + i. The latency of a cell is n at its first
-presentation less n at its address, 7 or 8 cycles, against the bound of 9.
-With ``m_cell_tready`` held high, the last of C cells is accepted in cycle
-T0 + C + 6, and a pass takes C + 7 cycles from T0 (``combine_cycles``).
+The latency of a cell is n at its first presentation less n at its read
+address, against the bound of 9. ``crimper_pkg::MULTIPLIERS`` is 6 in both
+releases. Each cell then has its own read: cell c = 2p + i (pair p,
+i = 0, 1) is read at n = 2c and first presented in the cycle t with
+n(t) = 2c + 8. Both cells of a pair have a latency of 8, and cells leave
+every second advancing cycle. With ``m_cell_tready`` held high, a pass of C
+cells takes 2C + 7 cycles from T0 (``combine_cycles``).
 
-With ``MULTIPLIERS`` = 6, each cell has its own read. Cell c = 2p + i is
-read at n = 2c and first presented at n = 2c + 8, so both cells of a pair
-have a latency of 8, and cells leave every second advancing cycle. A pass of
-C cells then takes 2C + 7 cycles from T0.
+The RTL also accepts ``MULTIPLIERS`` = 12, which neither release uses. The read
+address of pair p is then issued at n = 2p, and cell 2p + i is first
+presented at n = 2p + 7 + i, with a latency of 7 or 8. The last of C cells
+is accepted in cycle T0 + C + 6, and a pass takes C + 7 cycles from T0.
 
 If the held start beat of a short symbol starts a history clear, ``tready``
 stays low across the pass start and T0 cannot be seen. The latency of that
@@ -340,8 +347,10 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CF0_0100 + ``inst_id``
-     - [31:16] 0x5CF0, [15:8] version 0x01, [1:0] ``inst_id``
+     - 0x5CF0_0100 + ``inst_id`` (release 1.1), 0x5CF0_0200 + ``inst_id``
+       (release 1.2)
+     - [31:16] 0x5CF0, [15:8] version (0x01 in release 1.1, 0x02 in release
+       1.2), [1:0] ``inst_id``
    * - 0x004
      - ``CONFIG``
      - RW
@@ -388,14 +397,29 @@ Registers
      - 0x0000_0000
      - failing SRAM: [0] symbol bank 0, [1] symbol bank 1, [2] channel bank
        0, [3] channel bank 1, [4] pilot history
+   * - 0x024
+     - ``DDWEIGHT``
+     - RW
+     - 0x0000_0000
+     - release 1.2 only, unmapped in release 1.1: [15:0]
+       ``dd_min_weight``, the lowest channel-power weight W of a cell that
+       enters the decision-directed term
 
 Bits not listed read 0. Unmapped offsets read 0 and ignore writes, and so do
 the read-only registers, all with response OKAY. ``wstrb`` is honoured per
-byte. ``CONFIG`` and ``FRAME`` take effect at the next accepted start of
-symbol. Angles are 16-bit with 2^16 = 2π. ``STATUS``, ``PHASE``,
-``DDPHASE``, ``CELLS``, ``BIST_FAIL`` and ``EVENTS[1:0]`` are held in the
-core domain and are cleared by the core reset. ``EVENTS`` is also cleared by
-the AXI reset.
+byte. ``CONFIG`` and ``FRAME``, and in release 1.2 ``DDWEIGHT``, take
+effect at the next accepted start of symbol. Angles are 16-bit with
+2^16 = 2π. ``STATUS``, ``PHASE``, ``DDPHASE``, ``CELLS``, ``BIST_FAIL`` and
+``EVENTS[1:0]`` are held in the core domain and are cleared by the core
+reset. ``EVENTS`` is also cleared by
+the AXI reset. ``CONFIG``, ``FRAME`` and, in release 1.2, ``DDWEIGHT`` are
+held in the AXI domain and are cleared by the AXI reset only.
+
+In release 1.2 the slicer leaves out of θdd every cell whose W is below
+``dd_min_weight`` of its symbol, in addition to the cells that it skips in
+release 1.1. The value 0 gives the behaviour of release 1.1, and the
+specification gives the thresholds that act like 0 and the handling of a
+saturated weight.
 
 Transactions
 ~~~~~~~~~~~~
@@ -451,7 +475,8 @@ follows.
    * - Local read while a forwarded write is outstanding, or the reverse
      - Both complete. The order between the read and write channels is
        free.
-   * - ``CONFIG`` or ``FRAME`` written during a symbol
+   * - ``CONFIG`` or ``FRAME``, or in release 1.2 ``DDWEIGHT``, written
+       during a symbol
      - The running symbol is unaffected. A write whose response was given
        before a start beat is accepted applies to that symbol. A start beat
        accepted between the write's handshake and its response may take the
@@ -491,8 +516,9 @@ follows.
        with it, because the reset travels along the row.
    * - AXI reset during carrier traffic
      - Traffic continues on the configuration copies held. The next start
-       of symbol takes the reset values of ``CONFIG`` and ``FRAME``, which
-       starts a history clear if they change the pattern or carrier mode.
+       of symbol takes the reset values of ``CONFIG`` and ``FRAME``, and in
+       release 1.2 of ``DDWEIGHT``, which starts a history clear if they
+       change the pattern or carrier mode.
    * - Core reset during BIST
      - The engine, done and fail clear. If ``w_bist_en`` stays high the
        instance stays in BIST, and a new run needs ``w_bist_start`` lowered

@@ -17,6 +17,11 @@ fixed in this document. What you can observe at the pins and registers is
 specified in the interface description, and the chip-level view of the row
 is in the integration notes.
 
+Release 1.1 is the signed-off design, and this document describes it unless
+a statement names release 1.2. Release 1.2 adds one register, a weight
+threshold for the decision-directed term, and is built as an ECO on
+release 1.1's routed database (see Release 1.2 below).
+
 The standard cited throughout is ETSI EN 302 755, *Digital Video
 Broadcasting (DVB); Frame structure channel coding and modulation for a
 second generation digital terrestrial television broadcasting system
@@ -140,11 +145,12 @@ Per-symbol configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each symbol carries its own copy of the configuration
-(``crimper_pkg::symbol_config_t``), taken from ``CONFIG`` and ``FRAME`` in
-the cycle in which its start-of-symbol beat is accepted. ``carrier_in`` and
-``pilot_unit`` use it during input, and ``interpolator``, ``combiner`` and
-the slicer take that copy over when the symbol reaches them, so a register
-write never splits a symbol. The copy travels in
+(``crimper_pkg::symbol_config_t``), taken from ``CONFIG`` and ``FRAME``, and
+in release 1.2 also from ``DDWEIGHT``, in the cycle in which its
+start-of-symbol beat is accepted. ``carrier_in`` and ``pilot_unit`` use it
+during input, and ``interpolator``, ``combiner`` and the slicer take that
+copy over when the symbol reaches them, so a register write never splits a
+symbol. The copy travels in
 ``crimper_pkg::symbol_info_t`` together with the symbol index, the type, the
 number of pairs written and the highest carrier index received (last_k).
 
@@ -155,6 +161,9 @@ number of pairs written and the highest carrier index received (last_k).
    * - Field
      - Bits
      - Meaning
+   * - ``dd_min_weight``
+     - 16
+     - release 1.2 only: lowest weight W of a cell that the slicer counts
    * - ``frame_symbols``
      - 9
      - L_F, symbols per frame including two P2 symbols
@@ -523,25 +532,31 @@ cell is W·d/32, the decision grid is scaled by the cell's own weight:
      - Levels per axis L
      - g
      - G_c = round(2^12·g)
+     - Lowest W with U ≥ 1
    * - QPSK
      - 2
      - 1/√2
      - 2896
+     - 12
    * - 16-QAM
      - 4
      - 1/√10
      - 1295
+     - 26
    * - 64-QAM
      - 8
      - 1/√42
      - 632
+     - 52
    * - 256-QAM
      - 16
      - 1/√170
      - 314
+     - 105
 
-A cell with U = 0 is skipped. For each axis value v (SI or SQ), the decision
-is d = 2a + 1 with a = floor(v / U), a true floor for negative values,
+A cell with U = 0 is skipped. In release 1.2 a cell is also skipped when
+its weight W is below ``dd_min_weight`` of its symbol's configuration. For
+each axis value v (SI or SQ), the decision is d = 2a + 1 with a = floor(v / U), a true floor for negative values,
 clamped to [−L/2, L/2 − 1]. The error sums are
 
    E_re += SI·dI + SQ·dQ,   E_im += SQ·dI − SI·dQ
@@ -555,6 +570,23 @@ have been interpolated since the last history clear. A counter reset by the
 clear and saturating at 4 keeps track. The first Dy − 1 passes after a clear
 see a history that is still partly zero, so their decisions would bias Φ and
 leave mixed phase references in the history.
+
+Weight threshold (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Deep-faded cells carry the least reliable decisions. Their error terms are
+small, because the grid is scaled by the weight, but at low SNR they can
+still bias θdd. ``dd_min_weight`` lets software keep them out of the
+decision-directed term. It is written in ``DDWEIGHT`` and travels with the
+symbol like the rest of the configuration.
+
+The comparison is unsigned, and a cell with W ≥ ``dd_min_weight`` is sliced
+as in release 1.1. With ``dd_min_weight`` = 0 the block behaves as release
+1.1. A cell whose W lies below the lowest W with U ≥ 1 in the table above is
+skipped already, so every threshold up to that value (12, 26, 52 or 105,
+depending on the constellation) acts like 0. W saturates at 0xFFFF, and a
+cell at 0xFFFF is therefore sliced at every threshold, 0xFFFF included. A
+symbol in which the threshold skips every cell gives θdd = 0.
 
 
 Interpolation
@@ -1392,3 +1424,29 @@ those files, compares every cell bit for bit, and prints these figures:
    * - ``FIGURE cell_latency``
      - the largest number of advancing cycles from a read address to its
        cell, from every run
+
+
+Release 1.2
+-----------
+
+Release 1.2 differs from release 1.1 only in the weight threshold of the
+decision-directed term and in the version field of ``ID``. The threshold is
+held in ``DDWEIGHT``, which the interface description specifies, and
+travels as ``dd_min_weight``, the most significant field of
+``symbol_config_t``, so the other fields keep their bits. The slicer uses
+it as described under Weight threshold.
+
+Release 1.2 is built as an ECO on release 1.1's routed database. The RTL
+change is the patch ``eco/rtl.patch``, and ``eco/make_copy.py`` applies the
+patches that ``eco/series`` lists to a copy of ``rtl/``, ``tb/``,
+``model/``, ``tests/`` and ``design.json`` under ``build/eco/src``. The
+sources in ``rtl/`` stay at release 1.1, so ``make`` still rebuilds
+release 1.1's database.
+
+The change adds 16 ``axil_clk`` flops in ``csr`` and about 80 ``core_clk``
+flops along the configuration pipeline. The ECO must replace each of them by
+a scan flop and stitch it into a chain by position, with the ``DDWEIGHT``
+flops in chain 7, because the flow swaps and stitches scan flops only in its
+own stages. The new flops must also be placed on existing clock leaves.
+Release 1.1 leaves 37 ps of ``core_clk`` skew margin at the slow corner, and
+an added leaf level costs about 0.1 ns.
