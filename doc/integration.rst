@@ -167,27 +167,39 @@ one-clock delay. For the test program this means:
   on different clocks from a path inside one. Generate the row's patterns
   with the stagger modelled, or mask the flops at the instance boundaries.
 
-The chains of one instance have these lengths, end flop included:
+The chains of one instance have these lengths, end flop included. Release
+1.2 adds 80 ``core_clk`` flops, spread over chains 0 to 6 by place, and the
+16 ``DDWEIGHT`` flops to chain 7. The row figures are those of release 1.2,
+the version that the hand-off views carry.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops in one instance
-     - Flops in the row
+     - Release 1.1, one instance
+     - Release 1.2, one instance
+     - Release 1.2, the row
    * - 0, 1, 3, 5
      - ``core_clk``
      - 563
-     - 2,252
-   * - 2, 4, 6
+     - 575
+     - 2,304
+   * - 2, 4
      - ``core_clk``
      - 564
-     - 2,256
+     - 575
+     - 2,304
+   * - 6
+     - ``core_clk``
+     - 564
+     - 574
+     - 2,300
    * - 7
      - ``axil_clk``
      - 179
-     - 716
+     - 195
+     - 784
 
 The SRAMs are outside the chains and are tested by BIST.
 

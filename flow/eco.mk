@@ -33,21 +33,28 @@ eco-synth: eco-src
 # Write the netlist patch from the patched synthesis and the routed database
 eco-patch: eco-synth flow-final
 	$(ECO_STEP) --key $(ECO_KEYS)/patch --after $(ECO_KEYS)/synth --inputs $(ECO_START) flow/eco_patch.py \
-	  --outputs $(ECO_RESULTS)/6_0_patch.tcl -- \
-	  openroad -python -exit flow/eco_patch.py --base $(ECO_START) --new $(ECO_RESULTS)/1_synth.odb \
-	    --liberty $(ECO_LIBERTY) --out $(ECO_RESULTS)/6_0_patch.tcl --report $(ECO_RESULTS)/6_0_patch.txt
+	  --outputs build/eco/work/6_0_patch.tcl -- \
+	  bash -c 'mkdir -p build/eco/work && openroad -python -exit flow/eco_patch.py --base $(ECO_START) \
+	    --new $(ECO_RESULTS)/1_synth.odb --liberty $(ECO_LIBERTY) --out build/eco/work/6_0_patch.tcl \
+	    --report build/eco/work/6_0_patch.txt'
 
-# Apply the patch, place, stitch, clock, repair and route the changed nets
+# Apply the patch, place, stitch and clock, repair the touched nets, then
+# route the changed nets and those over the new cells
 eco-route: eco-patch
 	$(ECO_STEP) --key $(ECO_KEYS)/route --after $(ECO_KEYS)/patch \
-	  --inputs flow/eco_functional.tcl flow/eco_route.tcl flow/config.mk flow/cts.mk flow/route.mk \
+	  --inputs flow/eco_functional.tcl flow/eco_route.tcl flow/eco_clear.py flow/eco_detail.tcl \
+	    flow/config.mk flow/cts.mk flow/route.mk \
 	  --outputs $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc -- \
 	  bash -c 'set -o pipefail; rm -f $(ECO_RESULTS)/6_* && cp $(ECO_START) $(ECO_RESULTS)/6_0_start.odb && \
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc && \
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
+	    cp build/eco/work/6_0_patch.tcl $(ECO_RESULTS)/6_0_patch.tcl && \
 	    ECO_PATCH=$(CURDIR)/$(ECO_RESULTS)/6_0_patch.tcl $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco > /dev/null && \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route > /dev/null'
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route > /dev/null && \
+	    openroad -python -exit flow/eco_clear.py --start $(ECO_RESULTS)/6_0_start.odb \
+	      --patched $(ECO_RESULTS)/6_0_repaired.odb --out $(ECO_RESULTS)/6_0_cover.txt > $(ECO_LOGS)/6_0_clear.log && \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail.tcl RUN_LOG_NAME_STEM=6_0_detail > /dev/null'
 
 # Extract, report and stream the routed ECO as the flow's final stage does
 eco-final: eco-route sram-gds

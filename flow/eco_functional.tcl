@@ -130,7 +130,11 @@ foreach name $::eco_cells {
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
-set padded [lmap name $new_cells {$block findInst $name}]
+# Look the cells up one by one, since a list of names with escaped brackets
+# finds none of them
+set padded {}
+foreach name $new_cells { lappend padded {*}[get_cells $name] }
+if {[llength $padded] != [llength $new_cells]} { error "eco: found [llength $padded] of [llength $new_cells] new cells by name" }
 set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $padded -left 0 -right 0

@@ -1,4 +1,4 @@
-# Repair and route the functional ECO
+# Repair the functional ECO's touched nets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_patched.odb 6_0_start.sdc
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   } elseif {[$inst getPlacementStatus] ne "LOCKED" && ![string match eco_* [$inst getName]]} {
-    lappend added $inst
+    lappend added {*}[get_cells [$inst getName]]
   }
 }
 if {[llength $added] > 0} { set_placement_padding -instances $added -left 1 -right 1 }
@@ -121,53 +121,5 @@ estimate_parasitics -global_routing
 report_corners "repaired, on the global-route estimate"
 report_check_types -max_slew -max_capacitance -violators
 
-# Keep guides only on the nets to route
-# The router assigns tracks to every net that has a guide, and it lays those
-# over the standing wires of a routed net. With the guides of unchanged nets
-# cleared, they stay as they are and only the changed nets are routed.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $rerouted [$net getName]]} continue
-  if {[llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco_route: [dict size $rerouted] nets to route, guides cleared on $cleared others"
-
-# Take the non-default rules off the nets that stay
-# Read back from the database, the clock trunks' wires broke their own rule's
-# spacing to the supply rails at 186 cell pins of release 1.1, which the
-# router had routed clean and sign-off passes, so the router would reroute
-# trunks to mend them. The rules are set back after routing.
-set rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [dict exists $rerouted [$net getName]]} continue
-  dict set rules [$net getName] [$rule getName]
-  $net setNonDefaultRule NULL
-}
-puts "eco_route: non-default rules taken off [dict size $rules] nets that are not routed again"
-
-# Route the changed nets
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas on the routed nets
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log] > 0} {
-  repair_antennas -iterations 3
-  detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_after.log
-}
-
-# Set the rules back
-dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule $rule]
-}
-
-# Fill the rows again and save the routed ECO
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Save the repaired database
+write_db $::env(RESULTS_DIR)/6_0_repaired.odb
