@@ -68,7 +68,7 @@ signoff: flow-final
 	echo "signoff: release 1.1 sign-off runs beside the ECO, log build/signoff/crimper_sfc.log"; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(RELEASE_SIGNOFF_CORES) --out build/signoff/crimper_sfc \
 	  > build/signoff/crimper_sfc.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-final || { echo "signoff: eco-final failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-final ECO_PREREQ= || { echo "signoff: eco-final failed"; status=1; }; \
 	wait $$release || status=1; tail -3 build/signoff/crimper_sfc.log; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc_eco || status=1; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -168,9 +168,10 @@ one-clock delay. For the test program this means:
   with the stagger modelled, or mask the flops at the instance boundaries.
 
 The chains of one instance have these lengths, end flop included. Release
-1.2 adds 80 ``core_clk`` flops, spread over chains 0 to 6 by place, and the
-16 ``DDWEIGHT`` flops to chain 7. The row figures are those of release 1.2,
-the version that the hand-off views carry.
+1.2 adds 80 ``core_clk`` flops, spread over chains 0 to 6 by place, and 23
+``axil_clk`` flops to chain 7: the 16 of ``DDWEIGHT`` and bits 9 to 15 of the
+write-data register, which release 1.1 did not need. The row figures are
+those of release 1.2, the version that the hand-off views carry.
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +185,22 @@ the version that the hand-off views carry.
      - ``core_clk``
      - 563
      - 575
-     - 2,304
+     - 2,300
    * - 2, 4
      - ``core_clk``
      - 564
      - 575
-     - 2,304
+     - 2,300
    * - 6
      - ``core_clk``
      - 564
      - 574
-     - 2,300
+     - 2,296
    * - 7
      - ``axil_clk``
      - 179
-     - 195
-     - 784
+     - 202
+     - 808
 
 The SRAMs are outside the chains and are tested by BIST.
 

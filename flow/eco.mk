@@ -31,7 +31,10 @@ eco-synth: eco-src
 	  bash -c 'rm -f $(ECO_RESULTS)/1_* && $(ECO_ORFS) VERILOG_FILES="$(ECO_VERILOG)" synth'
 
 # Write the netlist patch from the patched synthesis and the routed database
-eco-patch: eco-synth flow-final
+# make signoff empties ECO_PREREQ, since release 1.1's sign-off reads the
+# flow's results while the ECO runs.
+ECO_PREREQ ?= flow-final
+eco-patch: eco-synth $(ECO_PREREQ)
 	$(ECO_STEP) --key $(ECO_KEYS)/patch --after $(ECO_KEYS)/synth --inputs $(ECO_START) flow/eco_patch.py \
 	  --outputs build/eco/work/6_0_patch.tcl -- \
 	  bash -c 'mkdir -p build/eco/work && openroad -python -exit flow/eco_patch.py --base $(ECO_START) \
@@ -57,7 +60,7 @@ eco-route: eco-patch
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail.tcl RUN_LOG_NAME_STEM=6_0_detail > /dev/null'
 
 # Extract, report and stream the routed ECO as the flow's final stage does
-eco-final: eco-route sram-gds
+eco-final: eco-route $(if $(ECO_PREREQ),sram-gds)
 	$(ECO_STEP) --key $(ECO_KEYS)/final --after $(ECO_KEYS)/route --inputs flow/sram_gds.py \
 	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- \
 	  bash -c '$(ECO_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO_LOGS)/6_eco_final.log'

@@ -34,28 +34,43 @@ proc changed_nets {start_pins} {
 # Route the nets whose pins changed and those over the new cells
 # The new cells sit where fill was, under standing Metal2 wires, and a pin
 # with no free track above it cannot be reached. Those wires' nets are routed
-# again from their guides with the changed nets (flow/eco_clear.py).
+# again from their guides with the changed nets (flow/eco_clear.py). A net
+# without guides keeps its wires, since the router would leave it open.
 set rerouted [dict create]
 foreach net [changed_nets $start_pins] { dict set rerouted [$net getName] 1 }
 set changed [dict size $rerouted]
 set in [open $::env(RESULTS_DIR)/6_0_cover.txt]
+set kept 0
 foreach name [split [string trim [read $in]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [dict exists $rerouted $name]} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr kept
+    continue
+  }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   dict set rerouted $name 1
 }
 close $in
-puts "eco_route: $changed nets with changed pins, [expr {[dict size $rerouted] - $changed}] more over the new cells"
+puts "eco_route: $changed nets with changed pins, [expr {[dict size $rerouted] - $changed}] more over the new cells, $kept without guides kept"
 
 # Keep guides only on the nets to route
 # The router assigns tracks to every net that has a guide, and it lays those
 # over the standing wires of a routed net. With the guides of unchanged nets
 # cleared, they stay as they are and only the changed nets are routed.
+# Each cleared net's guides are kept aside, for a net that the router rips up.
 set cleared 0
+set ::saved_guides [dict create]
 foreach net [$block getNets] {
   if {[dict exists $rerouted [$net getName]]} continue
-  if {[llength [$net getGuides]] > 0} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides] > 0} {
+    dict set ::saved_guides [$net getName] $guides
     $net clearGuides
     incr cleared
   }
@@ -80,12 +95,118 @@ puts "eco_route: non-default rules taken off [dict size $rules] nets that are no
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Repair antennas on the routed nets
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log] > 0} {
-  repair_antennas -iterations 1
-  detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_after.log
+# Guide and route again the nets left without wires
+# The router rips up standing nets beside its markers, and a net whose guides
+# were cleared is then left open. Such a net gets its own guides back.
+proc open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open $net }
+  }
+  return $open
 }
+proc route_open_nets {route_args reroutedName} {
+  upvar $reroutedName rerouted
+  set open [open_nets]
+  if {[llength $open] == 0} { return 0 }
+  set tech [ord::get_db_tech]
+  foreach net $open {
+    if {[llength [$net getGuides]] > 0 || ![dict exists $::saved_guides [$net getName]]} continue
+    foreach entry [dict get $::saved_guides [$net getName]] {
+      lassign $entry layer via x0 y0 x1 y1 term
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]] > 0} {
+      dict set rerouted [$net getName] 1
+      incr guided
+    }
+  }
+  puts "eco_route: [llength $open] nets without wires, $guided of them guided and routed again"
+  detailed_route {*}$route_args
+  return [llength $open]
+}
+for {set round 0} {$round < 3 && [route_open_nets $route_args rerouted] > 0} {incr round} {}
+
+# Repair antennas on the routed nets, and route the changed nets again
+# Every other cell is locked, so that the diodes' legalization moves no start
+# cell.
+# Rerouted nets can break the rule again, so the repair runs up to three times.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_$round.log] > 0} {incr round} {
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  repair_antennas -iterations 1
+  set diodes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      $inst setPlacementStatus [dict get $status $name]
+    } else {
+      lappend diodes $inst
+    }
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+      error "eco_route: the antenna repair moved start cell $name"
+    }
+  }
+
+  # Guide only the nets within 20 um of a new diode
+  # The router rips up standing nets beside its markers, so those nets get
+  # their own guides back, and every other routed net keeps none.
+  set near [dict create]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach diode $diodes {
+    lassign [$diode getLocation] x y
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] other_x other_y
+      if {abs($other_x - $x) > $reach || abs($other_y - $y) > $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set near [$net getName] 1 }
+      }
+    }
+  }
+  set tech [ord::get_db_tech]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $near $name]} {
+      if {[$net getWire] ne "NULL"} { $net clearGuides }
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [dict exists $::saved_guides $name]} {
+      foreach entry [dict get $::saved_guides $name] {
+        lassign $entry layer via x0 y0 x1 y1 term
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+          [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $guide setIsConnectedToTerm $term
+      }
+    }
+    dict set rerouted $name 1
+  }
+  puts "eco_route: [llength $diodes] diodes, [dict size $near] nets beside them guided for routing"
+  detailed_route {*}$route_args
+  for {set open_round 0} {$open_round < 3 && [route_open_nets $route_args rerouted] > 0} {incr open_round} {}
+}
+# Leave any violation that three repairs could not mend to sign-off's check
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_final.log] > 0} {
+  puts "eco_route: antenna violations are left after three repairs"
+}
+
+# Check that every net with a driver and a load is routed
+set open [lmap net [open_nets] {$net getName}]
+if {[llength $open] > 0} { error "eco_route: [llength $open] nets left without wires: [lrange $open 0 9]" }
+puts "eco_route: [dict size $rerouted] nets routed again"
 
 # Set the rules back
 dict for {name rule} $rules {

@@ -222,12 +222,29 @@ for {set index 0} {$index < 8} {incr index} {
   puts "eco: chain $index has $length scan flops"
 }
 
+# Trace a clock pin back to its port, through gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} { set next [$inst findITerm A] }
+    if {$next eq "NULL"} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
 # Stitch each new register ahead of the nearest flop of its chain
 # The axil_clk registers join the axil_clk chain, and the others go to the
 # shortest core_clk chain in turn, so that the chains stay balanced.
 foreach name $::eco_registers {
   set inst [$block findInst $name]
-  set clock [lindex [dict get $::eco_clock_source $name] 1]
+  lassign [dict get $::eco_clock_source $name] kind clock
+  if {$kind eq "gate"} { set clock [clock_port [[$block findInst $clock] findITerm CLK]] }
   if {$clock eq "axil_clk"} {
     set chain $axil_chain
   } else {

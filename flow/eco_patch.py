@@ -170,6 +170,26 @@ def signature(value):
     return value.tobytes()
 
 
+def clock_source(block, inst):
+    """The clock gate or port that clocks a register, through the tree's buffers"""
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock is not None else None
+    while net is not None:
+        if net.getBTerms():
+            return "port " + net.getBTerms()[0].getName()
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None:
+            return None
+        if driver.findITerm("GCLK") is not None:
+            return "gate " + driver.getName()
+        source = driver.findITerm("A")
+        net = source.getNet() if source is not None else None
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="the routed database")
@@ -191,12 +211,14 @@ def main():
     new = Netlist(new_block, liberty)
 
     # Take a register that the database lacks as one that it has when both
-    # load the same value, since synthesis merges equal registers differently
+    # load the same value on the same clock, since synthesis merges equal
+    # registers differently
     base_inputs = {}
     for name, inst in base.sequential.items():
         data = inst.findITerm("D")
         if data is not None and data.getNet() is not None and not inst.getMaster().isBlock():
-            base_inputs.setdefault(signature(base.values[data.getNet().getName()]), []).append(name)
+            key = (signature(base.values[data.getNet().getName()]), clock_source(base_block, inst))
+            base_inputs.setdefault(key, []).append(name)
     aliases = {}
     for round in range(4):
         found = {}
@@ -206,7 +228,7 @@ def main():
             data = inst.findITerm("D")
             if data is None or data.getNet() is None:
                 continue
-            match = base_inputs.get(signature(new.values[data.getNet().getName()]))
+            match = base_inputs.get((signature(new.values[data.getNet().getName()]), clock_source(new_block, inst)))
             if match:
                 found[name] = sorted(match)[0]
         if found == aliases:
