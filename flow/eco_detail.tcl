@@ -59,21 +59,33 @@ puts "eco_route: $changed nets with changed pins, [expr {[dict size $rerouted] -
 # over the standing wires of a routed net. With the guides of unchanged nets
 # cleared, they stay as they are and only the changed nets are routed.
 # Each cleared net's guides are kept aside, for a net that the router rips up.
-set cleared 0
 set ::saved_guides [dict create]
-foreach net [$block getNets] {
-  if {[dict exists $rerouted [$net getName]]} continue
+proc clear_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
       [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
   }
-  if {[llength $guides] > 0} {
-    dict set ::saved_guides [$net getName] $guides
-    $net clearGuides
-    incr cleared
+  if {[llength $guides] == 0} { return 0 }
+  dict set ::saved_guides [$net getName] $guides
+  $net clearGuides
+  return 1
+}
+proc restore_guides {net} {
+  if {[llength [$net getGuides]] > 0 || ![dict exists $::saved_guides [$net getName]]} return
+  set tech [ord::get_db_tech]
+  foreach entry [dict get $::saved_guides [$net getName]] {
+    lassign $entry layer via x0 y0 x1 y1 term
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+      [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $guide setIsConnectedToTerm $term
   }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $rerouted [$net getName]]} continue
+  incr cleared [clear_guides $net]
 }
 puts "eco_route: [dict size $rerouted] nets to route, guides cleared on $cleared others"
 
@@ -110,27 +122,19 @@ proc route_open_nets {route_args reroutedName} {
   upvar $reroutedName rerouted
   set open [open_nets]
   if {[llength $open] == 0} { return 0 }
-  set tech [ord::get_db_tech]
-  foreach net $open {
-    if {[llength [$net getGuides]] > 0 || ![dict exists $::saved_guides [$net getName]]} continue
-    foreach entry [dict get $::saved_guides [$net getName]] {
-      lassign $entry layer via x0 y0 x1 y1 term
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
-        [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-      $guide setIsConnectedToTerm $term
-    }
-  }
+  foreach net $open { restore_guides $net }
   set guided 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     if {[$net getWire] ne "NULL"} {
-      $net clearGuides
+      clear_guides $net
     } elseif {[llength [$net getGuides]] > 0} {
       dict set rerouted [$net getName] 1
       incr guided
     }
   }
   puts "eco_route: [llength $open] nets without wires, $guided of them guided and routed again"
+  if {$guided == 0} { return 0 }
   detailed_route {*}$route_args
   return [llength $open]
 }
@@ -176,22 +180,14 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS_DI
       }
     }
   }
-  set tech [ord::get_db_tech]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set name [$net getName]
     if {![dict exists $near $name]} {
-      if {[$net getWire] ne "NULL"} { $net clearGuides }
+      if {[$net getWire] ne "NULL"} { clear_guides $net }
       continue
     }
-    if {[llength [$net getGuides]] == 0 && [dict exists $::saved_guides $name]} {
-      foreach entry [dict get $::saved_guides $name] {
-        lassign $entry layer via x0 y0 x1 y1 term
-        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
-          [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-        $guide setIsConnectedToTerm $term
-      }
-    }
+    restore_guides $net
     dict set rerouted $name 1
   }
   puts "eco_route: [llength $diodes] diodes, [dict size $near] nets beside them guided for routing"
