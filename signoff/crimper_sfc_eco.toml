@@ -36,3 +36,16 @@ reason = "the ECO removes the old logic of the 17 changed register inputs, which
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch needs 476 cells (103 registers, a tie for each and 270 logic
+# cells) and 3 clock leaves, and the repair of the touched nets gets a quarter
+# of that on top
+[[goal]]
+figure = "cells_added"
+max = 600
+
+# The nets whose pins change and those whose wires lie over the new cells,
+# 1,194 on the routed trial, and a quarter more for the router's moves
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
