@@ -40,6 +40,26 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
+# Mark boxes in um from a file when one is given (-rd marks=FILE, x0 y0 x1 y1 a line)
+if "marks" in globals():
+    cell = view.cellview(0).cell
+    layout_object = view.cellview(0).layout()
+    mark_layer = layout_object.layer(pya.LayerInfo(999, 0, "MARKS"))
+    for line in open(marks):
+        if line.strip():
+            cell.shapes(mark_layer).insert(pya.DBox(*[float(value) for value in line.split()]))
+    view.add_missing_layers()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        if properties.source_layer == 999:
+            properties.visible = True
+            properties.fill_color = 0xff8000
+            properties.frame_color = 0xff8000
+            properties.dither_pattern = 0
+            view.set_layer_properties(layer, properties)
+        layer.next()
+
 # Zoom to a window in um when one is given (-rd box="x0 y0 x1 y1")
 if "box" in globals():
     view.zoom_box(pya.DBox(*[float(value) for value in box.split()]))
