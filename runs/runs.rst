@@ -181,6 +181,42 @@ use placement parasitics, so they are estimates.
      - 0
      - 0 (main rules)
      - 58,571 cells, 56.0% of the core
+   * - t1
+     - release 1.2 patch
+     - ECO detailed routing of R11, changed nets only; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 589 router markers after 9 iterations
+     - 461 cells added
+   * - t2
+     - release 1.2 patch
+     - as t1, new cells a site clear, trunk rules off; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 473 router markers after 8 iterations
+     - 461 cells added
+   * - t3
+     - release 1.2 patch
+     - GDS, as t2 with the 406 nets over new cells routed again
+     - met (sign-off s1, figure not kept)
+     - 0
+     - met (s1)
+     - 0
+     - 0 router markers; 2 nets open
+     - 7 DDWEIGHT bits wrong (equiv)
+   * - t4
+     - release 1.2 patch
+     - GDS, merged registers on their clock, open nets routed again
+     - +0.814
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0 router markers, 0 antenna
+     - 529 cells added, 102 removed, 0 moved, 1,400 nets routed again
    * - R07 row
      - 6 multipliers, Booth
      - four-instance row from the R07 views

@@ -8,56 +8,128 @@ combines every Alamouti pair into two cells with a channel-power weight for the
 demapper. It is hardened as an IHP SG13G2 macro with an 87.5 MHz core clock and
 five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 
-![Routed layout, run R11](runs/images/r11_final.png)
+![Routed layout of release 1.2, the ECO's added cells in orange](runs/images/r12_final.png)
 
-The picture is the routed layout of run R11: the four 2048-word banks in two
-columns facing the central band that holds the combiner, the pilot history in
-the south-east corner, and the front end in the east part. The die is
-3333.96 x 1666.98 um.
+The picture is the routed layout of release 1.2 (trial t4 of
+`runs/r12_eco.rst`, the layout that `make signoff` rebuilds): the four
+2048-word banks in two columns facing the central band that holds the
+combiner, the pilot history in the south-east corner, and the front end in
+the east part. The 549 cells that the ECO added are drawn in orange. The die
+is 3333.96 x 1666.98 um.
 
-**The design is signed off.** Run R11, one `make signoff` from a clean
-checkout of commit `a959401` with an empty `build/`, gave SIGNOFF PASS at the
-release bars, and every project script passed. The kit's extra DRC rules,
-which a release of this size leaves out, passed with no marker on the same
-layout in a run of their own (see the release section). No check is open.
+Release 1.2 adds the `DDWEIGHT` register, a weight threshold that keeps
+deep-faded cells out of the decision-directed phase term. It is built as an
+ECO on release 1.1's routed database: the RTL, model and bench changes are
+patches in `eco/`, and the layout change is a script on release 1.1's
+`6_final.odb`. Release 1.1 stays buildable as it is and is signed off
+(run R11).
+
+**Release 1.2 is not signed off yet.** Its own sign-off configuration gave
+SIGNOFF PASS at the release bars (32 passed) on trial t4's layout, in run s2
+from the scripts of commit `aad6803` (`runs/r12_eco.rst`). The clean
+`make signoff` of `aad6803` (run R12), which rebuilds release 1.1, signs it
+off, applies the ECO, signs release 1.2 off and runs the project scripts on
+release 1.2's views, had not ended when this README was written, so the
+project scripts have not run on release 1.2. Release 1.1 is signed off (run
+R11).
 
 ## Targets and results
 
-The figures come from run R11, a clean `make signoff` of commit `a959401`
-(records in `runs/`, `runs/r11_signoff.rst` for this run). The bench figures
-come from the same run.
+The sign-off figures of release 1.2 come from run s2 on trial t4, the
+release 1.1 figures from run R11 (records in `runs/`, `runs/r12_eco.rst` and
+`runs/r11_signoff.rst`). The project scripts' figures are release 1.1's
+until R12 has run them on release 1.2's views.
 
-| Target | Specification | Measured | Source | Status |
+| Target | Specification | Release 1.2 (t4, s2) | Release 1.1 (R11) | Status |
 |---|---|---|---|---|
-| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.819 ns | sign-off, R11 | met |
-| Hold, every mode and corner | 50 ps uncertainty | worst slack +0.068 ns (fast) | sign-off, R11 | met |
-| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.367 ns, axil_clk 2.315 ns | `scripts/clock_tree.py`, R11 | met |
-| Skew, registers and SRAM clock pins, slow corner | at most 0.6 ns | core_clk 0.563 ns, axil_clk 0.314 ns | `scripts/clock_tree.py`, R11 | met |
-| Clock-pin slew, typical | at most 150 ps | worst 61.7 ps | sign-off `clocks`, R11 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 293.4 fF of 300 at slow | sign-off `electrical`, R11 | met |
-| Static IR drop | at most 3% per rail | 0.036% (0.43 mV), fed at the TopMetal2 strap crossings | sign-off `ir`, R11 | met |
-| Register comparison with the RTL | every register | 7 of 7 items | sign-off `rtl`, R11 | met |
-| DRC, main rules | no marker | no marker | sign-off `drc`, R11 | met |
-| DRC, the kit's extra rules | no marker | no marker, `drc` 3 of 3 | `signoff run --only drc` on trial m3's GDS, the same layout as R11's | met |
-| Recorded figures | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off `record`, R11 | met |
-| LVS | every pin and port | 11 of 11 items | sign-off `lvs`, R11 | met |
-| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within at each corner, worst 1.99% (slow) | `scripts/check_liberty.py`, R11 | met |
-| Four abutted instances | every crossing met, pins meet, no marker at the seams | worst setup +5.663 ns, hold +0.293 ns; 384 twins met; no marker within 30 um of the 3 seams | `scripts/abutment.py`, `scripts/check_row.py`, `scripts/seam_drc.py`, R11 views | met |
-| West and east twins | same offset, layer, shape | 128 of 128 pairs | `scripts/check_twins.py`, R11 | met |
-| Outline | 2:1 at 56% utilization | 2.0000:1, 56.0% | `scripts/check_outline.py`, R11 | met |
-| TopMetal2 | nothing drawn | no shape | `scripts/check_topmetal2.py`, R11 | met |
-| Cell latency | at most 9 cycles | 8 | bench, every run | met |
-| Throughput ratio | at most 1.02 | 1.0005 (13,463 cycles for 6,728 cells) | bench `test=workload` | met |
-| Cells | about 31,000 (bar 62,000) | 49,537 synthesized cells as sign-off counts them, 58,571 placed with scan, repair and clock buffers | sign-off `size` and `check_outline.py`, R11 | above the estimate |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off `mutants`, R11 | met |
-| Coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off `coverage`, R11 | met |
+| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.814 ns | +0.819 ns | met |
+| Hold, every mode and corner | 50 ps uncertainty | worst slack +0.066 ns (fast) | +0.068 ns | met |
+| Clock-pin slew, typical | at most 150 ps | worst 83.0 ps | 61.7 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 293.4 fF of 300 at slow | the same | met |
+| Static IR drop | at most 3% per rail | 0.036% (0.429 mV) | 0.036% (0.43 mV) | met |
+| Equivalence with the synthesized netlist | every register | 4,232 of 4,232 registers | passed | met |
+| Register comparison with the RTL | every register | 7 of 7 items | 7 of 7 items | met |
+| Gate-level simulation | every bench run | 24 of 24 | passed | met |
+| DRC, main rules | no marker | no marker | no marker | met |
+| DRC, the kit's extra rules | no marker | not run | no marker | open for release 1.2 |
+| LVS | every pin and port | 11 of 11 | 11 of 11 | met |
+| ECO: start cells moved | 0 | 0 | n/a | met |
+| ECO: cells added, nets routed again | at most 600 and 1,500 (derived in `signoff/crimper_sfc_eco.toml`) | 529 and 1,400 | n/a | met |
+| Pins, pin order and outline against release 1.1 | unchanged | unchanged (`frozen`) | n/a | met |
+| Insertion delay, every sink, slow corner | at most 2.7 ns | runs in R12 | core_clk 2.367 ns, axil_clk 2.315 ns | release 1.2 not yet run |
+| Skew, registers and SRAM clock pins, slow corner | at most 0.6 ns | runs in R12 | core_clk 0.563 ns, axil_clk 0.314 ns | release 1.2 not yet run |
+| Boundary arcs in the Liberty views | within 3% of the period | runs in R12 | worst 1.99% (slow) | release 1.2 not yet run |
+| Four abutted instances, twins, seams, outline, TopMetal2 | as release 1.1 | runs in R12 | met | release 1.2 not yet run |
+| Scan shift and capture, four-state | every chain, no unknown control output | runs in R12 | met | release 1.2 not yet run |
+| Cell latency, throughput | at most 9 cycles, at most 1.02 | 8, 1.0005 | 8, 1.0005 | met |
+| Cells | about 31,000 (bar 62,000) | 49,761 synthesized cells as sign-off counts them | 49,537 | above the estimate |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | met |
+| Coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 98.9% | met |
+| Power, workload | reported | 24.48 mW | 24.17 mW | reported |
+
+## Release 1.2
+
+Release 1.2 is the commit that carries this README. `make signoff` builds
+release 1.1 and signs it off with `signoff/crimper_sfc.toml`, applies the
+ECO (`make eco-final`, `flow/eco.mk`) and signs release 1.2 off with
+`signoff/crimper_sfc_eco.toml`, which has the same locked limits, the
+patched copy's RTL, bench and synthesis, and a `[frozen]` table whose start
+is release 1.1's final database. It then writes release 1.2's views once, in
+`build/eco/views`, and runs every project script on them. It fails unless
+both verdicts are SIGNOFF PASS and every step passes.
+
+- The change: `DDWEIGHT` at 0x024, `dd_min_weight` in the symbol's
+  configuration, the slicer's skip of cells with W below it, and version
+  0x02 in `ID` (`doc/interface.rst`, `doc/plan.rst`). Its design review
+  findings DR-E1 to DR-E5 are in `doc/design_review.rst`.
+- The patched copy (`python3 eco/make_copy.py`, under `build/eco/src`)
+  passes the bench with three new runs, coverage (99.7% of lines, 99.0% of
+  branches), mutants (29 of 30, 18 of 20 in control logic) and four planted
+  faults (the compare inverted, a threshold bit stuck at 0, the threshold
+  not carried with the symbol, the latency bound), each caught by its bench.
+- The ECO: 103 new registers, scan flops stitched by place into the chains
+  (chains 0 to 6 now 573 to 574 scan flops, the `axil_clk` chain 201), 270
+  logic cells, a tie for each new register, 3 added clock leaves beside full
+  ones, and 50 repair buffers; the 102 cells of the old read path are
+  removed. No start cell moved and none was resized.
+- The routing: only the nets whose pins changed, those whose wires lie over
+  a new cell, and those beside the antenna diodes were routed
+  (`nets_rerouted` 1,400 of 58,911). R11's trial e2 had routed every net
+  again, because track assignment takes every net that has a guide; the ECO
+  clears the other nets' guides. The router's read-back of the clock
+  trunks' non-default rule gave 186 false spacing markers on release 1.1's
+  untouched wires, so the ECO takes the rules off the nets that it does not
+  route. `runs/r12_eco.rst` gives the router's lines for each trial.
+
+Open, each written down in `runs/r12_eco.rst`:
+
+- The clean `make signoff` of `aad6803` (R12) and with it every project
+  script on release 1.2's views: clock tree, Liberty bound at three corners,
+  twins, pin order, four-instance row and timing, seams, outline,
+  TopMetal2, scan shift and capture, four-state.
+- The kit's extra DRC rules on release 1.2's GDS, a run of about five hours
+  of its own, not started.
+
+Weaknesses:
+
+- Hold on the new scan links is repaired to 0.15 ns on the global-route
+  estimate only, as in the flow.
+- The new registers hang on leaves up to 244 um from their leaf driver, where
+  a leaf had room, instead of a leaf placed for them.
+- The patch is found by random simulation (32,768 patterns) of the two
+  netlists. A net of the new netlist that differs from a database net only in
+  rare states could be taken as that net. Sign-off's `equiv` and `rtl`
+  checks are what prove the result.
+- The second draw of 30 mutants (seed 2) on the patched copy left 5
+  survivors in release 1.1 logic, which the default draw does not pick; no
+  test was added for them.
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this README. Its RTL, constraints and
-flow are those of commit `a959401`, on which run R11 ran. The commits after
-it add run records, documents and `scripts/gds_same.py`, and change no flow
-input, so `make signoff` from this commit rebuilds R11's databases.
+Release 1.1 is the base of release 1.2. Its RTL, constraints and flow are
+those of commit `a959401`, on which run R11 ran, and the release 1.2 commits
+change no input of its flow, so `make signoff` rebuilds R11's databases
+(the same `6_final.odb` checksum) before it applies the ECO.
 
 - Verdict of `make signoff` on R11: SIGNOFF PASS at the release bars, with
   every step after it passing (`runs/r11_signoff.rst`).
@@ -90,10 +162,10 @@ Weaknesses, each written down in the records:
 - The worst capacitance is 293.4 fF against 300 at the slow corner, a 2.2%
   margin, on an output-port buffer; trial m2 came within 0.1%.
 - The routed repair (`make flow-eco`, and trial e2's incremental form) is
-  kept as a trial only: given the guides of every net, the detailed router
-  routed the whole design again.
-- The views are written twice in `make signoff`, because the scan and
-  four-state targets rerun the flow's stage check.
+  kept as a trial only. Release 1.2's ECO routes only the nets that it
+  changes (see above).
+- The views were written twice in R11's `make signoff`; release 1.2's run
+  writes each view once.
 - The clock-to-output Liberty arcs carry no derate.
 
 ## RTL freeze
@@ -130,7 +202,9 @@ The project needs these tools on the path, as installed on the build machine:
 | `make function` | `signoff run signoff/ci.toml --only lock,design,bench,coverage,mutants,placement,goals` |
 | `make flow-place`, `make flow-cts`, `make flow-final` | the flow to placement, clock tree or GDS, rerunning only stages whose inputs changed in content |
 | `make flow-eco` | the trial repair of the routed database, written beside the flow's results |
-| `make signoff` | the flow to GDS, `signoff run --release`, the views, every project script and the bad-input runs; fails unless the verdict is SIGNOFF PASS and every step passes |
+| `make eco-src`, `make eco-final` | release 1.2's patched copy of the sources, and the ECO on release 1.1's routed database (`flow/eco.mk`), each step rerunning only when its inputs change |
+| `make eco-function` | the ECO configuration's lock, design and bench checks on the patched copy (in `make ci`) |
+| `make signoff` | release 1.1 to GDS and `signoff run --release`, the ECO and its own `signoff run --release`, then release 1.2's views, every project script and the bad-input runs; fails unless both verdicts are SIGNOFF PASS and every step passes |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC in `build/views/` |
 | `make signoff-scripts` | twins, Liberty bound, four-instance timing, outline, TopMetal2 and clock tree |
 | `make check-pin-order`, `make check-row`, `make check-seams`, `make check-sram-cells` | the hand-off checks of the pin table, the four-instance row, the seam DRC and the SRAM cells |
@@ -146,12 +220,13 @@ The project needs these tools on the path, as installed on the build machine:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, compile order in `rtl/files.f` |
+| `rtl/` | SystemVerilog of release 1.1, one module per file, compile order in `rtl/files.f` |
+| `eco/` | release 1.2's patches of the RTL, model, bench and design, the planted faults, and the script that applies them to a copy |
 | `tb/` | the top-level testbench and the SRAM simulation models |
 | `model/` | the reference model, the vector generator and the ROM generator |
 | `tests/` | model tests, generated vectors, scan, four-state, view and hand-off tests |
 | `constraints/` | SDC by mode |
-| `flow/` | flow settings and Tcl hooks, floorplan and trunk generators |
+| `flow/` | flow settings and Tcl hooks, floorplan and trunk generators, and the ECO's scripts (`eco_*`) |
 | `views/` | hand-off view scripts and targets |
 | `scripts/` | the project's own checks and the estimate correlations |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
