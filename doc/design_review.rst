@@ -15,7 +15,9 @@ request had a design review of its own against the requirements and the
 specification. DR-E1 to DR-E5 and the risk that follows them come from that
 review, and every fix was taken into the request before it was filed.
 Their covering runs are those of release 1.2, whose run record is
-``runs/r12_eco.rst``.
+``runs/r12_eco.rst``. DR-E6 covers the two parts of the ECO that go beyond
+the request, and was written when the ECO was built, before its trials
+were routed.
 
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
@@ -320,6 +322,18 @@ stream are in ``tests/cases/``. Model checks are the tests in
        weights.
      - Bench runs ``test=dd_threshold`` and ``test=dd_threshold_max``.
        The results are given in ``runs/r12_eco.rst``.
+   * - DR-E6
+     - Two parts of the ECO go beyond the request. Bits 9 to 15 of the AXI
+       write-data register, which release 1.1 did not read, come back as 7
+       ``axil_clk`` flops. The gated trees of the configuration copies and
+       of the write data had no leaf with room for the new flops.
+     - medium
+     - The write-data flops are scan flops in the ``axil_clk`` chain like
+       the others. Each added leaf is a twin of a full leaf's driver on the
+       same parent net, so that no new register takes an added level.
+     - Sign-off ``equiv`` and ``clocks`` of release 1.2, and
+       ``scripts/clock_tree.py`` on its views. The results are given in
+       ``runs/r12_eco.rst``.
    * - Risk
      - Not shown as a failure. Release 1.1 leaves 37 ps of ``core_clk``
        skew margin at the slow corner, and an added leaf level of the clock

@@ -222,6 +222,51 @@ The skew and insertion delay over every sink come from
 ``scripts/clock_tree.py`` on the views, which ``make signoff`` runs; they
 are given under R12 below.
 
+Review findings
+---------------
+
+The covering runs of ``doc/design_review.rst``, DR-E1 to DR-E5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Result
+   * - DR-E1
+     - flip-flop count of t4 (above); ``make scan-test`` on release 1.2's
+       database in R12
+     - 103 new flops, every one a scan flop in a chain, the ``DDWEIGHT``
+       and write-data flops in the ``axil_clk`` chain; scan test under R12
+   * - DR-E2
+     - bench ``test=dd_threshold_write`` (s2 ``bench`` and ``gatesim``)
+     - passed; in the raced write the RTL took the old value, and the rest
+       was checked against that model run
+   * - DR-E3
+     - bench ``test=axil`` (s2 ``bench`` and ``gatesim``)
+     - passed: ID 0x5CF0_0200, 0x024 reads back 0x0000_FFFF, the probe at
+       0x028 reads 0
+   * - DR-E4
+     - s2 ``faults``
+     - 4 of 4 caught: compare inverted (workload and 8 other runs), bit 12
+       stuck (``dd_threshold``), threshold not carried
+       (``dd_threshold_write``), latency bound
+   * - DR-E5
+     - bench ``test=dd_threshold`` and ``test=dd_threshold_max``
+     - passed; 0xFFFF slices only the saturated cells, 0x1800 skips about
+       44% of the faded channel's cells
+   * - Skew risk
+     - s2 ``clocks``; ``scripts/clock_tree.py`` on R12's views
+     - ``clocks`` 16 of 16; the skew over every sink under R12
+
+The ECO goes beyond the request's text in two places, both physical. Bits 9
+to 15 of the AXI write-data register, which release 1.1's synthesis removed
+as unread, come back as 7 ``axil_clk`` flops, because ``DDWEIGHT`` reads
+them. Three clock leaves are added, each a twin of a full leaf's driver on
+the same parent net, so that their registers keep the depth of their
+neighbours rather than taking an added level. ``doc/design_review.rst``
+lists both.
+
 Layout
 ------
 
