@@ -16,8 +16,8 @@ specification. DR-E1 to DR-E5 and the risk that follows them come from that
 review, and every fix was taken into the request before it was filed.
 Their covering runs are those of release 1.2, whose run record is
 ``runs/r12_eco.rst``. DR-E6 covers the two parts of the ECO that go beyond
-the request, and was written when the ECO was built, before its trials
-were routed.
+the request. It was written from the ECO's own trials, after they were
+routed, and had no review of its own before them.
 
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
