@@ -280,13 +280,65 @@ most added cells (orange) sit, between the register bank and the AXI chain.
 R12: the clean make signoff
 ---------------------------
 
-R12_SECTION
+R12 is one ``make signoff`` of commit ``aad6803`` from a clean checkout with
+an empty ``build/``, started at 06:54 on 15 cores, the flow on 8 threads.
+
+- The flow rebuilt release 1.1 with R11's ``6_final.odb`` checksum
+  (``a047c915…``) in 42 minutes. Release 1.1's sign-off ran beside the ECO on
+  7 threads and gave SIGNOFF PASS, 31 passed.
+- The ECO's steps ran from the patched copy's synthesis to the GDS in
+  about 20 minutes. Its ``6_1_fill.odb`` has the same checksum as trial
+  t4's (``8d9dee35…``).
+- ``signoff run signoff/crimper_sfc_eco.toml --release`` gave SIGNOFF PASS,
+  32 passed (N/A rebuilt, levels), with the figures of run s2: setup
+  +0.814 ns, hold +0.066 ns, ``equiv`` 4,232 of 4,232 registers, ``rtl`` 7
+  of 7, ``gatesim`` 24 of 24, ``frozen`` 5 of 5 (``cells_added`` 529,
+  ``cells_moved`` 0, ``nets_rerouted`` 1,400), ``record`` 19 of 19.
+- Release 1.2's views were written once, between 08:17 and 08:20, and every
+  project script passed on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on release 1.2's views
+   * - ``clock_tree.py``
+     - core_clk insertion 0.928 to 2.367 ns, skew 0.563 ns; axil_clk 1.497
+       to 2.316 ns, skew 0.302 ns (slow, every register and SRAM pin)
+   * - ``check_liberty.py``
+     - 656 arcs within 3% of the period at each corner, worst 2.00% (slow)
+   * - ``abutment.py``
+     - every crossing met, worst setup +5.743 ns, worst hold +0.295 ns
+   * - ``check_twins.py``, ``check_outline.py``, ``check_topmetal2.py``
+     - 128 pairs; 2.0000:1 at 56.2% (59,018 cells); no shape
+   * - ``pin_order.py``
+     - the LEF matches ``doc/pin_order.rst`` of release 1.1
+   * - ``check_row.py``, ``seam_drc.py``, ``check_sram_cells.py``
+     - 384 twins met; no marker within 30 µm of the 3 seams; both SRAMs
+       match the kit
+   * - ``run_scan.py``
+     - 8 chains, 4,218 scan flops, every captured bit unloaded in order
+   * - ``run_fourstate.py``
+     - no control output unknown after reset
+   * - bad inputs
+     - every check failed on its bad input, as it must
+
+The core_clk skew stays at R11's 0.563 ns: its extremes are R11's own
+registers (``u_pilot_unit/corr_re[13]`` at 1.804 ns and
+``u_channel_bank0.rdata[1]`` at 2.367 ns), and no new register lies
+outside them.
+
+``make signoff`` ended at 08:50 with exit 0 (1 h 56 min) and printed::
+
+    signoff: crimper_sfc verdict PASS
+    signoff: crimper_sfc_eco verdict PASS
+    signoff: signed off
 
 Not run or left open
 --------------------
 
 - The kit's extra DRC rules on release 1.2's GDS. On release 1.1 they took
-  4 h 59 min in a run of their own, which cannot end within the session in
-  which the ECO was built, so they were not started.
+  4 h 59 min in a run of their own. The same run on release 1.2 has not been
+  started.
 - No ECO round was tried that keeps the standing nets over the new cells,
   with new cells placed only where Metal2 is free.

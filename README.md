@@ -11,7 +11,8 @@ five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 ![Routed layout of release 1.2, the ECO's added cells in orange](runs/images/r12_final.png)
 
 The picture is the routed layout of release 1.2 (trial t4 of
-`runs/r12_eco.rst`, the layout that `make signoff` rebuilds): the four
+`runs/r12_eco.rst`, which run R12 rebuilt with the same routed database
+checksum): the four
 2048-word banks in two columns facing the central band that holds the
 combiner, the pilot history in the south-east corner, and the front end in
 the east part. The 549 cells that the ECO added are drawn in orange. The die
@@ -24,26 +25,27 @@ patches in `eco/`, and the layout change is a script on release 1.1's
 `6_final.odb`. Release 1.1 stays buildable as it is and is signed off
 (run R11).
 
-**Release 1.2 is not signed off yet.** Its own sign-off configuration gave
-SIGNOFF PASS at the release bars (32 passed) on trial t4's layout, in run s2
-from the scripts of commit `aad6803` (`runs/r12_eco.rst`). The clean
-`make signoff` of `aad6803` (run R12), which rebuilds release 1.1, signs it
-off, applies the ECO, signs release 1.2 off and runs the project scripts on
-release 1.2's views, had not ended when this README was written, so the
-project scripts have not run on release 1.2. Release 1.1 is signed off (run
-R11).
+**Release 1.2 is signed off.** Run R12, one `make signoff` from a clean
+checkout of commit `aad6803` with an empty `build/`, gave SIGNOFF PASS for
+release 1.1 (31 passed) and for the ECO's own configuration (32 passed) at
+the release bars, and every project script passed on release 1.2's views
+(1 h 56 min, `runs/r12_eco.rst`). The kit's extra DRC rules, which a release
+of this size leaves out, have not been run on release 1.2's GDS (see the
+release section).
 
 ## Targets and results
 
-The sign-off figures of release 1.2 come from run s2 on trial t4, the
-release 1.1 figures from run R11 (records in `runs/`, `runs/r12_eco.rst` and
-`runs/r11_signoff.rst`). The project scripts' figures are release 1.1's
-until R12 has run them on release 1.2's views.
+The figures come from run R12, one clean `make signoff` of commit `aad6803`
+with an empty `build/` (records in `runs/`, `runs/r12_eco.rst` for this
+run). R12 rebuilt release 1.1 with R11's `6_final.odb` checksum and signed
+it off again (SIGNOFF PASS, 31 passed); the release 1.1 column is R11's.
 
-| Target | Specification | Release 1.2 (t4, s2) | Release 1.1 (R11) | Status |
+| Target | Specification | Release 1.2 (R12) | Release 1.1 (R11) | Status |
 |---|---|---|---|---|
 | Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.814 ns | +0.819 ns | met |
 | Hold, every mode and corner | 50 ps uncertainty | worst slack +0.066 ns (fast) | +0.068 ns | met |
+| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.367 ns, axil_clk 2.316 ns | 2.367 and 2.315 ns | met |
+| Skew, registers and SRAM clock pins, slow corner | at most 0.6 ns | core_clk 0.563 ns, axil_clk 0.302 ns | 0.563 and 0.314 ns | met |
 | Clock-pin slew, typical | at most 150 ps | worst 83.0 ps | 61.7 ps | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 293.4 fF of 300 at slow | the same | met |
 | Static IR drop | at most 3% per rail | 0.036% (0.429 mV) | 0.036% (0.43 mV) | met |
@@ -53,23 +55,28 @@ until R12 has run them on release 1.2's views.
 | DRC, main rules | no marker | no marker | no marker | met |
 | DRC, the kit's extra rules | no marker | not run | no marker | open for release 1.2 |
 | LVS | every pin and port | 11 of 11 | 11 of 11 | met |
+| Recorded figures | within 2% of `runs/signoff.csv` | 19 of 19 items | 19 of 19 | met |
 | ECO: start cells moved | 0 | 0 | n/a | met |
-| ECO: cells added, nets routed again | at most 600 and 1,500 (derived in `signoff/crimper_sfc_eco.toml`) | 529 and 1,400 | n/a | met |
-| Pins, pin order and outline against release 1.1 | unchanged | unchanged (`frozen`) | n/a | met |
-| Insertion delay, every sink, slow corner | at most 2.7 ns | runs in R12 | core_clk 2.367 ns, axil_clk 2.315 ns | release 1.2 not yet run |
-| Skew, registers and SRAM clock pins, slow corner | at most 0.6 ns | runs in R12 | core_clk 0.563 ns, axil_clk 0.314 ns | release 1.2 not yet run |
-| Boundary arcs in the Liberty views | within 3% of the period | runs in R12 | worst 1.99% (slow) | release 1.2 not yet run |
-| Four abutted instances, twins, seams, outline, TopMetal2 | as release 1.1 | runs in R12 | met | release 1.2 not yet run |
-| Scan shift and capture, four-state | every chain, no unknown control output | runs in R12 | met | release 1.2 not yet run |
+| ECO: cells added, nets routed again | at most 600 and 1,500 (derived in `signoff/crimper_sfc_eco.toml`) | 529 and 1,400 of 58,914 | n/a | met |
+| Pins, pin order and outline against release 1.1 | unchanged | unchanged (`frozen`, `scripts/pin_order.py`) | n/a | met |
+| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within at each corner, worst 2.00% (slow) | worst 1.99% (slow) | met |
+| Four abutted instances | every crossing met, pins meet, no marker at the seams | worst setup +5.743 ns, hold +0.295 ns; 384 twins met; no marker within 30 um of the 3 seams | +5.663 and +0.293 ns | met |
+| West and east twins | same offset, layer, shape | 128 of 128 pairs | 128 of 128 | met |
+| Outline | 2:1 at 56% utilization | 2.0000:1, 56.2% | 56.0% | met |
+| TopMetal2 | nothing drawn | no shape | no shape | met |
+| Scan shift and capture | every chain of two abutted instances | 8 chains, 4,218 scan flops, every captured bit unloaded in order (`tests/scan/run_scan.py`) | met | met |
+| Four-state after reset | no unknown control output | none unknown (`tests/fourstate/run_fourstate.py`) | met | met |
 | Cell latency, throughput | at most 9 cycles, at most 1.02 | 8, 1.0005 | 8, 1.0005 | met |
-| Cells | about 31,000 (bar 62,000) | 49,761 synthesized cells as sign-off counts them | 49,537 | above the estimate |
+| Cells | about 31,000 (bar 62,000) | 49,761 synthesized cells as sign-off counts them, 59,018 placed | 49,537 and 58,571 | above the estimate |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | met |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 98.9% | met |
 | Power, workload | reported | 24.48 mW | 24.17 mW | reported |
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this README. `make signoff` builds
+Release 1.2 is the commit that carries this README. Its flow, ECO and
+sign-off inputs are those of commit `aad6803`, on which run R12 ran; the
+commits after it add records and documents only. `make signoff` builds
 release 1.1 and signs it off with `signoff/crimper_sfc.toml`, applies the
 ECO (`make eco-final`, `flow/eco.mk`) and signs release 1.2 off with
 `signoff/crimper_sfc_eco.toml`, which has the same locked limits, the
@@ -101,14 +108,12 @@ both verdicts are SIGNOFF PASS and every step passes.
   untouched wires, so the ECO takes the rules off the nets that it does not
   route. `runs/r12_eco.rst` gives the router's lines for each trial.
 
-Open, each written down in `runs/r12_eco.rst`:
+Open, written down in `runs/r12_eco.rst`:
 
-- The clean `make signoff` of `aad6803` (R12) and with it every project
-  script on release 1.2's views: clock tree, Liberty bound at three corners,
-  twins, pin order, four-instance row and timing, seams, outline,
-  TopMetal2, scan shift and capture, four-state.
-- The kit's extra DRC rules on release 1.2's GDS, a run of about five hours
-  of its own, not started.
+- The kit's extra DRC rules on release 1.2's GDS. On release 1.1 they took
+  4 h 59 min in a run of their own (`signoff run signoff/crimper_sfc.toml
+  --only drc`); for release 1.2 the same run of
+  `signoff/crimper_sfc_eco.toml` has not been started.
 
 Weaknesses:
 
@@ -123,6 +128,11 @@ Weaknesses:
 - The second draw of 30 mutants (seed 2) on the patched copy left 5
   survivors in release 1.1 logic, which the default draw does not pick; no
   test was added for them.
+- The two parts of the ECO beyond the request (DR-E6 in
+  `doc/design_review.rst`) were reviewed only after the ECO's trials.
+- `scripts/abutment.py` writes its crossing tables under `build/checks`
+  whatever `CHECKS_DIR` says, so release 1.2's tables sit beside release
+  1.1's.
 
 ## Release 1.1
 
