@@ -76,7 +76,8 @@ it off again (SIGNOFF PASS, 31 passed); the release 1.1 column is R11's.
 
 Release 1.2 is the commit that carries this README. Its flow, ECO and
 sign-off inputs are those of commit `aad6803`, on which run R12 ran; the
-commits after it add records and documents only. `make signoff` builds
+commits after it add records, documents and the scripts that draw the
+pictures, which `make signoff` does not run. `make signoff` builds
 release 1.1 and signs it off with `signoff/crimper_sfc.toml`, applies the
 ECO (`make eco-final`, `flow/eco.mk`) and signs release 1.2 off with
 `signoff/crimper_sfc_eco.toml`, which has the same locked limits, the
