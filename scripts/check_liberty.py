@@ -144,7 +144,14 @@ def main():
         say("trial on an unrouted database: estimated parasitics"
             + (" and ideal clocks" if args.ideal_clocks else ", propagated clocks"))
     sdc_text = open(args.sdc).read()
-    model_constraints = "\n".join(line for line in sdc_text.splitlines() if re.match(r"\s*(create_clock|set_load)\s", line))
+    # The model is timed as a top would use it: the same clocks, loads and drivers
+    # at its ports as sign-off's, so that a driver's delay counted into the view
+    # shows as a difference.
+    model_constraints = "\n".join(line for line in sdc_text.splitlines()
+                                  if re.match(r"\s*(create_clock|set_load|set_driving_cell)\s", line))
+    if not re.search(r"^\s*set_driving_cell\s", model_constraints, re.M):
+        fail(f"{args.sdc} has no set_driving_cell line to time the model with")
+        return 1
 
     for corner in args.corners:
         signoff_corner = SIGNOFF_CORNERS[corner]
@@ -218,7 +225,8 @@ def main():
         netlist = f"{args.work}/model.v"
         open(netlist, "w").write(wrapper(liberty_ports(open(view).read())))
         # Propagate the clocks, or the timer takes the model's insertion delay out of every clock-to-output arc.
-        session = [f"read_liberty {view}", f"read_verilog {netlist}", f"link_design {DESIGN}_model", model_constraints,
+        session = [f"read_liberty {corner_libs(corner)[0]}", f"read_liberty {view}", f"read_verilog {netlist}",
+                   f"link_design {DESIGN}_model", model_constraints,
                    "set_propagated_clock [all_clocks]"]
         inputs = sorted({(key[0], key[2]) for key in expected if key[1] == "input"})
         outputs = sorted({(key[0], key[2]) for key in expected if key[1] == "output"})

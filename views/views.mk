@@ -60,9 +60,16 @@ $(VIEWS_DIR)/crimper_sfc_%.spef: $(VIEWS_DIR)/work/crimper_sfc.nominal.spef view
 	  python3 views/corner_spef.py $< $(SPEF_SCALE_$*) $@; \
 	fi
 
-# Write each timing model in a session of its own corner
-$(VIEWS_DIR)/crimper_sfc_%.lib: $(VIEWS_DIR)/crimper_sfc_%.spef views/write_views.tcl constraints/func.sdc
-	$(VIEWS_RUN) VIEWS_KIND=liberty VIEWS_CORNER=$* VIEWS_SPEF=$< \
+.PRECIOUS: $(VIEWS_DIR)/work/crimper_sfc_%.drive.tcl
+
+# Measure the slew that the constraints' driver gives at each input, per corner
+$(VIEWS_DIR)/work/crimper_sfc_%.drive.tcl: $(VIEWS_DIR)/crimper_sfc_%.spef views/write_views.tcl constraints/func.sdc
+	$(VIEWS_RUN) VIEWS_OUT=$(VIEWS_DIR)/work VIEWS_KIND=drive VIEWS_CORNER=$* VIEWS_SPEF=$< \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/drive_$*.log views/write_views.tcl > /dev/null
+
+# Write each timing model in a session of its own corner, with the driver's slew and not its delay
+$(VIEWS_DIR)/crimper_sfc_%.lib: $(VIEWS_DIR)/crimper_sfc_%.spef $(VIEWS_DIR)/work/crimper_sfc_%.drive.tcl views/write_views.tcl constraints/func.sdc
+	$(VIEWS_RUN) VIEWS_KIND=liberty VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_DRIVE=$(VIEWS_DIR)/work/crimper_sfc_$*.drive.tcl \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/liberty_$*.log views/write_views.tcl > /dev/null
 	@! grep -m1 -E "STA-16(48|50)" $(VIEWS_DIR)/work/liberty_$*.log || { rm -f $@; echo "views: $< names nets that the database lacks"; exit 1; }
 
@@ -81,11 +88,12 @@ check-twins: $(VIEWS_DIR)/crimper_sfc.lef
 check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).lib)
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/check_liberty.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --signoff $(SIGNOFF_DIR) \
+	  --work $(CHECKS_DIR)/liberty \
 	  | tee $(CHECKS_DIR)/liberty.log
 
 check-abutment: $(foreach corner,slow fast,$(VIEWS_DIR)/crimper_sfc_$(corner).lib)
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; python3 scripts/abutment.py --views $(VIEWS_DIR) | tee $(CHECKS_DIR)/abutment.log
+	set -o pipefail; python3 scripts/abutment.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/abutment | tee $(CHECKS_DIR)/abutment.log
 
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
@@ -110,7 +118,7 @@ check-faults: views
 	  "scripts/check_twins.py --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
 	  "scripts/check_outline.py --odb $(VIEWS_DB) --inject-fault" \
 	  "scripts/check_topmetal2.py --gds $(VIEWS_DIR)/crimper_sfc.gds --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
-	  "scripts/abutment.py --views $(VIEWS_DIR) --inject-fault" \
+	  "scripts/abutment.py --views $(VIEWS_DIR) --work $(FAULTS_DIR)/abutment --inject-fault" \
 	  "scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --work $(FAULTS_DIR)/clock_tree --inject-fault"; do \
 	  name=$$(basename $${check%% *} .py); \
 	  if python3 $$check > $(FAULTS_DIR)/$$name.log 2>&1; then \
@@ -122,5 +130,6 @@ check-faults: views
 	  fi; \
 	done; \
 	python3 tests/views/run_liberty_fault.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --signoff $(SIGNOFF_DIR) \
+	  --work $(FAULTS_DIR)/liberty_fault \
 	  > $(FAULTS_DIR)/liberty.log 2>&1 || { echo "check-faults: the Liberty fault test failed"; status=1; }; \
 	exit $$status
