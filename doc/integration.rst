@@ -295,7 +295,12 @@ under the conditions of its own functional SDC:
 * Every input is driven by ``sg13g2_buf_4`` (``set_driving_cell -lib_cell
   sg13g2_buf_4 -pin X``). The setup and hold arcs are single values, taken at
   the slew that this cell gives into each port's own net. The driver's delay
-  is not in them, because your timer adds it at the port.
+  is not in them, because your timer adds it at the port: the views are
+  written from the SDC without the driver, with each input's slew set to
+  the one that the driver gives there (``views/write_views.tcl``, session
+  ``drive``). Each input pin's capacitance holds its whole net inside the
+  macro, so your timer adds your driver's delay into it. 20 inputs hold
+  over 0.1 pF at the slow corner, up to 0.38 pF on ``s_axil_wvalid``.
 * The ``s_axil_*``, ``m_axil_*``, ``w_*`` and ``e_*`` ports are loaded with
   10 fF and the other outputs with 20 fF. The clock-to-output arcs are tables
   over the output load, so another load is read from the table.
@@ -306,43 +311,53 @@ under the conditions of its own functional SDC:
 
 The setup and hold arcs do not follow the slew of another driver. A slower
 input slew delays the logic behind the port, which makes the setup arcs
-optimistic, and a faster one makes the hold arcs optimistic. On run R07 the
-step from an ideal input to ``sg13g2_buf_4`` moved setup arcs by up to
-0.49 ns and hold arcs by up to 0.37 ns at the slow corner. Drive the ports
-with a cell of similar strength, or time them on the netlist and SPEF
-instead.
+optimistic, and a faster one makes the hold arcs optimistic. On release 1.2
+at the slow corner, going from an ideal input to the slew of
+``sg13g2_buf_4`` moves setup arcs by up to 0.122 ns (``w_scan_in[0]``) and
+hold arcs by up to 0.106 ns (probe p2 of ``runs/r13_views.rst``). The
+heaviest input nets reach 0.61 ns of slew behind that cell at the slow
+corner (``s_axil_wvalid``). Drive the ports with a cell of similar strength,
+or time them on the netlist and SPEF instead.
+
+Releases 1.0 to 1.2 as first written (runs R10 to R12) counted the
+driver's delay into the setup and hold arcs as well, so a timer that adds
+its own driver at the port counted it twice. Timed behind the same driver,
+release 1.2's views of R12 gave setup arcs up to 0.321 ns longer and hold
+arcs up to 0.297 ns shorter than the layout at the slow corner
+(``w_scan_in[0]`` and ``m_cell_tready``, probe p1 of
+``runs/r13_views.rst``), so hold at the chip's inputs looked up to that much
+better than it is. The views of run R13 on are written without it.
 
 ``scripts/check_liberty.py`` (``make check-liberty``) first ties its own
 timing of the routed layout to the sign-off slacks at the ports, and then
 compares every boundary arc of each view with it. It applies the SDC's
-clocks and loads to the view, but no driver and no derate. The
-clock-to-output deviations below are therefore the derate that your timer
-adds to those arcs. On run R11 all 656 arcs are within the bound at every
-corner. The largest setup or hold deviation was measured on run R07 only.
+clocks, loads and drivers to the view, as a chip would time it, but no
+derate. The clock-to-output deviations below are therefore the derate that
+your timer adds to those arcs. The table gives run R13, release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Largest deviation, R11
+     - Largest deviation, R13
      - Share of the period
      - Arc
-     - Largest setup or hold deviation, R07
+     - Largest setup or hold deviation, R13
    * - slow
-     - −0.228 ns
+     - −0.227 ns
      - 1.99%
      - ``m_cell_tdata[22]``, clock to output
-     - 0.37% (hold of ``m_cell_tready``)
+     - −0.124 ns, 1.08% (hold of ``m_cell_tready``)
    * - typical
      - −0.141 ns
-     - 1.24%
+     - 1.23%
      - ``m_cell_tdata[22]``, clock to output
-     - 0.23% (hold of ``w_core_rst_n``)
+     - −0.072 ns, 0.63% (hold of ``m_cell_tready``)
    * - fast
      - −0.092 ns
-     - 0.81%
+     - 0.80%
      - ``m_cell_tdata[22]``, clock to output
-     - 0.10% (hold of ``w_core_rst_n``)
+     - −0.045 ns, 0.39% (hold of ``m_cell_tready``)
 
 Pins on each edge are placed in dictionary order of their names. West pins
 run from the bottom of the band upwards, and each east twin sits at the

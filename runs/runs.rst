@@ -226,6 +226,15 @@ use placement parasitics, so they are estimates.
      - 0
      - 0 (main rules)
      - 59,018 cells, 56.2% of the core; 529 added, 0 moved, 1,400 nets routed again
+   * - R13
+     - release 1.2 patch
+     - GDS, clean make signoff of release 1.2 (commit 6dddace), views without the driver's delay
+     - +0.814
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0 (main rules)
+     - R12's databases, the same checksums
    * - R07 row
      - 6 multipliers, Booth
      - four-instance row from the R07 views

@@ -11,7 +11,7 @@ five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 ![Routed layout of release 1.2, the ECO's added cells in orange](runs/images/r12_final.png)
 
 The picture is the routed layout of release 1.2 (trial t4 of
-`runs/r12_eco.rst`, which run R12 rebuilt with the same routed database
+`runs/r12_eco.rst`, which runs R12 and R13 rebuilt with the same routed database
 checksum): the four
 2048-word banks in two columns facing the central band that holds the
 combiner, the pilot history in the south-east corner, and the front end in
@@ -25,22 +25,27 @@ patches in `eco/`, and the layout change is a script on release 1.1's
 `6_final.odb`. Release 1.1 stays buildable as it is and is signed off
 (run R11).
 
-**Release 1.2 is signed off.** Run R12, one `make signoff` from a clean
-checkout of commit `aad6803` with an empty `build/`, gave SIGNOFF PASS for
+**Release 1.2 is signed off.** Run R13, one `make signoff` from a clean
+checkout of commit `6dddace` with an empty `build/`, gave SIGNOFF PASS for
 release 1.1 (31 passed) and for the ECO's own configuration (32 passed) at
 the release bars, and every project script passed on release 1.2's views
-(1 h 56 min, `runs/r12_eco.rst`). The kit's extra DRC rules, which a release
-of this size leaves out, have not been run on release 1.2's GDS (see the
-release section).
+(2 h 32 min, `runs/r13_views.rst`). R13 rebuilt R12's databases with the
+same checksums; it differs from R12 (`runs/r12_eco.rst`) only in the Liberty
+views, which no longer count the SDC's input driver into their arcs.
+The kit's extra DRC rules, which a release of this size leaves out, are
+open for release 1.2: their run of its own on R12's GDS, which holds the
+same layout as R13's, started at 09:22 and had not ended when this was
+written (see the release section).
 
 ## Targets and results
 
-The figures come from run R12, one clean `make signoff` of commit `aad6803`
-with an empty `build/` (records in `runs/`, `runs/r12_eco.rst` for this
-run). R12 rebuilt release 1.1 with R11's `6_final.odb` checksum and signed
-it off again (SIGNOFF PASS, 31 passed); the release 1.1 column is R11's.
+The figures come from run R13, one clean `make signoff` of commit `6dddace`
+with an empty `build/` (records in `runs/`, `runs/r13_views.rst` for this
+run, `runs/r12_eco.rst` for the ECO). R13 rebuilt release 1.1 with R11's
+`6_final.odb` checksum and signed it off again (SIGNOFF PASS, 31 passed);
+the release 1.1 column is R11's.
 
-| Target | Specification | Release 1.2 (R12) | Release 1.1 (R11) | Status |
+| Target | Specification | Release 1.2 (R13) | Release 1.1 (R11) | Status |
 |---|---|---|---|---|
 | Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.814 ns | +0.819 ns | met |
 | Hold, every mode and corner | 50 ps uncertainty | worst slack +0.066 ns (fast) | +0.068 ns | met |
@@ -59,8 +64,8 @@ it off again (SIGNOFF PASS, 31 passed); the release 1.1 column is R11's.
 | ECO: start cells moved | 0 | 0 | n/a | met |
 | ECO: cells added, nets routed again | at most 600 and 1,500 (derived in `signoff/crimper_sfc_eco.toml`) | 529 and 1,400 of 58,914 | n/a | met |
 | Pins, pin order and outline against release 1.1 | unchanged | unchanged (`frozen`, `scripts/pin_order.py`) | n/a | met |
-| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within at each corner, worst 2.00% (slow) | worst 1.99% (slow) | met |
-| Four abutted instances | every crossing met, pins meet, no marker at the seams | worst setup +5.743 ns, hold +0.295 ns; 384 twins met; no marker within 30 um of the 3 seams | +5.663 and +0.293 ns | met |
+| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within at each corner, worst 1.99% (slow), timed behind the SDC's driver | worst 1.99% (slow), timed without a driver | met |
+| Four abutted instances | every crossing met, pins meet, no marker at the seams | worst setup +5.933 ns, hold +0.290 ns; 384 twins met; no marker within 30 um of the 3 seams | +5.663 and +0.293 ns | met |
 | West and east twins | same offset, layer, shape | 128 of 128 pairs | 128 of 128 | met |
 | Outline | 2:1 at 56% utilization | 2.0000:1, 56.2% | 56.0% | met |
 | TopMetal2 | nothing drawn | no shape | no shape | met |
@@ -74,10 +79,9 @@ it off again (SIGNOFF PASS, 31 passed); the release 1.1 column is R11's.
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this README. Its flow, ECO and
-sign-off inputs are those of commit `aad6803`, on which run R12 ran; the
-commits after it add records, documents and the scripts that draw the
-pictures, which `make signoff` does not run. `make signoff` builds
+Release 1.2 is the commit that carries this README. Its flow, ECO, views
+and sign-off inputs are those of commit `6dddace`, on which run R13 ran;
+the commits after it add records and documents only. `make signoff` builds
 release 1.1 and signs it off with `signoff/crimper_sfc.toml`, applies the
 ECO (`make eco-final`, `flow/eco.mk`) and signs release 1.2 off with
 `signoff/crimper_sfc_eco.toml`, which has the same locked limits, the
@@ -108,13 +112,26 @@ both verdicts are SIGNOFF PASS and every step passes.
   trunks' non-default rule gave 186 false spacing markers on release 1.1's
   untouched wires, so the ECO takes the rules off the nets that it does not
   route. `runs/r12_eco.rst` gives the router's lines for each trial.
+- The views: R12 wrote the Liberty views with the SDC's
+  `set_driving_cell` in force, so every input arc held that driver's delay,
+  and a chip's timer adds its own driver at the port again. Timed behind the
+  same driver, R12's views gave setup arcs up to 0.321 ns longer and hold
+  arcs up to 0.297 ns shorter than the layout at the slow corner. From R13
+  on, `views/write_views.tcl` writes them without the driver and with the
+  slew that it gives at each input, and `scripts/check_liberty.py` times
+  them behind the driver; the largest setup or hold deviation is then
+  1.08% of the period (`runs/r13_views.rst`, `doc/integration.rst`).
 
-Open, written down in `runs/r12_eco.rst`:
+Open, written down in `runs/r13_views.rst`:
 
 - The kit's extra DRC rules on release 1.2's GDS. On release 1.1 they took
   4 h 59 min in a run of their own (`signoff run signoff/crimper_sfc.toml
-  --only drc`); for release 1.2 the same run of
-  `signoff/crimper_sfc_eco.toml` has not been started.
+  --only drc`). For release 1.2 the same run of
+  `signoff/crimper_sfc_eco.toml` (`--only drc -j 4`) started at 09:22 on
+  R12's GDS, whose records equal R13's apart from the dates
+  (`scripts/gds_same.py`). The front, back and wells groups and extra
+  groups 1, 2, 3 and 5 had ended by 10:33; extra0 and extra4 (latch-up)
+  were still running when this was written.
 
 Weaknesses:
 
@@ -131,9 +148,13 @@ Weaknesses:
   test was added for them.
 - The two parts of the ECO beyond the request (DR-E6 in
   `doc/design_review.rst`) were reviewed only after the ECO's trials.
-- `scripts/abutment.py` writes its crossing tables under `build/checks`
-  whatever `CHECKS_DIR` says, so release 1.2's tables sit beside release
-  1.1's.
+- The setup and hold arcs are single values at the slew of
+  `sg13g2_buf_4`; a slower driver makes setup arcs optimistic. At the slow
+  corner the step from an ideal slew to that driver's moves them by up to
+  0.122 ns, and 20 inputs hold over 0.1 pF of net inside the macro.
+- Views handed off before R13 (releases 1.0 to 1.2 as R10 to R12 wrote
+  them) count the driver twice; `make views` now writes every release's
+  views without it.
 
 ## Release 1.1
 
