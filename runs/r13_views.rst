@@ -161,6 +161,28 @@ The kit's extra DRC rules
 ``signoff run signoff/crimper_sfc_eco.toml --only drc -j 4 --out
 build/signoff/eco_drc_extra`` started at 09:22 on R12's GDS, from a checkout
 of ``aad6803``, whose DRC inputs equal ``6dddace``'s. That GDS holds the same
-records as R13's apart from the dates. The front, back and wells groups and
-extra groups 1, 2, 3 and 5 ended between 09:56 and 10:33; extra0 and extra4
-(latch-up) were still running when this record was written.
+records as R13's apart from the dates. Each group's report was read for
+markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ended
+     - Markers
+   * - extra2, extra1, extra5, extra3
+     - 09:56, 10:00, 10:11, 10:14
+     - none
+   * - wells, front, back
+     - 10:21, 10:24, 10:33
+     - none
+   * - extra0
+     - 12:54 (11,877 s; "Number of DRC errors for maximum rule set: 0")
+     - none
+   * - extra4 (latch-up)
+     - still running at 14:58, after 5 h 23 min
+     - not known
+
+The run has no verdict yet, so the extra rules stay open for release 1.2.
+On release 1.1, extra4 took 4 h 48 min on its own; here it shared the
+machine with R13 for its first three hours.

@@ -34,8 +34,9 @@ same checksums; it differs from R12 (`runs/r12_eco.rst`) only in the Liberty
 views, which no longer count the SDC's input driver into their arcs.
 The kit's extra DRC rules, which a release of this size leaves out, are
 open for release 1.2: their run of its own on R12's GDS, which holds the
-same layout as R13's, started at 09:22 and had not ended when this was
-written (see the release section).
+same layout as R13's, started at 09:22. Every group but the latch-up rules
+(extra4) has ended with no marker; extra4 was still running at 14:58 (see
+the release section).
 
 ## Targets and results
 
@@ -130,8 +131,9 @@ Open, written down in `runs/r13_views.rst`:
   `signoff/crimper_sfc_eco.toml` (`--only drc -j 4`) started at 09:22 on
   R12's GDS, whose records equal R13's apart from the dates
   (`scripts/gds_same.py`). The front, back and wells groups and extra
-  groups 1, 2, 3 and 5 had ended by 10:33; extra0 and extra4 (latch-up)
-  were still running when this was written.
+  groups 0, 1, 2, 3 and 5 ended with no marker (extra0 at 12:54, after
+  3 h 18 min). extra4, the latch-up rules, which took 4 h 48 min on release
+  1.1, was still running at 14:58, so the run has no verdict yet.
 
 Weaknesses:
 
