@@ -180,9 +180,13 @@ markers:
      - 12:54 (11,877 s; "Number of DRC errors for maximum rule set: 0")
      - none
    * - extra4 (latch-up)
-     - still running at 14:58, after 5 h 23 min
-     - not known
+     - 15:23 (20,877 s; "Number of DRC errors for maximum rule set: 0")
+     - none
 
-The run has no verdict yet, so the extra rules stay open for release 1.2.
-On release 1.1, extra4 took 4 h 48 min on its own; here it shared the
-machine with R13 for its first three hours.
+The run ended at 15:23 with ``drc`` PASS, 3 of 3 items: no database shape
+missing from the GDS, no cell differing, and 862 KLayout rules run, with
+``drc_violations`` 0, after 21,681 s (6 h 1 min). Its notes: the two SRAMs
+are the kit's black boxes, and density was not checked. The verdict line is
+SIGNOFF PARTIAL, as for any ``--only`` run. On release 1.1, extra4 took
+4 h 48 min on its own; here it shared the machine with R13 for its first
+three hours.

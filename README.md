@@ -32,11 +32,9 @@ the release bars, and every project script passed on release 1.2's views
 (2 h 32 min, `runs/r13_views.rst`). R13 rebuilt R12's databases with the
 same checksums; it differs from R12 (`runs/r12_eco.rst`) only in the Liberty
 views, which no longer count the SDC's input driver into their arcs.
-The kit's extra DRC rules, which a release of this size leaves out, are
-open for release 1.2: their run of its own on R12's GDS, which holds the
-same layout as R13's, started at 09:22. Every group but the latch-up rules
-(extra4) has ended with no marker; extra4 was still running at 14:58 (see
-the release section).
+The kit's extra DRC rules, which a release of this size leaves out, ran on
+their own on R12's GDS, which holds the same layout as R13's, and ended with
+`drc` PASS, 3 of 3, and no marker in any group (see the release section).
 
 ## Targets and results
 
@@ -59,7 +57,7 @@ the release 1.1 column is R11's.
 | Register comparison with the RTL | every register | 7 of 7 items | 7 of 7 items | met |
 | Gate-level simulation | every bench run | 24 of 24 | passed | met |
 | DRC, main rules | no marker | no marker | no marker | met |
-| DRC, the kit's extra rules | no marker | not run | no marker | open for release 1.2 |
+| DRC, the kit's extra rules | no marker | no marker (run of its own on R12's GDS, the same layout) | no marker | met |
 | LVS | every pin and port | 11 of 11 | 11 of 11 | met |
 | Recorded figures | within 2% of `runs/signoff.csv` | 19 of 19 items | 19 of 19 | met |
 | ECO: start cells moved | 0 | 0 | n/a | met |
@@ -123,17 +121,13 @@ both verdicts are SIGNOFF PASS and every step passes.
   them behind the driver; the largest setup or hold deviation is then
   1.08% of the period (`runs/r13_views.rst`, `doc/integration.rst`).
 
-Open, written down in `runs/r13_views.rst`:
-
-- The kit's extra DRC rules on release 1.2's GDS. On release 1.1 they took
-  4 h 59 min in a run of their own (`signoff run signoff/crimper_sfc.toml
-  --only drc`). For release 1.2 the same run of
-  `signoff/crimper_sfc_eco.toml` (`--only drc -j 4`) started at 09:22 on
-  R12's GDS, whose records equal R13's apart from the dates
-  (`scripts/gds_same.py`). The front, back and wells groups and extra
-  groups 0, 1, 2, 3 and 5 ended with no marker (extra0 at 12:54, after
-  3 h 18 min). extra4, the latch-up rules, which took 4 h 48 min on release
-  1.1, was still running at 14:58, so the run has no verdict yet.
+- Closed: the kit's extra DRC rules on release 1.2's GDS. They are left out
+  of a release of this size, so they ran on their own (`signoff run
+  signoff/crimper_sfc_eco.toml --only drc -j 4`) on R12's GDS, whose records
+  equal R13's apart from the dates (`scripts/gds_same.py`). Started at
+  09:22, the run ended at 15:23 with `drc` PASS, 3 of 3, 862 rules and no
+  marker in any group, after 6 h 1 min (21,681 s); extra4, the latch-up
+  rules, took 5 h 48 min (`runs/r13_views.rst`).
 
 Weaknesses:
 
