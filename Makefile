@@ -6,11 +6,10 @@ SIGNOFF_CONFIG = signoff/crimper_sfc.toml
 SIGNOFF_CORES ?= 12
 
 include flow/ci.mk
-include flow/eco.mk
 include views/views.mk
 include views/handoff.mk
 
-.PHONY: all test ci model model-test function early signoff scan-test fourstate-test power-sources eco-function
+.PHONY: all test ci model model-test function early signoff scan-test fourstate-test power-sources
 
 all: flow-final
 
@@ -31,17 +30,13 @@ function: flow-place
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Run the bench of release 1.2 on its patched copy
-eco-function: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_function
-
-ci: model-test ci-flow function early eco-function
+ci: model-test ci-flow function early
 
 test: ci
 
 # Shift and capture through every chain of two abutted instances
-# make signoff runs it on release 1.2's database with SCAN_PREREQ empty, so
-# that the flow's results are not touched again and the views stay as written.
+# make signoff empties SCAN_PREREQ, because it has built the flow's results
+# already and a second pass through the flow could rewrite them under the views.
 SCAN_PREREQ ?= flow-final
 SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_BUILD ?= build/scan
@@ -52,31 +47,21 @@ scan-test: $(SCAN_PREREQ)
 fourstate-test: $(SCAN_PREREQ)
 	$(PYTHON) tests/fourstate/run_fourstate.py $(SCAN_DB) --build $(SCAN_BUILD)/fourstate
 
-# Rebuild release 1.1 to GDS and sign it off, apply the ECO and sign off
-# release 1.2, then write release 1.2's views and run the project's own checks
-# on them. Release 1.1's sign-off runs beside the ECO, on fewer threads. Every
-# step runs whatever the earlier ones gave, and the target fails unless both
-# verdicts are SIGNOFF PASS and every step passed.
-ECO_SIGNOFF_CONFIG = signoff/crimper_sfc_eco.toml
-RELEASE_SIGNOFF_CORES ?= 7
+# Rebuild to GDS, sign off, then write the views and run the project's own checks
+# Every step runs whatever the earlier ones gave, and the target fails unless
+# the verdict is SIGNOFF PASS and every step passed.
 SIGNOFF_STEPS = views signoff-scripts $(HANDOFF_CHECKS) scan-test fourstate-test check-faults handoff-bad-inputs
-ECO_VIEWS = VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=build/eco/views \
-  CHECKS_DIR=build/eco/checks FAULTS_DIR=build/eco/checks/faults HANDOFF_DIR=build/eco/handoff \
-  SIGNOFF_DIR=build/signoff/crimper_sfc_eco SCAN_PREREQ= SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_BUILD=build/eco/scan
+RELEASE_SIGNOFF_DIR = build/signoff/crimper_sfc
+RELEASE_VIEWS = VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_GDS=$(FLOW_RESULTS)/6_final.gds VIEWS_DIR=build/views \
+  CHECKS_DIR=build/checks FAULTS_DIR=build/checks/faults HANDOFF_DIR=build/handoff \
+  SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) SCAN_PREREQ= SCAN_DB=$(FLOW_RESULTS)/6_final.odb SCAN_BUILD=build/scan
 signoff: flow-final
-	@status=0; mkdir -p build/signoff; \
-	echo "signoff: release 1.1 sign-off runs beside the ECO, log build/signoff/crimper_sfc.log"; \
-	signoff run $(SIGNOFF_CONFIG) --release -j $(RELEASE_SIGNOFF_CORES) --out build/signoff/crimper_sfc \
-	  > build/signoff/crimper_sfc.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-final ECO_PREREQ= || { echo "signoff: eco-final failed"; status=1; }; \
-	wait $$release || status=1; tail -3 build/signoff/crimper_sfc.log; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/crimper_sfc_eco || status=1; \
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(RELEASE_SIGNOFF_DIR) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory -k $$step $(ECO_VIEWS) || { echo "signoff: $$step failed"; status=1; }; \
+	  $(MAKE) --no-print-directory -k $$step $(RELEASE_VIEWS) || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
-	for name in crimper_sfc crimper_sfc_eco; do \
-	  python3 -c "import json,sys; v=json.load(open('build/signoff/$$name/report.json'))['verdict']; print('signoff: $$name verdict', v); sys.exit(v != 'PASS')" || status=1; \
-	done; \
+	python3 -c "import json,sys; v=json.load(open('$(RELEASE_SIGNOFF_DIR)/report.json'))['verdict']; print('signoff: verdict', v); sys.exit(v != 'PASS')" || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; else echo "signoff: signed off"; fi; \
 	exit $$status
 

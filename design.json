@@ -8,6 +8,7 @@
     "rtl/sram_2048x64.sv",
     "rtl/sram_1024x64.sv",
     "rtl/axil_chain.sv",
+    "rtl/revision_ties.sv",
     "rtl/csr.sv",
     "rtl/mbist.sv",
     "rtl/continual_pilot_rom.sv",
@@ -65,16 +66,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=patterns",
-      "+test=phase",
-      "+test=sink_wait",
-      "+test=sink_toggle",
+      "+test=patterns,phase",
+      "+test=sink_wait,sink_toggle",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=config",
       "+test=symbols",
       "+test=axil",
-      "+test=bist +sram_fault=u_channel_bank1,1234,37,1"
+      "+test=bist +sram_fault=u_channel_bank1,1234,37,1",
+      "+test=dd_threshold",
+      "+test=dd_threshold_max",
+      "+test=dd_threshold_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,10 +7,12 @@ from model.tables import K_MAX
 ADDR_CONFIG = 0x004
 ADDR_FRAME = 0x008
 ADDR_EVENTS = 0x01C
+ADDR_DDWEIGHT = 0x024
 
 
 @dataclass(frozen=True)
 class SymbolConfig:
+    dd_min_weight: int = 0
     frame_symbols: int = 0x40
     fcs_enable: int = 0
     dd_enable: int = 0
@@ -20,8 +22,9 @@ class SymbolConfig:
     pattern: int = 0
 
     @classmethod
-    def from_registers(cls, config, frame):
+    def from_registers(cls, config, frame, ddweight=0):
         return cls(
+            dd_min_weight=ddweight & 0xFFFF,
             frame_symbols=frame & 0x1FF,
             fcs_enable=(config >> 8) & 1,
             dd_enable=(config >> 7) & 1,

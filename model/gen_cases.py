@@ -2,6 +2,7 @@
 # Testbench vector generator
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import sys
@@ -65,7 +66,8 @@ def case_ramp():
 
 def case_step():
     config = SymbolConfig(frame_symbols=5, fcs_enable=1, dd_enable=1, constellation=1, pattern=2)
-    return two_frames(config, ramp=0.0, step=(3, math.radians(40.0))), Channel(noise=0.5), ()
+    # Step past 90 degrees, so that the derotation from l = 3 on starts in the left half-plane
+    return two_frames(config, ramp=0.0, step=(3, math.radians(-130.0))), Channel(noise=0.5), ()
 
 
 def case_bursts():
@@ -118,10 +120,55 @@ def case_weak_signal():
     return symbols, weak, ()
 
 
+def case_small_grid():
+    # Scale the channel down 10 times, so that the 256-QAM grid step is one to a few LSB and the outer
+    # decisions are taken on cells of a few tens of LSB
+    config = SymbolConfig(frame_symbols=64, dd_enable=1, constellation=3, pattern=0)
+    symbols = frame(config, "ppddddd", ramp=math.radians(3.0))
+    usual = Channel()
+    small = Channel(gains_tx1=tuple(gain / 10 for gain in usual.gains_tx1),
+                    gains_tx2=tuple(gain / 10 for gain in usual.gains_tx2), noise=0.5)
+    return symbols, small, ()
+
+
 def case_short_long():
+    # The second short symbol ends with bit 11 of its last k clear, over positions that l = 3 filled
     config = SymbolConfig(frame_symbols=64, dd_enable=1, constellation=0, pattern=2)
-    symbols = frame(config, "ppddd", ramp=math.radians(1.0), lengths={2: 2301, 3: 6817 + 40})
+    symbols = frame(config, "ppddddd", ramp=math.radians(1.0), lengths={2: 2301, 3: 6817 + 40, 5: 4501})
     return symbols, Channel(noise=0.5), ()
+
+
+def faded_channel():
+    # Notches across the band, so that the weights spread over two decades
+    return Channel(delays=(0.0, 9.0, 31.0), gains_tx1=(0.09, 0.085 - 0.02j, 0.03j),
+                   gains_tx2=(-0.05 + 0.07j, 0.08, -0.04), noise=1.5)
+
+
+def case_dd_threshold():
+    # L_F = 5 without an FCS, so l = 4 and the symbols counted past it are data symbols
+    config = SymbolConfig(dd_min_weight=0x1800, frame_symbols=5, dd_enable=1, constellation=2, pattern=2)
+    symbols = frame(config, "ppddddd", ramp=math.radians(3.0))
+    return symbols, faded_channel(), ()
+
+
+def case_dd_threshold_max():
+    # A third of the weights saturate at 0xFFFF, and only those cells are sliced
+    config = SymbolConfig(dd_min_weight=0xFFFF, frame_symbols=64, dd_enable=1, constellation=0, pattern=0)
+    strong = Channel(delays=(0.0, 11.0), gains_tx1=(0.30, 0.22 - 0.05j), gains_tx2=(-0.15 + 0.2j, 0.18), noise=1.0)
+    symbols = frame(config, "ppdddd", ramp=math.radians(3.0))
+    return symbols, strong, ()
+
+
+def case_dd_threshold_write():
+    # DDWEIGHT written during the pass of l = 2, for l = 4, and again with the start beat of l = 6
+    first = SymbolConfig(dd_min_weight=0x1000, frame_symbols=64, dd_enable=1, constellation=2, pattern=2)
+    symbols = frame(first, "ppddddddd", ramp=math.radians(3.0))
+    for symbol in symbols[4:]:
+        symbol.config = dataclasses.replace(first, dd_min_weight=0x1800)
+    symbols[4].write_lead = 3800
+    for symbol in symbols[6:]:
+        symbol.config = dataclasses.replace(first, dd_min_weight=0x2400)
+    return symbols, faded_channel(), ()
 
 
 TWO_FRAMES = "a frame of L_F = 5 closed by an FCS, then the next frame up to its first data symbol"
@@ -134,7 +181,7 @@ CASES = {
     "pp3_normal": (case_pattern(1, 0, 2), f"PP3 normal, 64-QAM, {TWO_FRAMES}"),
     "pp3_extended_bursts": (case_bursts, f"PP3 extended, 256-QAM, {TWO_FRAMES}, input in bursts with idle "
                             "cycles, stray beats and a symbol ahead of the first frame start"),
-    "pp4_normal_step": (case_step, f"PP4 normal, 16-QAM, {TWO_FRAMES}, phase step of 40 degrees at l = 3"),
+    "pp4_normal_step": (case_step, f"PP4 normal, 16-QAM, {TWO_FRAMES}, phase step of -130 degrees at l = 3"),
     "pp4_extended": (case_pattern(2, 1, 0, rotated=1), f"PP4 extended, rotated QPSK, {TWO_FRAMES}"),
     "pp5_normal": (case_pattern(3, 0, 2, dd_enable=0), f"PP5 normal, 64-QAM, DD off, {TWO_FRAMES}"),
     "pp5_extended": (case_pattern(3, 1, 3), f"PP5 extended, 256-QAM, {TWO_FRAMES}"),
@@ -143,12 +190,40 @@ CASES = {
     "pattern_change": (case_pattern_change, "PP3 changed to PP5 by a CONFIG write during l = 2"),
     "weak_signal": (case_weak_signal, "PP3 normal, 64-QAM, channel gains at 1/128 of the other cases, so the "
                     "continual-pilot correlation sums stay below 2^15"),
-    "short_long": (case_short_long, "PP4 normal, QPSK, a short symbol of 2,301 carriers at l = 2 and a long "
-                   "symbol with 40 extra carriers at l = 3"),
+    "small_grid": (case_small_grid, "PP2 normal, 256-QAM, channel gains at 1/10 of the other cases, so the "
+                   "slicer's grid step is one to a few LSB"),
+    "short_long": (case_short_long, "PP4 normal, QPSK, a short symbol of 2,301 carriers at l = 2, a long "
+                   "symbol with 40 extra carriers at l = 3 and a short symbol of 4,501 carriers at l = 5"),
+    "dd_threshold": (case_dd_threshold, "PP4 normal, 64-QAM, faded channel, DDWEIGHT 0x1800, which skips 44% of "
+                     "the cells, over five data symbols of a frame of L_F = 5 without an FCS"),
+    "dd_threshold_max": (case_dd_threshold_max, "PP2 normal, QPSK, strong channel, DDWEIGHT 0xFFFF, which slices "
+                         "only the cells whose weight saturates"),
+    "dd_threshold_write": (case_dd_threshold_write, "PP4 normal, 64-QAM, faded channel, DDWEIGHT 0x1000, written "
+                           "to 0x1800 during the pass of l = 2 and to 0x2400 with the start beat of l = 6, with "
+                           "expected_old.hex and symbols_old.txt for the run in which l = 6 keeps 0x1800"),
 }
 
+# Cases whose writes at a start beat (other than the first) race that beat in the testbench
+RACED = {"dd_threshold_write"}
 
-def write_case(directory, beats, writes, cells, receiver):
+
+def write_expected(path, cells):
+    with open(path, "w") as stream:
+        for data, first, last in cells:
+            stream.write(f"{first << 41 | last << 40 | data:011x}\n")
+        stream.write("f" * 11 + "\n")
+
+
+def write_symbols(path, receiver):
+    with open(path, "w") as stream:
+        stream.write("l type pattern extended pairs last_k cleared phi theta_cp theta_dd\n")
+        for symbol in receiver.symbols:
+            stream.write(f"{symbol.index} {KIND_NAMES[symbol.kind]} {symbol.config.pattern} "
+                         f"{symbol.config.extended} {symbol.pairs} {symbol.last_k} {int(symbol.cleared)} "
+                         f"{symbol.phi:04x} {symbol.theta_cp:04x} {symbol.theta_dd:04x}\n")
+
+
+def write_case(directory, beats, writes, cells, receiver, old=None):
     directory.mkdir(parents=True, exist_ok=True)
 
     # Write stimulus, expected cells, register writes and counts
@@ -157,10 +232,7 @@ def write_case(directory, beats, writes, cells, receiver):
             assert 0 <= idle < 256
             stream.write(f"{idle << 28 | user << 24 | data:09x}\n")
         stream.write("f" * 9 + "\n")
-    with open(directory / "expected.hex", "w") as stream:
-        for data, first, last in cells:
-            stream.write(f"{first << 41 | last << 40 | data:011x}\n")
-        stream.write("f" * 11 + "\n")
+    write_expected(directory / "expected.hex", cells)
     with open(directory / "csr.hex", "w") as stream:
         for index, address, data in writes:
             stream.write(f"{index << 44 | address << 32 | data:019x}\n")
@@ -170,12 +242,12 @@ def write_case(directory, beats, writes, cells, receiver):
             stream.write(f"{count:08x}\n")
 
     # Write the per-symbol phase record
-    with open(directory / "symbols.txt", "w") as stream:
-        stream.write("l type pattern extended pairs last_k cleared phi theta_cp theta_dd\n")
-        for symbol in receiver.symbols:
-            stream.write(f"{symbol.index} {KIND_NAMES[symbol.kind]} {symbol.config.pattern} "
-                         f"{symbol.config.extended} {symbol.pairs} {symbol.last_k} {int(symbol.cleared)} "
-                         f"{symbol.phi:04x} {symbol.theta_cp:04x} {symbol.theta_dd:04x}\n")
+    write_symbols(directory / "symbols.txt", receiver)
+
+    # Write the run in which a raced start beat took the old register value
+    if old is not None:
+        write_expected(directory / "expected_old.hex", old[0])
+        write_symbols(directory / "symbols_old.txt", old[1])
 
 
 def pack12(*values):
@@ -211,6 +283,20 @@ def generate(name, multipliers=12, keep_history=False):
     return symbols, beats, writes, cells, receiver
 
 
+def late_writes(beats, writes):
+    # Move each write listed at a start beat, other than the first beat, to the beat after it
+    starts = {n for n, (_, user, _) in enumerate(beats) if user & 1 and n > 0}
+    return [(index + 1 if index in starts else index, address, data) for index, address, data in writes]
+
+
+def generate_old(name, multipliers=12):
+    # Run the case again with each raced write one beat late, as if its start beat took the old value
+    _, beats, writes, _, _ = generate(name, multipliers)
+    receiver = Receiver(multipliers=multipliers)
+    cells = receiver.run([(data, user) for data, user, _ in beats], late_writes(beats, writes))
+    return cells, receiver
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors into tests/cases.")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
@@ -225,7 +311,8 @@ def main():
     total_cells = 0
     for name in names:
         _, beats, writes, cells, receiver = generate(name, args.multipliers, keep_history=bool(args.dump))
-        write_case(out / name, beats, writes, cells, receiver)
+        old = generate_old(name, args.multipliers) if name in RACED else None
+        write_case(out / name, beats, writes, cells, receiver, old)
         if args.dump:
             write_dump(pathlib.Path(args.dump) / name, receiver)
         total_beats += len(beats)
@@ -234,14 +321,14 @@ def main():
               f"{len(receiver.symbols)} combined symbols")
     print(f"gen_cases: total {total_beats} beats, {total_cells} cells")
 
-    # Write the folder note
-    if not args.cases and not args.dump:
+    # Write the folder note, which lists every case however few were written
+    if not args.dump:
         with open(out / "README.txt", "w") as stream:
             stream.write("Testbench vectors, generated by model/gen_cases.py from the reference model.\n"
                          "Do not edit them by hand. Run python3 model/gen_cases.py to write them again.\n"
                          "Apart from the workload, P2 symbols are cut to 8 carriers, which the block ignores\n"
                          "but counts as short symbols.\n\n")
-            for name in names:
+            for name in CASES:
                 stream.write(f"{name}: {CASES[name][1]}.\n")
 
 

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from model.config import ADDR_CONFIG, ADDR_EVENTS, ADDR_FRAME, SymbolConfig
+from model.config import ADDR_CONFIG, ADDR_DDWEIGHT, ADDR_EVENTS, ADDR_FRAME, SymbolConfig
 from model.fixed import normalise, rnd, rotate, sat, satu, signed, vector_angle
 from model.tables import DX, DY, PN, continual_pilots, prbs_bit
 
@@ -60,6 +60,7 @@ class Receiver:
         self.keep_history = keep_history
         self.config_register = 0
         self.frame_register = 0x40
+        self.ddweight_register = 0
         self.events = 0
         self.symbols = []
         self.cells = []
@@ -104,6 +105,8 @@ class Receiver:
             self.frame_register = data & 0x1FF
         elif offset == ADDR_EVENTS:
             self.events &= ~(data & 3)
+        elif offset == ADDR_DDWEIGHT:
+            self.ddweight_register = data & 0xFFFF
 
     # Input stream
     def run(self, beats, writes=()):
@@ -143,7 +146,7 @@ class Receiver:
             self.end_symbol(symbol)
         self.current = None
 
-        config = SymbolConfig.from_registers(self.config_register, self.frame_register)
+        config = SymbolConfig.from_registers(self.config_register, self.frame_register, self.ddweight_register)
         if user & 2:
             self.frame_seen = True
             self.symbol_index = 0
@@ -300,7 +303,7 @@ class Receiver:
                                    int(number == 0), int(number == total - 1)))
                 if slicing:
                     step = (w * SLICER_GAIN[config.constellation] + (1 << 15)) >> 16
-                    if step == 0:
+                    if step == 0 or w < config.dd_min_weight:
                         continue
                     d_i = decision(s_i, step, LEVELS[config.constellation])
                     d_q = decision(s_q, step, LEVELS[config.constellation])

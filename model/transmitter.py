@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from model.config import ADDR_CONFIG, ADDR_FRAME, SymbolConfig
+from model.config import ADDR_CONFIG, ADDR_DDWEIGHT, ADDR_FRAME, SymbolConfig
 from model.tables import A_CP, A_SP, DX, DY, K_EXT, K_MAX, PN, continual_pilots, prbs_bit
 
 LEVELS = {0: 2, 1: 4, 2: 8, 3: 16}
@@ -166,6 +166,7 @@ def build_stream(symbols, channel, seed, lead_in=()):
     writes = []
     config_register = None
     frame_register = None
+    weight_register = 0
     for symbol in symbols:
         start = len(beats)
         at = 0 if config_register is None else start - symbol.write_lead
@@ -176,5 +177,8 @@ def build_stream(symbols, channel, seed, lead_in=()):
         if symbol.config.frame_symbols != frame_register:
             writes.append((at, ADDR_FRAME, symbol.config.frame_symbols))
             frame_register = symbol.config.frame_symbols
+        if symbol.config.dd_min_weight != weight_register:
+            writes.append((at, ADDR_DDWEIGHT, symbol.config.dd_min_weight))
+            weight_register = symbol.config.dd_min_weight
         beats.extend(symbol_beats(symbol, channel, rng))
     return beats, writes

@@ -9,7 +9,9 @@ package crimper_pkg;
   parameter logic [12:0] KMAX_NORMAL = 13'd6816;
   parameter logic [12:0] KMAX_EXTENDED = 13'd6912;
 
+  // The threshold leads the struct, so that the other fields keep their bits
   typedef struct packed {
+    logic [15:0] dd_min_weight;
     logic [8:0] frame_symbols;
     logic       fcs_enable;
     logic       dd_enable;

@@ -42,19 +42,29 @@ module csr
   localparam logic [7:0] WORD_CELLS = 8'h06;
   localparam logic [7:0] WORD_EVENTS = 8'h07;
   localparam logic [7:0] WORD_BIST_FAIL = 8'h08;
+  localparam logic [7:0] WORD_DDWEIGHT = 8'h09;
 
   localparam logic [15:0] ID_CODE = 16'h5CF0;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
   localparam logic [8:0] FRAME_DEFAULT = 9'h040;
+
+  // Layout revision, from tie cells that a metal change can rewire
+  logic [3:0] revision;
+
+  revision_ties u_revision (
+    .revision (revision)
+  );
 
   // Write decode
   logic write_config;
   logic write_frame;
   logic write_events;
+  logic write_ddweight;
 
   assign write_config = reg_write & (reg_write_offset[9:2] == WORD_CONFIG);
   assign write_frame = reg_write & (reg_write_offset[9:2] == WORD_FRAME);
   assign write_events = reg_write & (reg_write_offset[9:2] == WORD_EVENTS);
+  assign write_ddweight = reg_write & (reg_write_offset[9:2] == WORD_DDWEIGHT);
 
   // Configuration bank
   logic       config_clk;
@@ -103,6 +113,24 @@ module csr
     end
   end
 
+  // Decision-directed weight threshold, a register of its own so that the
+  // configuration bank and its clock gate keep their logic
+  logic [15:0] dd_min_weight;
+
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      dd_min_weight <= 16'd0;
+    end else begin
+      if (write_ddweight & reg_write_strb[0]) begin
+        dd_min_weight[7:0] <= reg_write_data[7:0];
+      end
+      if (write_ddweight & reg_write_strb[1]) begin
+        dd_min_weight[15:8] <= reg_write_data[15:8];
+      end
+    end
+  end
+
+  assign config_csr.dd_min_weight = dd_min_weight;
   assign config_csr.frame_symbols = frame_symbols;
   assign config_csr.fcs_enable = fcs_enable;
   assign config_csr.dd_enable = dd_enable;
@@ -172,7 +200,7 @@ module csr
     reg_read_data = '0;
     case (reg_read_offset[9:2])
       WORD_ID: begin
-        reg_read_data = {ID_CODE, ID_VERSION, 6'd0, inst_id};
+        reg_read_data = {ID_CODE, ID_VERSION, revision, 2'd0, inst_id};
       end
       WORD_CONFIG: begin
         reg_read_data = {23'd0, fcs_enable, dd_enable, rotated, constellation, 1'b0, extended, pattern};
@@ -197,6 +225,9 @@ module csr
       end
       WORD_BIST_FAIL: begin
         reg_read_data = {27'd0, bist_fail};
+      end
+      WORD_DDWEIGHT: begin
+        reg_read_data = {16'd0, dd_min_weight};
       end
       default: begin
         reg_read_data = '0;

@@ -5,6 +5,7 @@ rtl/feedthrough_stage.sv
 rtl/sram_2048x64.sv
 rtl/sram_1024x64.sv
 rtl/axil_chain.sv
+rtl/revision_ties.sv
 rtl/csr.sv
 rtl/mbist.sv
 rtl/continual_pilot_rom.sv

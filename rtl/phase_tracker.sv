@@ -76,6 +76,7 @@ module phase_tracker
     .clear         (interp_start || bist_hold),
     .enable        (interp_info.settings.dd_enable && !interp_info.settings.rotated && !bist_hold),
     .constellation (interp_info.settings.constellation),
+    .min_weight    (interp_info.settings.dd_min_weight),
     .cell_valid    (cell_valid),
     .cell_i        (cell_i),
     .cell_q        (cell_q),

@@ -7,6 +7,7 @@ module slicer (
   input  logic               clear,
   input  logic               enable,
   input  logic [1:0]         constellation,
+  input  logic [15:0]        min_weight,
 
   input  logic               cell_valid,
   input  logic [11:0]        cell_i,
@@ -55,7 +56,8 @@ module slicer (
     input_w <= cell_w;
   end
 
-  // Scale the weight to the grid step
+  // Scale the weight to the grid step, and skip a cell whose weight lies
+  // below the threshold as one whose step is zero
   logic [27:0] step_product;
   logic [11:0] grid_step;
   logic step_valid;
@@ -68,7 +70,7 @@ module slicer (
     if (!rst_n || clear) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= input_valid;
+      step_valid <= input_valid && (input_w >= min_weight);
     end
     grid_step <= 12'((step_product + 28'd32768) >> 16);
     step_i <= input_i;

@@ -32,3 +32,18 @@ reason = "scan flops and chains are inserted after the floorplan; their scan ena
 [[fault]]
 patch = "tests/faults/latency_bound.patch"
 fails = "bench"
+
+# The slicer must skip the light cells, not the heavy ones
+[[fault]]
+patch = "tests/faults/threshold_compare_inverted.patch"
+fails = "bench"
+
+# Bit 12 of the threshold lost between DDWEIGHT and the symbol's configuration, so 0x1800 acts as 0x0800
+[[fault]]
+patch = "tests/faults/threshold_bit_stuck.patch"
+fails = "bench"
+
+# The slicer must take the threshold of its own symbol, not the register's value at the end of input
+[[fault]]
+patch = "tests/faults/threshold_not_copied.patch"
+fails = "bench"

@@ -30,6 +30,14 @@ module cell_checker (
   bit    halted = 0;
   bit    case_done = 0;
 
+  // Second model run of a case whose raced register write may take either value. A run drops out at
+  // its first mismatch, or when the testbench sees that a register read follows the other run.
+  logic [43:0] expected_old [DEPTH];
+  bit    have_old = 0;
+  bit    new_alive = 1;
+  bit    old_alive = 0;
+  int    passes_taken = 0;
+
   int cells_since_reset = 0;
 
   // Count-only mode, for streams that the model did not produce
@@ -76,6 +84,23 @@ module cell_checker (
       fail($sformatf("%s does not end after %0d cells", path, count));
     expected_count = count;
     case_name = name;
+    have_old = 0;
+  endtask
+
+  // Load the run in which the raced write came too late for its symbol, after load
+  task automatic load_old(input string path);
+    $readmemh(path, expected_old, 0, expected_count);
+    if (expected_old[expected_count] !== END_MARKER)
+      fail($sformatf("%s does not end after %0d cells", path, expected_count));
+    have_old = 1;
+  endtask
+
+  // Keep only one of the two runs
+  task automatic follow(input bit old_run);
+    if (old_run)
+      new_alive = 0;
+    else
+      old_alive = 0;
   endtask
 
   // Expect the loaded case from its first cell
@@ -85,6 +110,9 @@ module cell_checker (
     armed = expected_count != 0;
     halted = 0;
     count_only = 0;
+    new_alive = 1;
+    old_alive = have_old;
+    passes_taken = 0;
   endtask
 
   // Accept any cell data, and check only the pass markers and counts
@@ -215,11 +243,25 @@ module cell_checker (
         end else begin
           if (next_index >= expected_count)
             fail($sformatf("more cells than the %0d expected: %s", expected_count, cell_text(seen)));
-          want = expected[next_index][41:0];
-          if (seen !== want)
+          want = new_alive ? expected[next_index][41:0] : expected_old[next_index][41:0];
+          if (new_alive && old_alive) begin
+            if (seen !== want && seen !== expected_old[next_index][41:0])
+              fail($sformatf("cell %0d is %s, expected %s or %s", next_index, cell_text(seen), cell_text(want),
+                             cell_text(expected_old[next_index][41:0])));
+            if (seen !== want) begin
+              new_alive = 0;
+              $display("[%0d] cell %0d follows the old-value run", core_cycle, next_index);
+            end else if (seen !== expected_old[next_index][41:0]) begin
+              old_alive = 0;
+              $display("[%0d] cell %0d follows the new-value run", core_cycle, next_index);
+            end
+          end else if (seen !== want) begin
             fail($sformatf("cell %0d is %s, expected %s", next_index, cell_text(seen), cell_text(want)));
+          end
           next_index++;
           cells_since_reset++;
+          if (tlast === 1'b1)
+            passes_taken++;
           if (tlast === 1'b1 && pass_open) begin
             if (pass_timed && pass_cell + 1 > best_cells) begin
               best_cells = pass_cell + 1;

@@ -1,12 +1,13 @@
 // SRAM macro models with a stuck bit
 `timescale 1ns/1ps
 
-// Stuck bit, set by the testbench
+// Stuck bit and rule check, set by the testbench
 package sram_fault;
   string instance_name = "";
   int    address = -1;
   int    bit_index = 0;
   bit    value = 1'b0;
+  bit    check_bist_switch = 1'b0;
 endpackage
 
 module sram_1p_model #(
@@ -94,6 +95,20 @@ module sram_1p_model #(
   end
 
   assign A_DOUT = read_data;
+
+  // Check the datasheet rule that no access is made in the cycle before and the cycle after A_BIST_EN changes
+  // The testbench turns the check on after its first reset, because a random start state can switch
+  // A_BIST_EN before any reset has acted.
+  logic bist_before = 1'b0;
+  logic enable_before = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (sram_fault::check_bist_switch && A_BIST_EN !== bist_before
+        && (enable_before || A_MEN === 1'b1 || A_BIST_MEN === 1'b1))
+      $error("%s: access in the cycle before or after A_BIST_EN changed to %b", path, A_BIST_EN);
+    bist_before <= A_BIST_EN;
+    enable_before <= A_MEN === 1'b1 || A_BIST_MEN === 1'b1;
+  end
 
 endmodule
 

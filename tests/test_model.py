@@ -12,10 +12,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import gen_cases, gen_roms, run_model  # noqa: E402
-from model.config import SymbolConfig  # noqa: E402
-from model.fixed import ATAN, rnd, rotate, sat, satu, signed, vector_angle  # noqa: E402
-from model.receiver import SYM_FCS, Receiver, decision, interpolation_weight  # noqa: E402
-from model.tables import (DATA_CELLS, DX, DY, FCS_CELLS, K_MAX, PN, PRBS,  # noqa: E402
+from model.config import ADDR_DDWEIGHT, SymbolConfig  # noqa: E402
+from model.fixed import ATAN, normalise, rnd, rotate, sat, satu, signed, vector_angle  # noqa: E402
+from model.receiver import LEVELS, SLICER_GAIN, SYM_FCS, Receiver, decision, interpolation_weight  # noqa: E402
+from model.tables import (DATA_CELLS, DX, DY, FCS_CELLS, K_EXT, K_MAX, PN, PRBS,  # noqa: E402
                           continual_pilots, prbs_bit)
 from model.transmitter import Channel, build_stream  # noqa: E402
 
@@ -108,6 +108,32 @@ def test_continual_pilots_clear_of_edges():
         assert len(carriers) <= 64
 
 
+def test_pilot_queue_never_fills():
+    # Carrier k leaves the input queue in cycle k at the latest rate, its pilot is taken in k + 1 and
+    # reaches the head of the four-entry queue three cycles later. Every pilot is given three port cycles.
+    worst = 0
+    for pattern, extended in MODES:
+        kmax = K_MAX[bool(extended)]
+        grid = set(continual_pilots(pattern, bool(extended))) | {0, kmax}
+        for l in range(DY[pattern]):
+            for closing in (False, True):
+                spacing = DX[pattern] if closing else DX[pattern] * DY[pattern]
+                offset = 0 if closing or not extended else K_EXT
+                first = 0 if closing else DX[pattern] * l
+                pilots = sorted(grid | {k for k in range(kmax + 1) if (k - offset) % spacing == first})
+                taken = [k + 1 for k in pilots]
+                popped = []
+                free = 0
+                for accept in taken:
+                    start = max(accept + 3, free)
+                    free = start + 3
+                    popped.append(start + 2)
+                held = max(sum(1 for a, p in zip(taken, popped) if a <= cycle <= p) for cycle in taken)
+                worst = max(worst, held)
+    print(f"pilot queue: at most {worst} of 4 entries")
+    assert worst < 4
+
+
 def test_generated_roms_are_current():
     assert (ROOT / "rtl" / "continual_pilot_rom.sv").read_text() == gen_roms.continual_pilot_rom()
     assert (ROOT / "rtl" / "pn_rom.sv").read_text() == gen_roms.pn_rom()
@@ -156,6 +182,33 @@ def test_phase_step_leaves_no_residual_rotation():
         if count >= 1:
             assert abs(residual) < 0.5
     assert abs(receiver.symbols[1].theta_cp - 0x1C72) <= 16
+
+
+def test_step_case_rotates_in_the_left_half_plane():
+    _, _, _, _, receiver = gen_cases.generate("pp4_normal_step")
+    phases = [symbol.phi for symbol in receiver.symbols]
+    print("pp4_normal_step: phi " + " ".join(f"{phi:#06x}" for phi in phases))
+    assert phases[0] == 0
+    assert all(0x8000 <= phi < 0xC000 for phi in phases[1:])
+
+
+def test_small_grid_reaches_the_outer_decisions():
+    _, _, _, cells, receiver = gen_cases.generate("small_grid")
+    gain = SLICER_GAIN[3]
+    steps = []
+    outer = 0
+    for symbol, values, weights in split(cells, receiver):
+        for value, w in zip(values, weights):
+            step = (int(w) * gain + (1 << 15)) >> 16
+            if step == 0:
+                continue
+            steps.append(step)
+            if abs(decision(int(value.imag), step, LEVELS[3])) >= 9:
+                outer += 1
+    print(f"small_grid: median grid step {int(np.median(steps))} LSB, {outer} outer decisions on Q")
+    assert 1 <= np.median(steps) <= 4
+    assert outer > 1000
+    assert any(symbol.theta_dd for symbol in receiver.symbols)
 
 
 @pytest.mark.parametrize("pattern,extended", MODES)
@@ -250,6 +303,7 @@ def test_short_and_long_symbols():
     symbols, beats, writes, cells, receiver = gen_cases.generate("short_long")
     short = receiver.symbols[0]
     assert short.last_k == 2300 and receiver.events & 3 == 3
+    assert receiver.symbols[3].last_k == 4500 and not receiver.symbols[3].last_k & 0x800
     data_carriers = len(_pair_carriers_all(short))
     assert short.pairs == data_carriers // 2
 
@@ -291,8 +345,12 @@ def test_committed_vectors_are_current(tmp_path):
     for name in gen_cases.CASES:
         print(f"vectors: {name}")
         _, beats, writes, cells, receiver = gen_cases.generate(name)
-        gen_cases.write_case(tmp_path / name, beats, writes, cells, receiver)
-        for file in ("stimulus.hex", "expected.hex", "csr.hex", "counts.hex", "symbols.txt"):
+        old = gen_cases.generate_old(name) if name in gen_cases.RACED else None
+        gen_cases.write_case(tmp_path / name, beats, writes, cells, receiver, old)
+        files = ["stimulus.hex", "expected.hex", "csr.hex", "counts.hex", "symbols.txt"]
+        if old:
+            files += ["expected_old.hex", "symbols_old.txt"]
+        for file in files:
             assert filecmp.cmp(tmp_path / name / file, ROOT / "tests" / "cases" / name / file, shallow=False)
 
 
@@ -303,3 +361,95 @@ def test_model_reads_its_own_files():
     cells = Receiver().run(beats, writes)
     expected = run_model.read_items(folder / "expected.hex", 44)
     assert [first << 41 | last << 40 | data for data, first, last in cells] == expected
+
+
+# Decision-directed weight threshold
+def test_threshold_register():
+    receiver = Receiver()
+    assert ADDR_DDWEIGHT == 0x024 and receiver.ddweight_register == 0
+    receiver.write_register(ADDR_DDWEIGHT, 0xFFFF_1234)
+    assert receiver.ddweight_register == 0x1234
+    receiver.write_register(0x400 | ADDR_DDWEIGHT, 0x5678)
+    assert receiver.ddweight_register == 0x1234
+    assert SymbolConfig.from_registers(0, 0x40, 0x1ABCD).dd_min_weight == 0xABCD
+    assert SymbolConfig.from_registers(0, 0x40) == SymbolConfig()
+
+
+@pytest.mark.parametrize("constellation,weight", [(0, 12), (1, 26), (2, 52), (3, 105)])
+def test_threshold_up_to_first_grid_step_acts_like_zero(constellation, weight):
+    print(f"first grid step: constellation {constellation} weight {weight}")
+    assert (weight * SLICER_GAIN[constellation] + (1 << 15)) >> 16 == 1
+    assert ((weight - 1) * SLICER_GAIN[constellation] + (1 << 15)) >> 16 == 0
+
+    # Scale the faded channel down so that the weights straddle every first grid step
+    faded = gen_cases.faded_channel()
+    weak = Channel(delays=faded.delays, gains_tx1=tuple(g / 8 for g in faded.gains_tx1),
+                   gains_tx2=tuple(g / 8 for g in faded.gains_tx2), noise=0.2)
+    results = []
+    for threshold in (0, weight):
+        config = SymbolConfig(dd_min_weight=threshold, dd_enable=1, constellation=constellation, pattern=2)
+        receiver, cells, _, _ = run(gen_cases.frame(config, "ppdddd", ramp=math.radians(3.0)), channel=weak)
+        results.append((cells, [symbol.theta_dd for symbol in receiver.symbols]))
+    weights = [cell[0] >> 24 for cell in results[0][0]]
+    assert any(0 < w < weight for w in weights) and any(w >= weight for w in weights)
+    assert results[1] == results[0]
+
+
+@pytest.mark.parametrize("name", ["dd_threshold", "dd_threshold_max"])
+def test_threshold_skips_light_cells(name):
+    _, beats, writes, cells, receiver = gen_cases.generate(name)
+    config = receiver.symbols[0].config
+    gain = SLICER_GAIN[config.constellation]
+    levels = LEVELS[config.constellation]
+
+    # Slice the output cells again, counting only those at or above the threshold
+    skipped = 0
+    for count, (symbol, values, weights) in enumerate(split(cells, receiver)):
+        assert symbol.config.dd_min_weight == config.dd_min_weight
+        e_re = 0
+        e_im = 0
+        for value, w in zip(values, weights):
+            step = (int(w) * gain + (1 << 15)) >> 16
+            if step == 0 or w < config.dd_min_weight:
+                skipped += 1
+                continue
+            s_i, s_q = int(value.real), int(value.imag)
+            d_i, d_q = decision(s_i, step, levels), decision(s_q, step, levels)
+            e_re = sat(e_re + s_i * d_i + s_q * d_q, 32)
+            e_im = sat(e_im + s_q * d_i - s_i * d_q, 32)
+        expected = vector_angle(*normalise(e_re, e_im)) if count + 1 >= DY[config.pattern] and (e_re or e_im) else 0
+        print(f"{name}: l {symbol.index} theta_dd {symbol.theta_dd:#06x}")
+        assert symbol.theta_dd == expected
+    print(f"{name}: {skipped} of {len(cells)} cells skipped")
+    assert 0.2 < skipped / len(cells) < 0.8
+
+    # The same stream at threshold 0 gives other cells
+    zero = [(index, address, data) for index, address, data in writes if address != ADDR_DDWEIGHT]
+    assert Receiver().run([(data, user) for data, user, _ in beats], zero) != cells
+
+
+def test_threshold_max_slices_saturated_cells_only():
+    _, _, _, cells, receiver = gen_cases.generate("dd_threshold_max")
+    weights = [cell[0] >> 24 for cell in cells]
+    assert 0.1 < weights.count(0xFFFF) / len(weights) < 0.9
+    assert any(0x7FFF <= w < 0xFFFF for w in weights)
+    assert any(symbol.theta_dd for symbol in receiver.symbols)
+
+
+def test_threshold_write_in_mid_pass_and_at_a_start_beat():
+    _, beats, writes, cells, receiver = gen_cases.generate("dd_threshold_write")
+    old_cells, old_receiver = gen_cases.generate_old("dd_threshold_write")
+    starts = [n for n, (_, user, _) in enumerate(beats) if user & 1]
+    raced = [(address, data) for index, address, data in writes if index in starts[1:]]
+    assert raced == [(ADDR_DDWEIGHT, 0x2400)]
+
+    # The mid-pass write takes effect at l = 4, the raced one at l = 6 or l = 7
+    assert [s.config.dd_min_weight for s in receiver.symbols] == [0x1000] * 2 + [0x1800] * 2 + [0x2400] * 3
+    assert [s.config.dd_min_weight for s in old_receiver.symbols] == [0x1000] * 2 + [0x1800] * 3 + [0x2400] * 2
+
+    # The runs part at the angle of l = 6, so DDPHASE after its pass tells them apart
+    assert [s.index for s in receiver.symbols] == list(range(2, 9))
+    split_at = sum(s.cells for s in receiver.symbols[:5])
+    assert cells[:split_at] == old_cells[:split_at]
+    assert len(cells) == len(old_cells) and cells[split_at:] != old_cells[split_at:]
+    assert receiver.symbols[4].theta_dd != old_receiver.symbols[4].theta_dd
