@@ -8,11 +8,21 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_liberty import liberty_ports  # noqa: E402
+from check_liberty import liberty_pins, liberty_ports, pin_capacitance, sdc_loads  # noqa: E402
+from pin_order import west_twin  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULTS = "build/flow/results/ihp-sg13g2/crimper_sfc/base"
 DESIGN = "crimper_sfc"
 INSTANCES = 4
+CORNERS = ["slow", "typical", "fast"]
+
+# Input capacitance bounds in pF
+# A west or AXI4-Lite input is its neighbour's twin output's whole load, which
+# is signed off at 10 fF. Every other input, the clock pins included, has 20 fF.
+ROW_INPUT_BOUND = 0.010
+OTHER_INPUT_BOUND = 0.020
+ROW_INPUTS = ("s_axil_", "w_")
 TWINS = [(r"s_axil_(.*)", r"m_axil_\1"), (r"w_scan_in(.*)", r"e_scan_out\1"), (r"w_(.*)", r"e_\1")]
 # Scan enable and test mode leave the macro from registers that the functional
 # SDC holds by case analysis, so the functional views carry no arc for them.
@@ -82,6 +92,89 @@ def row_netlist(ports):
     return "\n".join(text), links
 
 
+def row_contract(views, sdc, work):
+    """Judge every input's capacitance, and every output's load in the row, at each corner."""
+    problems = 0
+    table = open(f"{work}/row_contract.tsv", "w")
+    table.write("corner\tkind\tpin\tcapacitance_pF\tbound_pF\tverdict\n")
+    say("row contract: the twin pin shapes meet edge to edge at the seam, so an output's load is its "
+        "neighbour's twin input alone, with no seam wire")
+    for corner in CORNERS:
+        pins = liberty_pins(open(f"{views}/{DESIGN}_{corner}.lib").read())
+        directions = {name: attributes.get("direction") for name, attributes in pins.items()}
+        unknown = sorted(name for name, direction in directions.items() if direction not in ("input", "output"))
+        if unknown:
+            raise ValueError(f"{corner}: pins without a direction: {', '.join(unknown[:5])}")
+        loads = sdc_loads(sdc, directions)
+        capacitance = {name: pin_capacitance(name, attributes) for name, attributes in pins.items()}
+
+        # Bound every input
+        misses = []
+        inputs = sorted(name for name, direction in directions.items() if direction == "input")
+        for name in inputs:
+            bound = ROW_INPUT_BOUND if name.startswith(ROW_INPUTS) else OTHER_INPUT_BOUND
+            over = capacitance[name] > bound
+            table.write(f"{corner}\tinput\t{name}\t{capacitance[name]:.4f}\t{bound:.4f}\t{'FAIL' if over else 'ok'}\n")
+            if over:
+                misses.append((capacitance[name] - bound, f"input {name} holds {1000 * capacitance[name]:.1f} fF, "
+                                                          f"bound {1000 * bound:.0f} fF"))
+        input_misses = len(misses)
+        worst_input = max(inputs, key=lambda name: capacitance[name])
+
+        # Load every output with its neighbour's twin input
+        loaded = []
+        for name in sorted(name for name, direction in directions.items() if direction == "output"):
+            twin = twin_of(name) or west_twin(name)
+            if twin is None:
+                continue
+            if directions.get(twin) != "input":
+                raise ValueError(f"{corner}: output {name} meets {twin}, which is not an input of the view")
+            if name not in loads:
+                raise ValueError(f"{corner}: output {name} has no set_load in {sdc}")
+            load = capacitance[twin]
+            over = load > loads[name]
+            loaded.append((load - loads[name], name, load, loads[name]))
+            table.write(f"{corner}\toutput\t{name}\t{load:.4f}\t{loads[name]:.4f}\t{'FAIL' if over else 'ok'}\n")
+            if over:
+                misses.append((load - loads[name], f"output {name} drives {twin} of the neighbour, "
+                                                   f"{1000 * load:.1f} fF against the {1000 * loads[name]:.0f} fF "
+                                                   "it is signed off with"))
+        if not loaded:
+            raise ValueError(f"{corner}: no output meets a twin input")
+        _, worst_output, worst_load, worst_bound = max(loaded)
+        say(f"row contract {corner}: {len(inputs)} inputs, {input_misses} over their bound, largest "
+            f"{worst_input} {1000 * capacitance[worst_input]:.1f} fF; {len(loaded)} outputs loaded by a twin, "
+            f"{len(misses) - input_misses} over their signed-off load, worst {worst_output} "
+            f"{1000 * worst_load:.1f} fF against {1000 * worst_bound:.0f} fF")
+        for _, miss in sorted(misses, reverse=True)[:12]:
+            say(f"  {corner}: {miss}")
+        if len(misses) > 12:
+            say(f"  {corner}: {len(misses) - 12} more in {work}/row_contract.tsv")
+        problems += len(misses)
+    table.close()
+    return problems
+
+
+def port_cells(odb, work):
+    """Run the port-cell report on the database and pass its lines on."""
+    log = f"{work}/port_cells.log"
+    say(f"port cells of {odb}")
+    try:
+        with open(log, "w") as output:
+            finished = subprocess.run([sys.executable, "scripts/port_cells.py", "--odb", odb,
+                                       "--table", f"{work}/port_cells.tsv"],
+                                      stdout=output, stderr=subprocess.STDOUT, timeout=1800)
+    except subprocess.TimeoutExpired:
+        say("port cells: the report timed out after 1800 s")
+        return False
+    lines = open(log).read().splitlines()
+    for line in lines:
+        text = line[len("port_cells: "):]
+        if line.startswith("port_cells: ") and (not text.startswith("  ") or text.startswith("  miss:")):
+            say(f"port cells: {text}")
+    return finished.returncode == 0 and any(line.startswith("port_cells: PASS") for line in lines)
+
+
 def group_of(west_name):
     if west_name.startswith("s_axil_"):
         return "AXI4-Lite"
@@ -97,19 +190,45 @@ def main():
     parser.add_argument("--views", default="build/views", help="folder of the Liberty views")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="clocks, uncertainty and derates come from here")
     parser.add_argument("--work", default="build/checks/abutment")
+    parser.add_argument("--odb", default=f"{RESULTS}/6_final.odb", help="routed database, for the port cells")
+    parser.add_argument("--contract-only", action="store_true",
+                        help="judge the capacitances, loads and port cells without timing the row")
     parser.add_argument("--inject-fault", action="store_true",
                         help="make one east output of the slow view 12 ns late, which must fail")
     args = parser.parse_args()
 
     os.chdir(ROOT)
     os.makedirs(args.work, exist_ok=True)
-    for corner, _, _ in SIDES:
+    for corner in CORNERS:
         if not os.path.isfile(f"{args.views}/{DESIGN}_{corner}.lib"):
             say(f"FAIL no Liberty view {args.views}/{DESIGN}_{corner}.lib")
             return 1
-    if not os.path.isfile(args.sdc):
-        say(f"FAIL cannot read {args.sdc}")
-        return 1
+    for path in (args.sdc, args.odb):
+        if not os.path.isfile(path):
+            say(f"FAIL cannot read {path}")
+            return 1
+
+    # Judge the row's electrical contract
+    try:
+        problems = row_contract(args.views, args.sdc, args.work)
+    except (ValueError, OSError) as error:
+        say(f"FAIL row contract not judged: {error}")
+        failures.append("row contract")
+        problems = 0
+    if problems:
+        say(f"FAIL row contract: {problems} pins over their bound over {len(CORNERS)} corners")
+        failures.append("row contract")
+    elif "row contract" not in failures:
+        say("row contract: ok, every input within its bound and every output within its signed-off load")
+    if not port_cells(args.odb, args.work):
+        say(f"FAIL port cells, see {args.work}/port_cells.log")
+        failures.append("port cells")
+    if args.contract_only:
+        if failures:
+            say(f"FAIL in {', '.join(failures)}")
+            return 1
+        say("PASS")
+        return 0
 
     # Build the row and its constraints
     netlist, links = row_netlist(liberty_ports(open(f"{args.views}/{DESIGN}_slow.lib").read()))

@@ -100,6 +100,117 @@ def liberty_ports(text):
     return ports
 
 
+def liberty_pins(text):
+    """Every bit of the cell's pins with its simple attributes, buses' directions handed down."""
+    pins, stack, bus_direction = {}, [], {}
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line:
+            continue
+        group = re.fullmatch(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+        if group:
+            kind, name = group.groups()
+            stack.append((kind, name))
+            if kind == "pin":
+                pins[name] = {}
+                buses = [owner for owner_kind, owner in stack[:-1] if owner_kind == "bus"]
+                if buses and buses[-1] in bus_direction:
+                    pins[name]["direction"] = bus_direction[buses[-1]]
+            continue
+        if line == "}":
+            if not stack:
+                raise ValueError(f"line {number} closes a group that was never opened")
+            stack.pop()
+            continue
+        simple = re.fullmatch(r'(\w+)\s*:\s*"?([^";]*?)"?\s*;?', line)
+        if simple:
+            if stack and stack[-1][0] == "pin":
+                pins[stack[-1][1]][simple.group(1)] = simple.group(2)
+            elif stack and stack[-1][0] == "bus" and simple.group(1) == "direction":
+                bus_direction[stack[-1][1]] = simple.group(2)
+            continue
+        if re.fullmatch(r"\w+\s*\(.*\)\s*;?", line):
+            continue
+        raise ValueError(f"line {number} is not Liberty that this script reads: {line}")
+    if stack:
+        raise ValueError(f"the file ends inside {stack[-1][0]}({stack[-1][1]})")
+    if not pins:
+        raise ValueError("no pin found")
+    return pins
+
+
+def pin_capacitance(name, attributes):
+    """The largest capacitance that a pin carries, in pF."""
+    values = [float(attributes[key]) for key in ("capacitance", "rise_capacitance", "fall_capacitance")
+              if key in attributes]
+    if not values:
+        raise ValueError(f"pin {name} carries no capacitance")
+    return max(values)
+
+
+def glob_match(pattern, name):
+    """Tcl-style glob with * and ? only, so that bus brackets match themselves."""
+    expression = "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
+    return re.fullmatch(expression, name) is not None
+
+
+def sdc_loads(path, directions):
+    """The load of each port from the constraints' set_load lines, in pF, a later line replacing an earlier one.
+
+    directions maps every port bit to input or output. A set_load line in a form
+    that this reader does not know stops it, since its load would go unjudged.
+    """
+    pin_load, wire_load = {}, {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not re.match(r"\s*set_load\s", line):
+            continue
+        found = re.fullmatch(r"\s*set_load\s+((?:-\w+\s+)*)([0-9.eE+-]+)\s+\[(.*)\]\s*", line)
+        if not found:
+            raise ValueError(f"{path}:{number}: cannot read {line.strip()}")
+        flags = found.group(1).split()
+        if set(flags) - {"-pin_load", "-wire_load", "-max"}:
+            raise ValueError(f"{path}:{number}: set_load option {' '.join(flags)} is not read here")
+        value, objects = float(found.group(2)), found.group(3).strip()
+        selection = re.fullmatch(r'(all_outputs|all_inputs)|get_ports\s+(\{[^}]*\}|\S+)'
+                                 r'(?:\s+-filter\s+"direction\s*==\s*(input|output)")?', objects)
+        if not selection:
+            raise ValueError(f"{path}:{number}: cannot read the ports of {line.strip()}")
+        if selection.group(1):
+            direction = selection.group(1)[4:-1]
+            ports = [port for port, kind in directions.items() if kind == direction]
+        else:
+            patterns = selection.group(2).strip("{}").split()
+            ports = [port for port, kind in directions.items()
+                     if (selection.group(3) in (None, kind))
+                     and any(glob_match(pattern, port) or glob_match(pattern, port.split("[")[0])
+                             for pattern in patterns)]
+        if not ports:
+            raise ValueError(f"{path}:{number}: {line.strip()} matches no port")
+        target = wire_load if "-wire_load" in flags and "-pin_load" not in flags else pin_load
+        for port in ports:
+            target[port] = value
+    return {port: pin_load.get(port, 0.0) + wire_load.get(port, 0.0)
+            for port in set(pin_load) | set(wire_load)}
+
+
+def capacitance_limits(view, sdc):
+    """Misses of the max_capacitance that each output of a view must carry, the load it was signed off with."""
+    pins = liberty_pins(open(view).read())
+    directions = {name: attributes.get("direction") for name, attributes in pins.items()}
+    loads = sdc_loads(sdc, directions)
+    outputs = sorted(name for name, direction in directions.items() if direction == "output")
+    misses = []
+    for name in outputs:
+        if name not in loads or loads[name] <= 0:
+            misses.append(f"{name}: no set_load in {sdc}")
+        elif "max_capacitance" not in pins[name]:
+            misses.append(f"{name}: no max_capacitance, signed off with {loads[name]:.4f} pF")
+        elif abs(float(pins[name]["max_capacitance"]) - loads[name]) > 0.00005:
+            misses.append(f"{name}: max_capacitance {float(pins[name]['max_capacitance']):.4f} pF, "
+                          f"signed off with {loads[name]:.4f} pF")
+    return outputs, misses
+
+
 def wrapper(ports):
     lines = [f"module {DESIGN}_model ({', '.join(name for name, _, _ in ports)});"]
     for name, direction, width in ports:
@@ -132,14 +243,42 @@ def main():
     parser.add_argument("--ideal-clocks", action="store_true", help="database without a clock tree")
     parser.add_argument("--inject-fault", action="store_true",
                         help="move one AXI4-Lite setup arc of the first corner's view by 2 ns, which must fail")
+    parser.add_argument("--limits-only", action="store_true",
+                        help="judge only each output's max_capacitance, without timing the layout")
     args = parser.parse_args()
 
     os.chdir(ROOT)
     os.makedirs(args.work, exist_ok=True)
-    for path in (args.db, args.sdc, "scripts/boundary_arcs.tcl"):
+    needed = [args.sdc] if args.limits_only else [args.db, args.sdc, "scripts/boundary_arcs.tcl"]
+    for path in needed:
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
             return 1
+
+    # Hold every output's max_capacitance to the load it was signed off with
+    for corner in args.corners:
+        lib = f"{args.views}/{DESIGN}_{corner}.lib"
+        if not os.path.isfile(lib):
+            fail(f"{corner}: no Liberty view at {lib}")
+            continue
+        try:
+            outputs, misses = capacitance_limits(lib, args.sdc)
+        except (ValueError, OSError) as error:
+            fail(f"{corner}: max_capacitance not judged: {error}")
+            continue
+        for miss in misses[:10]:
+            say(f"{corner}:   {miss}")
+        if misses:
+            fail(f"{corner}: {len(misses)} of {len(outputs)} outputs lack the max_capacitance of their load"
+                 f"{' (first 10 listed)' if len(misses) > 10 else ''}")
+        else:
+            say(f"{corner}: ok, all {len(outputs)} outputs carry max_capacitance equal to their load in {args.sdc}")
+    if args.limits_only:
+        if failures:
+            say(f"FAIL, {len(failures)} problems")
+            return 1
+        say("PASS")
+        return 0
     if args.trial:
         say("trial on an unrouted database: estimated parasitics"
             + (" and ideal clocks" if args.ideal_clocks else ", propagated clocks"))

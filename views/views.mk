@@ -91,9 +91,11 @@ check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corne
 	  --work $(CHECKS_DIR)/liberty \
 	  | tee $(CHECKS_DIR)/liberty.log
 
-check-abutment: $(foreach corner,slow fast,$(VIEWS_DIR)/crimper_sfc_$(corner).lib)
+# Judge the row's capacitances and port cells, then time the crossings
+check-abutment: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).lib)
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; python3 scripts/abutment.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/abutment | tee $(CHECKS_DIR)/abutment.log
+	set -o pipefail; python3 scripts/abutment.py --views $(VIEWS_DIR) --odb $(VIEWS_DB) --work $(CHECKS_DIR)/abutment \
+	  | tee $(CHECKS_DIR)/abutment.log
 
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
@@ -118,7 +120,8 @@ check-faults: views
 	  "scripts/check_twins.py --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
 	  "scripts/check_outline.py --odb $(VIEWS_DB) --inject-fault" \
 	  "scripts/check_topmetal2.py --gds $(VIEWS_DIR)/crimper_sfc.gds --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
-	  "scripts/abutment.py --views $(VIEWS_DIR) --work $(FAULTS_DIR)/abutment --inject-fault" \
+	  "scripts/abutment.py --views $(VIEWS_DIR) --odb $(VIEWS_DB) --work $(FAULTS_DIR)/abutment --inject-fault" \
+	  "scripts/port_cells.py --odb $(VIEWS_DB) --inject-fault" \
 	  "scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --work $(FAULTS_DIR)/clock_tree --inject-fault"; do \
 	  name=$$(basename $${check%% *} .py); \
 	  if python3 $$check > $(FAULTS_DIR)/$$name.log 2>&1; then \
@@ -132,4 +135,8 @@ check-faults: views
 	python3 tests/views/run_liberty_fault.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --signoff $(SIGNOFF_DIR) \
 	  --work $(FAULTS_DIR)/liberty_fault \
 	  > $(FAULTS_DIR)/liberty.log 2>&1 || { echo "check-faults: the Liberty fault test failed"; status=1; }; \
+	python3 tests/views/run_row_faults.py --views $(VIEWS_DIR) --odb $(VIEWS_DB) --work $(FAULTS_DIR)/row \
+	  > $(FAULTS_DIR)/row.log 2>&1 || { echo "check-faults: the row contract fault test failed"; status=1; }; \
+	python3 tests/spares/run_bad_inputs.py --odb $(VIEWS_DB) --work $(FAULTS_DIR)/spares \
+	  > $(FAULTS_DIR)/spares.log 2>&1 || { echo "check-faults: the spare and revision fault test failed"; status=1; }; \
 	exit $$status

@@ -135,6 +135,12 @@ if {!$ideal} { set_propagated_clock [all_clocks] }
 source $::env(VIEWS_DRIVE)
 puts "views: constraints without the driver, slews from [file tail $::env(VIEWS_DRIVE)]"
 
+# Take the loads off the inputs
+# With estimated parasitics write_timing_model adds an input's set_load to the
+# pin's capacitance, so a trial view would carry the neighbour's 10 fF on every
+# west, east and AXI4-Lite input. The driver's slews above already hold that load.
+set_load 0 [all_inputs]
+
 # Read the parasitics again, since set_load came after the first read
 load_parasitics
 
@@ -167,6 +173,16 @@ proc derate_line {line early late} {
     set at [expr {[lindex $whole 1] + 1}]
   }
   return "$result[string range $line $at end]"
+}
+
+# Note the load that each output is signed off with
+# The model carries it as the output's max_capacitance, so that the chip's timer
+# checks the load on every output against the load it was timed with.
+set output_loads {}
+foreach port [all_outputs] {
+  set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e12}]
+  if {$load <= 0} { error "views: output [get_full_name $port] has no set_load in constraints/func.sdc" }
+  dict set output_loads [get_full_name $port] $load
 }
 
 # Annotate the derated delays
@@ -249,10 +265,32 @@ dict for {index key} $nominal_checks {
   set value [dict get $derated_checks $key]
   lset lines $index [regsub {values\("[^"]+"\)} [lindex $lines $index] "values(\"$value\")"]
 }
+puts "views: took [dict size $nominal_checks] input checks from the derated model"
+
+# Give every output its max_capacitance
+set limited {}
+set pin ""
+set output 0
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind pin]} {
+    set output 0
+  } elseif {[regexp {^\s*direction\s*:\s*output\s*;} $line]} {
+    set output 1
+  } elseif {$output && [regexp {^(\s*)capacitance\s*:} $line -> indent] && [dict exists $output_loads $pin]} {
+    lappend limited [format "%smax_capacitance : %.4f;" $indent [dict get $output_loads $pin]]
+    dict unset output_loads $pin
+  }
+}
+if {[dict size $output_loads]} {
+  error "views: no capacitance line to follow in [dict size $output_loads] outputs: [lrange [dict keys $output_loads] 0 5]"
+}
+set lines $limited
+puts "views: max_capacitance on every output, the load of constraints/func.sdc"
+
 set copy [open $out/${design}_$corner.lib w]
 puts -nonewline $copy [join $lines \n]
 close $copy
-puts "views: took [dict size $nominal_checks] input checks from the derated model"
 
 set label [expr {$estimated || $ideal ? " (trial)" : ""}]
 puts "views: wrote ${design}_$corner.lib$label"

@@ -129,10 +129,11 @@ def main():
     parser.add_argument("--lef", default="build/views/crimper_sfc.lef", help="abstract of the macro")
     parser.add_argument("--gds", default="build/views/crimper_sfc.gds", help="stream of the macro")
     parser.add_argument("--doc", default="doc/pin_order.rst", help="committed pin-order document")
+    parser.add_argument("--shapes", default="doc/pin_shapes.tsv", help="committed table of release 1.2's pin shapes")
     parser.add_argument("--out", default="build/handoff/bad", help="folder for the bad inputs")
     args = parser.parse_args()
 
-    for path in (args.lef, args.gds, args.doc, TECH_LEF):
+    for path in (args.lef, args.gds, args.doc, args.shapes, TECH_LEF):
         if not os.path.isfile(os.path.join(ROOT, path)):
             say(f"FAIL cannot read {path}")
             return 1
@@ -154,6 +155,9 @@ def main():
     expect_failure("pin_order --check on the moved twin",
                    [python, "scripts/pin_order.py", "--check", "--lef", bad_lef, "--out", args.doc],
                    [re.escape(moved), "FAIL"], 120)
+    expect_failure("pin_shapes on the moved twin",
+                   [python, "scripts/pin_shapes.py", "--lef", bad_lef, "--table", args.shapes],
+                   [re.escape(moved) + r": .* in the abstract", "FAIL"], 120)
     expect_failure("check_row on the moved twin",
                    [python, "scripts/check_row.py", "--lef", bad_lef, "--gds", args.gds, "--out", f"{out}/row_lef"],
                    [re.escape(moved) + r".*differ in shape", "FAIL"], 900)
