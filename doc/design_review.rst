@@ -10,7 +10,7 @@ second reading of the plan, and DR-25 from a later change to the phase
 tracking. A finding marked "none" for its fix was not taken
 into the design, and the reason is given instead.
 
-Release 1.2 adds the weight threshold ``DDWEIGHT`` as an ECO, and its change
+Release 1.2 added the weight threshold ``DDWEIGHT`` as an ECO, and its change
 request had a design review of its own against the requirements and the
 specification. DR-E1 to DR-E5 and the risk that follows them come from that
 review, and every fix was taken into the request before it was filed.
@@ -19,9 +19,24 @@ Their covering runs are those of release 1.2, whose run record is
 the request. It was written from the ECO's own trials, after they were
 routed, and had no review of its own before them.
 
+Release 2.0 is one new implementation from RTL with release 1.2's function,
+a buffer at every port pin, spare cells and a layout revision in ``ID``. Its
+plan had a design review against the requirements, the plan and the
+specification, and DR-R1 to DR-R5 come from it. Every fix was taken into the
+plan before the work began. The release run of release 2.0 has not been made
+yet, so a covering test that has not run says so, and each figure that it
+will give is marked (release run).
+
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
-``tests/test_model.py``. 
+``tests/test_model.py``. ``test=phase`` plays the cases ``pp2_normal_ramp``,
+``pp4_normal_step``, ``weak_signal`` and ``small_grid``. Release 2.0 added
+``small_grid`` (PP2 in normal carrier mode, 256-QAM, channel gains at a
+tenth of the other cases, a median grid step of 1 LSB), and a fourth March run to ``test=bist``, in
+which bit 50 of history word 0 is stuck at 1 from the fifth element on and
+the run must end with ``w_bist_fail`` high and ``BIST_FAIL`` at 0x10. Both
+were added for mutants that the bench had let through, as
+``runs/mutants.rst`` records.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +322,11 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - medium
      - The ECO's sign-off configuration must plant its faults in the
        patched copy, and each fault rebuilds the copy.
-     - The three planted faults of ``signoff/crimper_sfc_eco.setup.toml``
+     - The three planted faults of release 1.2's ECO configuration
        (comparison inverted, a threshold bit stuck at 0, threshold not
-       carried with the symbol), each of which must fail the bench. The
-       result is given in ``runs/r12_eco.rst``.
+       carried with the symbol), each of which had to fail the bench. The
+       result is given in ``runs/r12_eco.rst``. Release 2.0 moves them to
+       the main configuration (DR-R4).
    * - DR-E5
      - A threshold of 0xFFFF does not skip every cell. W saturates at
        0xFFFF, so a saturated cell is still sliced, and thresholds up to the
@@ -343,3 +359,83 @@ stream are in ``tests/cases/``. Model checks are the tests in
      - The ``clock_tree`` check of release 1.2's sign-off run, and
        ``scripts/clock_tree.py`` on its views. The results are given in
        ``runs/r12_eco.rst``.
+   * - DR-R1
+     - The ``m_cell_`` pins lie at x = 805.44 to 867.36 µm, above the 80 µm
+       gap between the channel banks, which the two 40 µm halos fill up to
+       the north edge. The nearest row was the top of the central band,
+       about 680 µm below the pins, so a port cell could not sit at its pin
+       and each pin's net would hold about 70 to 110 fF against the 20 fF
+       bound.
+     - serious
+     - The halos are narrowed to 10 µm at the north end of the gap, where
+       six rows (x = 806.40 to 865.92 µm, y = 1,629.18 to 1,651.86 µm) take
+       the cell port's buffers. The banks keep their places, and their sides
+       there carry no signal pin.
+     - ``scripts/abutment.py`` (``make check-abutment``) on the three
+       Liberty views, with each port cell's distance from its pin from
+       ``scripts/port_cells.py``, whose results are (release run). At
+       global placement the farthest port cell stood 36.0 µm from its pin.
+       The floorplan check in CI allows a cell 10 µm from a macro only in
+       those rows.
+   * - DR-R2
+     - A spare flop with its clock tied is an unclocked register pin for
+       ``check_setup``, which CI's placement check and sign-off's
+       ``constrained`` check require clean, and a flop outside the chains
+       breaks full scan.
+     - serious
+     - Each spare flop is a sink of its cluster's clock tree (``core_clk``
+       or ``axil_clk``, by the majority of flops within 150 µm), on a leaf
+       of its own beside the nearest register leaf, and a member of that
+       clock's scan chain, with D tied low and RESET_B tied high.
+     - CI's placement check (``make ci-flow``) and the early sign-off run
+       (``make early``) on a database with spares, ``scripts/check_spares.py``
+       (each spare flop on its clock tree and on a chain),
+       ``scripts/clock_tree.py`` over every sink, and the scan shift and
+       capture simulation (``make scan-test``), whose results are
+       (release run).
+   * - DR-R3
+     - Release 1.2's ECO added registers, ties, clock leaves, fanout buffers
+       and hold buffers, all as new cells. A mix drawn only from the
+       synthesized netlist has no delay cell and next to no clock gate (64
+       of 49,775 cells), so the next change could not be made in metal
+       alone.
+     - serious
+     - The mix adds buffers in two strengths (``sg13g2_buf_2`` and
+       ``sg13g2_buf_4``), a delay cell and a clock gate. The next change
+       maps each new cell onto a free spare within 150 µm and repairs fanout
+       and hold with spares alone, signed off under a ``[frozen]`` table that
+       keeps ``base_layers``.
+     - ``scripts/check_spares.py`` (``make check-spares``) on the mix, the
+       reach and the area, whose result is (release run). At global
+       placement the flow placed 91 clusters, 3.10% of the logic, with the
+       farthest logic cell 146.8 µm from a cluster. The next change's
+       sign-off with ``cells_added`` at 0 has not been run, because no such
+       change has been made.
+   * - DR-R4
+     - Folding release 1.2 into the sources drops its tests. Its bench runs
+       (``dd_threshold``, ``dd_threshold_max``, ``dd_threshold_write``)
+       lived in the design patch, their vectors were made by the patch
+       series, and its planted faults were listed only in the ECO's
+       configuration. With ``eco/`` gone no run would write ``DDWEIGHT``,
+       and a stuck threshold bit would pass. CI and ``make signoff`` also
+       called the patch tool.
+     - serious
+     - The runs, their vectors and the faults move to the main
+       configuration, rebased on the folded RTL, and the ECO's make targets
+       and configuration are removed in the same landing.
+     - ``bench`` with ``test=dd_threshold``, ``test=dd_threshold_max`` and
+       ``test=dd_threshold_write``, and ``faults`` with each of the four
+       planted faults in ``tests/faults/`` caught (the latency bound, the
+       comparison inverted, a threshold bit stuck, the threshold not carried
+       with the symbol). Run ``function_final`` of ``runs/mutants.rst`` on
+       the release 2.0 sources passed bench (16 of 16 items) and faults
+       (4 of 4). The release run repeats them, with the result
+       (release run).
+   * - DR-R5
+     - The plan text gave the west and east pins a pitch of 1.68 µm
+       (y = 713.58 to 926.94 µm), while the LEF and the pin table give
+       2.10 µm (y = 700.14 to 966.84 µm).
+     - minor
+     - The specification gives the pin table's pitch and range.
+     - The pin table check (``make check-pin-order``) against release 1.2's
+       table, whose result is (release run).

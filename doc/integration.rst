@@ -12,6 +12,13 @@ edge, and those connect to the FFT and the demapper of its channel.
 Instance n (0 at the west end) is at x = n × die width. The die is
 3,333.96 × 1,666.98 µm, frozen at RTL freeze, as the hand-off LEF gives.
 
+These notes describe release 2.0, the block that you receive. Its function,
+ports, pins and outline are those of release 1.2, and it adds a buffer at
+every port pin, spare cells for a metal-only change, and a layout revision
+in the ``ID`` register. Release 2.0 has not been through its release run
+yet, so every figure below names the run that made it, and the places where
+a release 2.0 figure will stand are marked.
+
 
 Straps and end connections
 --------------------------
@@ -86,9 +93,23 @@ of at most 2.7 ns at the slow corner on each clock, and a skew of at most
 0.6 ns over the sequential sinks (register and SRAM clock pins). Clock-gate
 inputs are nodes of the tree, so their arrivals are given beside the skew but
 not counted in it, because only the registers and SRAMs behind them take
-part in timing. Run R11 measured, with sign-off's parasitics of each corner:
+part in timing. Run R11 measured release 1.1, with sign-off's parasitics of
+each corner. Release 2.0's trees are built by the same scripts, and each
+spare flop then gets a leaf of its own beside the nearest register leaf, so
+the spare flops count among the sinks. Release 2.0's figures are placeholders
+until its release run.
 
-.. list-table::
+.. list-table:: Release 2.0, clock trees
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion and skew
+     - ``axil_clk`` insertion and skew
+   * - slow, typical, fast
+     - (release run)
+     - (release run)
+
+.. list-table:: Release 1.1, clock trees, run R11
    :header-rows: 1
 
    * - Corner
@@ -112,9 +133,9 @@ part in timing. Run R11 measured, with sign-off's parasitics of each corner:
      - 0.661 to 1.031 ns
      - 0.148 ns
 
-The lowest insertion on ``core_clk`` is a clock gate's input. Its registers
-and SRAM pins lie between 1.804 and 2.367 ns at the slow corner, and the
-SRAM clock pins between 1.909 and 2.158 ns.
+On R11 the lowest insertion on ``core_clk`` is a clock gate's input. Its
+registers and SRAM pins lie between 1.804 and 2.367 ns at the slow corner,
+and the SRAM clock pins between 1.909 and 2.158 ns.
 
 To balance the four instances on one tree, bring the chip's tree to the four
 ``core_clk`` pins with equal arrival, and the same for ``axil_clk``. The pins
@@ -159,8 +180,8 @@ one-clock delay. For the test program this means:
   too, so a shift of N clocks at the pins moves every flop of the row by N
   places.
 * Chain i of the row runs from ``w_scan_in[i]`` of instance 0 to
-  ``e_scan_out[i]`` of instance 3 and is four times the instance's chain i
-  plus 4 flops, one per instance. Chains 0 to 6 shift on ``core_clk`` and
+  ``e_scan_out[i]`` of instance 3 and is four times the instance's chain i,
+  end flops included. Chains 0 to 6 shift on ``core_clk`` and
   chain 7 on ``axil_clk``, which runs at the same 20 MHz in shift.
 * A capture at the chip pin is a capture one clock later in each instance to
   the east. A path between two instances is therefore launched and captured
@@ -168,39 +189,45 @@ one-clock delay. For the test program this means:
   with the stagger modelled, or mask the flops at the instance boundaries.
 
 The chains of one instance have these lengths, end flop included. Release
-1.2 adds 80 ``core_clk`` flops, spread over chains 0 to 6 by place, and 23
-``axil_clk`` flops to chain 7: the 16 of ``DDWEIGHT`` and bits 9 to 15 of the
-write-data register, which release 1.1 did not need. The row figures are
-those of release 1.2, the version that the hand-off views carry.
+1.2 added 80 ``core_clk`` flops to release 1.1, spread over chains 0 to 6 by
+place, and 23 ``axil_clk`` flops to chain 7: the 16 of ``DDWEIGHT`` and bits
+9 to 15 of the write-data register, which release 1.1 did not need.
+Release 2.0 has the same registers as release 1.2, and each of its chains
+also takes in spare flops of its clock, one for every cluster on that clock.
+Its lengths below were read on the placed database of the release 2.0 flow,
+where ``scripts/check_spares.py`` counts 586 or 587 scan flops in each of
+chains 0 to 6 and 204 in chain 7, without the end flop. The chains keep
+their flops through the later stages, and the release run is to confirm the
+lengths.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Release 1.1, one instance
-     - Release 1.2, one instance
-     - Release 1.2, the row
+     - Release 1.1, run R11
+     - Release 1.2, run R13
+     - Release 2.0, placed
    * - 0, 1, 3, 5
      - ``core_clk``
      - 563
      - 575
-     - 2,300
+     - 587
    * - 2, 4
      - ``core_clk``
      - 564
      - 575
-     - 2,300
+     - 588
    * - 6
      - ``core_clk``
      - 564
      - 574
-     - 2,296
+     - 588
    * - 7
      - ``axil_clk``
      - 179
      - 202
-     - 808
+     - 205
 
 The SRAMs are outside the chains and are tested by BIST.
 
@@ -250,8 +277,9 @@ stripes with horizontal TopMetal2 straps over the row.
 
 Where two of your TopMetal2 lines wider than 5 µm run side by side for more
 than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.
-The macro holds its static IR drop to 3% per rail from the strap crossings,
-and run R11 measured 0.036% (0.43 mV) on the workload's 24.2 mW. Your grid's
+The macro holds its static IR drop to 3% per rail from the strap crossings.
+Run R11 measured 0.036% (0.43 mV) on release 1.1 with the workload's
+24.2 mW, and release 2.0's figure is (release run). Your grid's
 drop to those crossings adds to it, so the chip's own budget has to allow for
 the macro's share, which is small at this strap pitch.
 
@@ -298,12 +326,14 @@ under the conditions of its own functional SDC:
   is not in them, because your timer adds it at the port: the views are
   written from the SDC without the driver, with each input's slew set to
   the one that the driver gives there (``views/write_views.tcl``, session
-  ``drive``). Each input pin's capacitance holds its whole net inside the
-  macro, so your timer adds your driver's delay into it. 20 inputs hold
-  over 0.1 pF at the slow corner, up to 0.38 pF on ``s_axil_wvalid``.
+  ``drive``). Each input pin's capacitance is that of its port cell, its
+  antenna diode and the stub between them, at most 10 fF on the west and
+  east edges and 20 fF elsewhere, and your timer adds your driver's delay
+  into it.
 * The ``s_axil_*``, ``m_axil_*``, ``w_*`` and ``e_*`` ports are loaded with
   10 fF and the other outputs with 20 fF. The clock-to-output arcs are tables
-  over the output load, so another load is read from the table.
+  over the output load, and every output pin carries a ``max_capacitance``
+  equal to its load in the SDC, so that your timer flags a heavier net.
 * Cell and net delays are derated by 5% early and late, as in the macro's
   sign-off. This derate reaches the clock-to-output and clock-tree arcs,
   which are written without it. It does not reach a setup or hold arc, so
@@ -314,10 +344,13 @@ input slew delays the logic behind the port, which makes the setup arcs
 optimistic, and a faster one makes the hold arcs optimistic. On release 1.2
 at the slow corner, going from an ideal input to the slew of
 ``sg13g2_buf_4`` moves setup arcs by up to 0.122 ns (``w_scan_in[0]``) and
-hold arcs by up to 0.106 ns (probe p2 of ``runs/r13_views.rst``). The
+hold arcs by up to 0.106 ns (probe p2 of ``runs/r13_views.rst``), and the
 heaviest input nets reach 0.61 ns of slew behind that cell at the slow
-corner (``s_axil_wvalid``). Drive the ports with a cell of similar strength,
-or time them on the netlist and SPEF instead.
+corner (``s_axil_wvalid``). In release 2.0 every input drives only its port
+cell, so the slew at the pin depends only on your driver and at most 20 fF.
+How far release 2.0's arcs move with the input slew is (release run). Drive
+the ports with a cell of similar strength, or time them on the netlist and
+SPEF instead.
 
 Releases 1.0 to 1.2 as first written (runs R10 to R12) counted the
 driver's delay into the setup and hold arcs as well, so a timer that adds
@@ -333,9 +366,20 @@ timing of the routed layout to the sign-off slacks at the ports, and then
 compares every boundary arc of each view with it. It applies the SDC's
 clocks, loads and drivers to the view, as a chip would time it, but no
 derate. The clock-to-output deviations below are therefore the derate that
-your timer adds to those arcs. The table gives run R13, release 1.2.
+your timer adds to those arcs. Release 2.0's deviations are placeholders
+until its release run.
 
-.. list-table::
+.. list-table:: Release 2.0, boundary arcs
+   :header-rows: 1
+
+   * - Corner
+     - Largest deviation and share of the period
+     - Largest setup or hold deviation
+   * - slow, typical, fast
+     - (release run)
+     - (release run)
+
+.. list-table:: Release 1.2, boundary arcs, run R13
    :header-rows: 1
 
    * - Corner
@@ -411,6 +455,128 @@ neighbours from the Liberty views with the chip's abutment budgets
 clock) at each corner. Each of these checks was seen to fail on a bad input
 (``make check-faults`` and ``make handoff-bad-inputs``).
 
+Electrical contract of the row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the row, every west and east output of one instance drives the twin
+input of its neighbour through the abutted pins, with no wire between them.
+The contract holds at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pins
+     - Contract
+   * - West and east outputs (on ``s_axil_*``, ``m_axil_*``, ``w_*`` and
+       ``e_*``)
+     - signed off with a load of 10 fF
+   * - West and east inputs
+     - hold at most 10 fF in every Liberty view
+   * - Other outputs (the ``m_cell_`` outputs and ``s_carrier_tready``)
+     - signed off with a load of 20 fF
+   * - Other inputs, ``core_clk`` and ``axil_clk``
+     - hold at most 20 fF in every Liberty view
+
+A neighbour's output therefore never sees more than it was signed off with.
+Every output pin of the Liberty views carries a ``max_capacitance`` equal
+to its signed-off load. Where your own net meets an output, at the west end
+of instance 0 and on the north and south edges, the net's wire and pins
+together must stay within that load, so place your first cell close to the
+pin. An output that you leave open, as at the east end of instance 3, needs
+nothing.
+
+The bounds are met by a cell at every port pin. Each input drives only an
+``sg13g2_buf_2`` and an ``sg13g2_antennanp`` diode beside it, each output is
+driven by an ``sg13g2_buf_4``, and each clock pin drives the
+``sg13g2_buf_8`` at the root of its tree, with its own diode. All are fixed
+within 40 µm of their pins before global placement. The ``m_cell_`` cells
+stand on six rows at the north end of the gap between the channel banks
+(x = 806.40 to 865.92 µm, y = 1,629.18 to 1,651.86 µm), where the halos are
+narrowed to 10 µm. Every pin net except the two clocks' is dont_touch, and
+so are the input buffers and diodes. The output buffers are held by their
+fixed places and kept pin nets. The specification derives the budget from
+the kit's pin capacitances.
+
+``scripts/abutment.py`` (``make check-abutment``) reads every input pin's
+capacitance from the three Liberty views, against 10 fF for the ``s_axil_*``
+and ``w_*`` inputs and 20 fF for the others. It loads each west and east
+output with its neighbour's twin input against the load that the SDC gives
+it, which holds the east inputs (``m_axil_*`` and ``e_*``) to 10 fF as well.
+It also reports each port cell's distance from its pin on the routed
+database. At global placement the farthest stood 36.0 µm from its pin, and
+release 2.0's figures are (release run).
+
+
+Metal-only changes
+------------------
+
+A fix after tapeout is to be made in metal alone, so that the base layers of
+every instance stay as they are. Release 2.0 carries spare cells for it, in
+clusters on a staggered grid of 300 × 162.16 µm over the standard-cell area,
+and every logic cell lies within 150 µm of a spare cell. Each cluster holds
+one of each of these cells, with three ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` for their inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Function
+     - Spare cell
+   * - inverter, NAND2, NOR2
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+   * - AOI21, OAI21, XOR2, MUX2
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``
+   * - buffers
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+   * - delay cell, clock gate
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_slgcp_1``
+   * - scan flop with reset
+     - ``sg13g2_sdfrbp_1``
+
+The cells are named ``spare_<column>_<row>_<role>_<index>`` after their
+cluster and master (role ``sdfrbpx1`` for ``sg13g2_sdfrbp_1``), and the
+specification derives the grid and the mix. A change is made as follows:
+
+1. Map each new cell of the change onto a free spare of its function within
+   150 µm of the logic that it joins. Make a function that the mix lacks
+   from spares, for example an XNOR2 from the XOR2 and the inverter, or an
+   AND2 from a NAND2 and the inverter.
+2. Rewire in metal only. Cut the spare's inputs from its cluster's tie
+   cells, connect them to the logic, and connect its output. No cell is
+   added, moved, resized or removed.
+3. Repair hold with the spare delay cells and buffers, and fanout with the
+   spare buffers, never with new cells.
+4. A spare flop is already a sink of its cluster's clock, on a leaf of its
+   own, and a member of a scan chain, with SCE on the registered scan
+   enable. Rewire only its D (from its tie-low cell), its Q (to the new
+   loads, keeping the next scan input of its chain) and its RESET_B (from
+   its tie-high cell to the domain's reset). Leave CLK and SCE as they are,
+   so that the clock tree and the chains stay intact. The flop's clock is
+   its cluster's, ``core_clk`` or ``axil_clk``, so a register of the other
+   clock takes a flop of another cluster.
+5. A spare clock gate has CLK, GATE and SCE tied low. Connect CLK to the
+   clock, GATE to the enable and SCE to the registered scan enable.
+6. Set the next layout revision in ``ID`` in metal. In revision 0x1, bit 0
+   is driven by its ``sg13g2_tiehi`` and bits 1 to 3 by their
+   ``sg13g2_tielo`` (``rtl/revision_ties.sv``), and each of those cells
+   stands beside the opposite tie cell of its bit, whose output is open.
+   Move the net of each changed bit to the other cell of its pair. Going
+   from 0x1 to 0x2 moves bit 0 to its tie-low cell and bit 1 to its
+   tie-high cell.
+7. Sign the change off with a configuration of its own, with the same
+   locked limits and a ``[frozen]`` table whose start is release 2.0's
+   final database and whose ``keep`` list includes ``base_layers``. Sign-off
+   then shows the same cells in the same places, and ``cells_added`` must
+   be 0.
+
+No such change has been made yet, so this procedure has not been run. The
+scripts that built release 1.2's ECO on a routed database
+(``flow/eco*.tcl``, ``flow/eco_patch.py``, ``flow/eco_step.py`` and
+``flow/eco_clear.py``) stay in the repository for it.
+
 
 Not checked in the block
 ------------------------
@@ -421,9 +587,26 @@ Not checked in the block
   check-sram-cells`` shows that each SRAM in the stream has the kit's cells,
   shape for shape.
 * Antennas on the chip's own wires into the macro's inputs are not seen by
-  the block. Every input has a diode beside its first gate, and the outputs
-  are driven by buffers, but the chip must check its wires to the pins.
+  the block. Every input has a diode beside its port cell, and every output
+  is driven by its port cell, but the chip must check its wires to the
+  pins.
 * The scan chains are checked by shift and capture simulation of two
   abutted instances. No pattern generation or fault coverage was run.
 * Hold inside the block with the chip's clock tree attached was not timed
   flat. The views carry the macro's clock insertion at each corner.
+
+
+Earlier releases
+----------------
+
+Releases 1.1 and 1.2 are signed off, by runs R11 and R13, and both are
+rebuilt from commit ``2d1ee91``, whose ``make signoff`` writes release 1.2's
+views. They abut like release 2.0, with the same pins and outline, but they
+have no port cells. Each input pin holds its whole net inside the block. In
+release 1.2's slow view of run R13, ``s_axil_wvalid`` holds 0.384 pF and 20
+inputs hold over 0.1 pF. In a row of either release, many west and east
+outputs therefore drive far more than the 10 fF that they were signed off
+with, and the Liberty views carry no ``max_capacitance`` that would flag
+it. Release 2.0 closes this with its port cells. The figures above that
+name run R13 describe release 1.2's views, and the interface description
+gives the registers in which the releases differ.

@@ -10,10 +10,8 @@ one register stage per instance. A testbench can be written from this
 description alone, and the arithmetic behind the cells is given in the
 specification.
 
-The description is that of release 1.1. Release 1.2 adds the ``DDWEIGHT``
-register and changes the version in ``ID``, and every statement that holds
-for one release only names it. The ports and all other registers are the
-same in both releases.
+The description is that of release 2.0. Where releases 1.1 and 1.2 differ,
+the last section says so.
 
 
 Ports
@@ -182,7 +180,9 @@ Ports
      - BIST result from the east neighbour
 
 Every west pin and its east twin sit at the same offset, on the same layer
-and with the same shape, so abutted instances connect without routing.
+and with the same shape, so abutted instances connect without routing. Each
+port has a buffer of its own at its pin, and the integration notes give the
+pin capacitances and loads.
 
 
 Carrier port
@@ -251,11 +251,11 @@ the combining pass starts.
      - The symbol count wraps to 0, and the wrapped symbols 0 and 1 are
        treated as P2.
 
-A symbol's configuration is the content of ``CONFIG`` and ``FRAME``, and in
-release 1.2 also of ``DDWEIGHT``, in the cycle in which its start beat is
-accepted. P2 symbols (l = 0 and 1) produce no cells and cause no stall. The
-short and long events are set for every symbol, P2 symbols and symbols
-before the first frame start included.
+A symbol's configuration is the content of ``CONFIG``, ``FRAME`` and
+``DDWEIGHT`` in the cycle in which its start beat is accepted. P2 symbols
+(l = 0 and 1) produce no cells and cause no stall. The short and long events
+are set for every symbol, P2 symbols and symbols before the first frame
+start included.
 
 
 Cell port
@@ -291,14 +291,14 @@ The latency of a cell is measured from the pins as follows.
   cycle t.
 
 The latency of a cell is n at its first presentation less n at its read
-address, against the bound of 9. ``crimper_pkg::MULTIPLIERS`` is 6 in both
-releases. Each cell then has its own read: cell c = 2p + i (pair p,
+address, against the bound of 9. ``crimper_pkg::MULTIPLIERS`` is 6 in every
+release. Each cell then has its own read: cell c = 2p + i (pair p,
 i = 0, 1) is read at n = 2c and first presented in the cycle t with
 n(t) = 2c + 8. Both cells of a pair have a latency of 8, and cells leave
 every second advancing cycle. With ``m_cell_tready`` held high, a pass of C
 cells takes 2C + 7 cycles from T0 (``combine_cycles``).
 
-The RTL also accepts ``MULTIPLIERS`` = 12, which neither release uses. The read
+The RTL also accepts ``MULTIPLIERS`` = 12, which no release uses. The read
 address of pair p is then issued at n = 2p, and cell 2p + i is first
 presented at n = 2p + 7 + i, with a latency of 7 or 8. The last of C cells
 is accepted in cycle T0 + C + 6, and a pass takes C + 7 cycles from T0.
@@ -347,10 +347,9 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CF0_0100 + ``inst_id`` (release 1.1), 0x5CF0_0200 + ``inst_id``
-       (release 1.2)
-     - [31:16] 0x5CF0, [15:8] version (0x01 in release 1.1, 0x02 in release
-       1.2), [1:0] ``inst_id``
+     - 0x5CF0_0210 + ``inst_id``
+     - [31:16] 0x5CF0, [15:8] version 0x02, [7:4] layout revision 0x1,
+       [1:0] ``inst_id``
    * - 0x004
      - ``CONFIG``
      - RW
@@ -401,25 +400,29 @@ Registers
      - ``DDWEIGHT``
      - RW
      - 0x0000_0000
-     - release 1.2 only, unmapped in release 1.1: [15:0]
-       ``dd_min_weight``, the lowest channel-power weight W of a cell that
-       enters the decision-directed term
+     - [15:0] ``dd_min_weight``, the lowest channel-power weight W of a
+       cell that enters the decision-directed term
 
 Bits not listed read 0. Unmapped offsets read 0 and ignore writes, and so do
 the read-only registers, all with response OKAY. ``wstrb`` is honoured per
-byte. ``CONFIG`` and ``FRAME``, and in release 1.2 ``DDWEIGHT``, take
-effect at the next accepted start of symbol. Angles are 16-bit with
-2^16 = 2π. ``STATUS``, ``PHASE``, ``DDPHASE``, ``CELLS``, ``BIST_FAIL`` and
-``EVENTS[1:0]`` are held in the core domain and are cleared by the core
-reset. ``EVENTS`` is also cleared by
-the AXI reset. ``CONFIG``, ``FRAME`` and, in release 1.2, ``DDWEIGHT`` are
-held in the AXI domain and are cleared by the AXI reset only.
+byte. ``CONFIG``, ``FRAME`` and ``DDWEIGHT`` take effect at the next accepted
+start of symbol. Angles are 16-bit with 2^16 = 2π. ``STATUS``, ``PHASE``,
+``DDPHASE``, ``CELLS``, ``BIST_FAIL`` and ``EVENTS[1:0]`` are held in the core
+domain and are cleared by the core reset. ``EVENTS`` is also cleared by the
+AXI reset. ``CONFIG``, ``FRAME`` and ``DDWEIGHT`` are held in the AXI domain
+and are cleared by the AXI reset only.
 
-In release 1.2 the slicer leaves out of θdd every cell whose W is below
-``dd_min_weight`` of its symbol, in addition to the cells that it skips in
-release 1.1. The value 0 gives the behaviour of release 1.1, and the
-specification gives the thresholds that act like 0 and the handling of a
-saturated weight.
+``ID`` identifies the block and the instance. The version is 0x02 for the
+register map and function with ``DDWEIGHT``. The layout revision comes from
+tie cells in the layout, not from a register, so a change of metal alone
+can give it a new value. The instance number is the ``inst_id`` strap.
+
+``DDWEIGHT`` holds the weight threshold of the decision-directed term. The
+slicer leaves out of θdd every cell whose W is below ``dd_min_weight`` of
+its symbol, besides the cells whose grid step is zero. A cell with W equal
+to the threshold is counted. The value 0 counts every cell with a non-zero
+grid step, and the specification gives the thresholds that act like 0 and
+the handling of a saturated weight.
 
 Transactions
 ~~~~~~~~~~~~
@@ -475,8 +478,7 @@ follows.
    * - Local read while a forwarded write is outstanding, or the reverse
      - Both complete. The order between the read and write channels is
        free.
-   * - ``CONFIG`` or ``FRAME``, or in release 1.2 ``DDWEIGHT``, written
-       during a symbol
+   * - ``CONFIG``, ``FRAME`` or ``DDWEIGHT`` written during a symbol
      - The running symbol is unaffected. A write whose response was given
        before a start beat is accepted applies to that symbol. A start beat
        accepted between the write's handshake and its response may take the
@@ -516,9 +518,9 @@ follows.
        with it, because the reset travels along the row.
    * - AXI reset during carrier traffic
      - Traffic continues on the configuration copies held. The next start
-       of symbol takes the reset values of ``CONFIG`` and ``FRAME``, and in
-       release 1.2 of ``DDWEIGHT``, which starts a history clear if they
-       change the pattern or carrier mode.
+       of symbol takes the reset values of ``CONFIG``, ``FRAME`` and
+       ``DDWEIGHT``, which starts a history clear if they change the
+       pattern or carrier mode.
    * - Core reset during BIST
      - The engine, done and fail clear. If ``w_bist_en`` stays high the
        instance stays in BIST, and a new run needs ``w_bist_start`` lowered
@@ -629,3 +631,32 @@ and clock gate uses the registered copy. Each chain ends in a flop that
 shifts on every clock, so the chain data crosses to the next instance with
 the same one-clock delay as the scan enable. The integration notes give the
 pipelined depth for a row. In functional mode ``e_scan_out`` has no meaning.
+
+
+Earlier releases
+----------------
+
+Releases 1.1 and 1.2 have the same ports, pins and transactions as
+release 2.0, and their registers differ as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+     - Release 2.0
+   * - ``ID``
+     - 0x5CF0_0100 + ``inst_id``, version 0x01, bits 7:2 zero
+     - 0x5CF0_0200 + ``inst_id``, version 0x02, bits 7:2 zero
+     - 0x5CF0_0210 + ``inst_id``, version 0x02, layout revision 0x1
+   * - ``DDWEIGHT``
+     - unmapped, reads 0 and ignores writes
+     - as in release 2.0
+     - threshold in bits 15:0
+
+A symbol of release 1.1 takes its configuration from ``CONFIG`` and
+``FRAME`` alone, and its slicer counts every cell with a non-zero grid step,
+as releases 1.2 and 2.0 do with ``DDWEIGHT`` at 0. Software can tell the
+releases apart by the version and the layout revision in ``ID``.

@@ -6,10 +6,10 @@ receiver for transmitter-network monitoring. It takes the 8K carriers of one
 RF channel from the FFT, estimates the channels H1 and H2 of the two MISO
 transmitters from the scattered pilots, tracks the common phase, and combines
 each Alamouti pair into two cells with a channel-power weight for the
-demapper. The block is hardened once as an IHP SG13G2 macro of five SRAMs
-and about 46,000 standard cells after synthesis (the first estimate was
-31,000), with an 87.5 MHz core clock (11.428 ns), and
-the chip abuts four copies in a row, one per RF channel.
+demapper. The block is hardened as an IHP SG13G2 macro of five SRAMs and
+about 50,000 standard cells after synthesis (49,775 in the release 2.0
+flow, against a first estimate of 31,000), with an 87.5 MHz core clock
+(11.428 ns), and the chip abuts four copies in a row, one per RF channel.
 
 The output is bit-exact against the reference model in ``model/``. Every
 format, rounding step and ordering rule that the model and the RTL share is
@@ -17,10 +17,14 @@ fixed in this document. What you can observe at the pins and registers is
 specified in the interface description, and the chip-level view of the row
 is in the integration notes.
 
-Release 1.1 is the signed-off design, and this document describes it unless
-a statement names release 1.2. Release 1.2 adds one register, a weight
-threshold for the decision-directed term, and is built as an ECO on
-release 1.1's routed database (see Release 1.2 below).
+This document describes release 2.0, the block that the chip receives.
+Release 2.0 is implemented once from RTL. It has release 1.2's function,
+which is release 1.1's with a weight threshold for the decision-directed
+term, and it adds a buffer at every port pin, spare-cell clusters for a
+later metal-only change, and a layout revision in the ``ID`` register. The
+ports, the pin shapes and order, the outline, the macro places and the
+locked limits are those of release 1.2. The earlier releases are described
+at the end.
 
 The standard cited throughout is ETSI EN 302 755, *Digital Video
 Broadcasting (DVB); Frame structure channel coding and modulation for a
@@ -145,12 +149,11 @@ Per-symbol configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each symbol carries its own copy of the configuration
-(``crimper_pkg::symbol_config_t``), taken from ``CONFIG`` and ``FRAME``, and
-in release 1.2 also from ``DDWEIGHT``, in the cycle in which its
-start-of-symbol beat is accepted. ``carrier_in`` and ``pilot_unit`` use it
-during input, and ``interpolator``, ``combiner`` and the slicer take that
-copy over when the symbol reaches them, so a register write never splits a
-symbol. The copy travels in
+(``crimper_pkg::symbol_config_t``), taken from ``CONFIG``, ``FRAME`` and
+``DDWEIGHT`` in the cycle in which its start-of-symbol beat is accepted.
+``carrier_in`` and ``pilot_unit`` use it during input, and ``interpolator``,
+``combiner`` and the slicer take that copy over when the symbol reaches them,
+so a register write never splits a symbol. The copy travels in
 ``crimper_pkg::symbol_info_t`` together with the symbol index, the type, the
 number of pairs written and the highest carrier index received (last_k).
 
@@ -163,7 +166,7 @@ number of pairs written and the highest carrier index received (last_k).
      - Meaning
    * - ``dd_min_weight``
      - 16
-     - release 1.2 only: lowest weight W of a cell that the slicer counts
+     - lowest weight W of a cell that the slicer counts
    * - ``frame_symbols``
      - 9
      - L_F, symbols per frame including two P2 symbols
@@ -554,10 +557,10 @@ cell is W·d/32, the decision grid is scaled by the cell's own weight:
      - 314
      - 105
 
-A cell with U = 0 is skipped. In release 1.2 a cell is also skipped when
-its weight W is below ``dd_min_weight`` of its symbol's configuration. For
-each axis value v (SI or SQ), the decision is d = 2a + 1 with a = floor(v / U), a true floor for negative values,
-clamped to [−L/2, L/2 − 1]. The error sums are
+A cell with U = 0 is skipped, and so is a cell whose weight W is below
+``dd_min_weight`` of its symbol's configuration. For each axis value v (SI
+or SQ), the decision is d = 2a + 1 with a = floor(v / U), a true floor for
+negative values, clamped to [−L/2, L/2 − 1]. The error sums are
 
    E_re += SI·dI + SQ·dQ,   E_im += SQ·dI − SI·dQ
 
@@ -571,8 +574,8 @@ clear and saturating at 4 keeps track. The first Dy − 1 passes after a clear
 see a history that is still partly zero, so their decisions would bias Φ and
 leave mixed phase references in the history.
 
-Weight threshold (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Weight threshold
+~~~~~~~~~~~~~~~~
 
 Deep-faded cells carry the least reliable decisions. Their error terms are
 small, because the grid is scaled by the weight, but at low SNR they can
@@ -580,13 +583,13 @@ still bias θdd. ``dd_min_weight`` lets software keep them out of the
 decision-directed term. It is written in ``DDWEIGHT`` and travels with the
 symbol like the rest of the configuration.
 
-The comparison is unsigned, and a cell with W ≥ ``dd_min_weight`` is sliced
-as in release 1.1. With ``dd_min_weight`` = 0 the block behaves as release
-1.1. A cell whose W lies below the lowest W with U ≥ 1 in the table above is
-skipped already, so every threshold up to that value (12, 26, 52 or 105,
-depending on the constellation) acts like 0. W saturates at 0xFFFF, and a
-cell at 0xFFFF is therefore sliced at every threshold, 0xFFFF included. A
-symbol in which the threshold skips every cell gives θdd = 0.
+The comparison is unsigned, and a cell with W ≥ ``dd_min_weight`` is sliced.
+With ``dd_min_weight`` = 0 the slicer counts every cell with U ≥ 1, as release
+1.1 did. A cell whose W lies below the lowest W with U ≥ 1 in the table above
+is skipped already, so every threshold up to that value (12, 26, 52 or 105,
+depending on the constellation) acts like 0. W saturates at 0xFFFF, and a cell
+at 0xFFFF is therefore sliced at every threshold, 0xFFFF included. A symbol in
+which the threshold skips every cell gives θdd = 0.
 
 
 Interpolation
@@ -1054,14 +1057,17 @@ Test
 
 Full scan covers every flop except the feedthrough registers named above and
 the chain-end flops. There are 8 chains, from ``w_scan_in[7:0]`` to
-``e_scan_out[7:0]``, of about 625 flops each and arranged by clock domain
-with no mixing: chains 0 to 6 hold core-clock flops and chain 7 the AXI-clock
-flops. Every clock gate takes its test enable from the registered scan
-enable, the same signal that the scan flops see. Each chain ends in a plain
-flop of its own clock that shifts on every clock and drives ``e_scan_out``. The serial data across an instance boundary thus gets the
-same one-clock delay as the scan enable, and every instance sees its chain
-data and scan enable aligned as instance 0 does at the chip pins. Each chain
-gains one flop per instance.
+``e_scan_out[7:0]``, arranged by clock domain with no mixing. Chains 0 to 6
+hold the core-clock flops, within one flop of each other in length, and
+chain 7 the AXI-clock flops. The integration notes give their lengths. The
+spare flops are scan flops too, and each joins a chain of its cluster's
+clock, stitched by place with the others. Every clock gate takes its test
+enable from the registered scan enable, the same signal that the scan flops
+see. Each chain ends in a plain flop of its own clock that shifts on every
+clock and drives ``e_scan_out``. The serial data across an instance boundary
+thus gets the same one-clock delay as the scan enable, and every instance
+sees its chain data and scan enable aligned as instance 0 does at the chip
+pins. Each chain gains one flop per instance.
 
 The SRAMs are outside the chains and are tested by ``mbist``.
 
@@ -1093,7 +1099,8 @@ clock tree, which gives 0.784 mm² (``FLOORPLAN_CELL_AREA`` in
      - core height plus two 11.34 µm margins, 1,666.98 µm high and
        3,333.96 µm wide
    * - Core width
-     - die width less two 11.70 µm margins, 3,310.56 µm
+     - die width less 11.52 µm on the west and 11.88 µm on the east (whole
+       sites), 3,310.56 µm
    * - Planned utilization
      - 3.014 / 5.444 mm² = 55.4%
    * - Measured utilization, run R11
@@ -1182,28 +1189,172 @@ Pins
        macro
    * - North
      - ``m_cell_*``
-     - Metal2, above the gap between the channel banks (x = 805.4 to
-       867.4 µm)
+     - Metal2, above the gap between the channel banks (x = 805.44 to
+       867.36 µm at 1.44 µm pitch)
    * - West, east
      - ``s_axil_*``, ``w_*`` and their twins ``m_axil_*``, ``e_*``
-     - Metal3, 128 twin pairs at 1.68 µm pitch within the band
-       (y = 713.58 to 926.94 µm)
+     - Metal3, 128 twin pairs at 2.10 µm pitch within the band
+       (y = 700.14 to 966.84 µm)
 
 Every west pin and its east twin sit at the same offset, on the same layer
 and with the same shape. The core-clock feedthrough registers sit near mid
-width, so each side of the crossing has under 1.7 mm of wire.
+width, so each side of the crossing has under 1.7 mm of wire. The pin table
+in ``doc/pin_order.rst`` is generated from the LEF abstract and gives every
+pin's offset. Release 2.0 keeps release 1.2's pins exactly, and
+``make check-pin-order`` fails when the abstract of a run differs from the
+table.
+
+Port cells
+~~~~~~~~~~
+
+Every signal port has a buffer of its own at its pin. An input port drives
+only that buffer and an antenna diode beside it, and an output port is
+driven only by its buffer, so the chip sees a small, fixed load on every
+input and the same kind of driver on every output, whatever logic lies
+behind the port. ``flow/port_cells.tcl`` inserts the cells before global
+placement and places each buffer and diode, FIRM, on the free sites nearest
+the pin's centre, within 40 µm. At global placement of the release 2.0 flow
+the farthest stood 36.0 µm from its pin by the script's own measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Ports
+     - Port cell
+     - Antenna diode
+   * - Inputs
+     - ``sg13g2_buf_2``
+     - ``sg13g2_antennanp``
+   * - Outputs
+     - ``sg13g2_buf_4``
+     - none
+   * - ``core_clk``, ``axil_clk``
+     - ``sg13g2_buf_8``, the root of the clock tree
+     - ``sg13g2_antennanp``
+
+The pin nets of the inputs and outputs are dont_touch, and so are the input
+buffers and their diodes. The output buffers are not, because an output
+buffer's input is a load on a logic net that repair may still buffer, and a
+dont_touch load stops that buffering (RSZ-3006). An output buffer is held by
+its fixed place and its kept pin net instead. The clock nets stay free,
+because the tree builder starts from them. Each clock diode is taken off its
+net while the tree is built, because the builder counts it as a sink and its
+latency balancer crashed on a sink without an output. ``flow/post_cts.tcl``
+puts it back and makes it dont_touch.
+
+The west and east cells stand on the first sites inside the core margin,
+and the south cells on the rows above it. The ``m_cell_`` pins lie above the
+80 µm gap between the channel banks, which the two 40 µm halos fill up to
+the north edge. Without rows there, the nearest free row would be the top of
+the central band, about 680 µm below the pins, and each pin's net would hold
+about 0.1 pF. The halos are therefore narrowed to 10 µm at the north end of
+the gap, where ``flow/rows.tcl`` adds six rows for the cell port:
+
+.. list-table:: Cell port rows
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Rows
+     - 6 of 3.78 µm
+   * - x
+     - 806.40 to 865.92 µm, 124 sites
+   * - y
+     - 1,629.18 to 1,651.86 µm, one row below the core's north edge
+   * - Clearance to the banks
+     - 10.40 µm to channel bank 0 and 10.08 µm to channel bank 1, at least
+       10 µm after snapping to the site grid
+   * - Row length in all
+     - 357.1 µm
+   * - Port cells there
+     - 43 ``sg13g2_buf_4`` and the buffer and diode of ``m_cell_tready``,
+       169.0 µm
+
+The rows stop one row short of the core's north edge. A rail on that edge
+takes a via from the VDD strap on TopMetal1 above the gap, and the via's
+enclosure lengthens that strap's pin by 0.41 µm, which the pin table of
+release 1.2 does not allow.
+
+The cells fill under half the rows, so each one finds a site near its pin
+column. The banks keep their places, and their sides in the gap carry no
+signal pin. The floorplan check allows a cell 10 µm from a macro only in
+these rows and holds every other cell to the 40 µm halo.
+
+Input pin capacitance
+~~~~~~~~~~~~~~~~~~~~~
+
+An input pin's capacitance in each Liberty view is the port cell's input,
+the diode and the stub of wire from the pin to the cell. In the row, every
+west and east output drives the twin input of its neighbour and is signed
+off with a load of 10 fF. Every input on the west and east edges
+(``s_axil_*``, ``m_axil_*``, ``w_*`` and ``e_*``) must therefore hold at
+most 10 fF, so that a neighbour's output never sees more than it was signed
+off with. The other inputs and the two clock pins must hold at most 20 fF.
+
+The budget is derived from the kit's Liberty pin capacitances. The stub
+allowance takes the larger cell figure of the two corners and the wire at
+the slow corner, where sign-off reads 1.12 times the nominal capacitance,
+which gives 0.205 fF/µm on Metal3 (nominal 0.183) and 0.189 fF/µm on Metal2
+(nominal 0.169).
+
+.. list-table:: Pin capacitance budget
+   :header-rows: 1
+   :widths: 26 10 34 30
+
+   * - Pins
+     - Bound
+     - Cells, slow / fast corner
+     - Left for the stub
+   * - West and east inputs
+     - 10 fF
+     - ``sg13g2_buf_2`` A 2.45 / 2.82 fF, ``sg13g2_antennanp`` 1.12 /
+       1.05 fF, together 3.57 / 3.87 fF
+     - 6.13 fF, about 30 µm of Metal3
+   * - ``s_carrier_*``, ``inst_id``, ``m_cell_tready``
+     - 20 fF
+     - the same, 3.57 / 3.87 fF
+     - 16.13 fF, about 85 µm of Metal2
+   * - ``core_clk``, ``axil_clk``
+     - 20 fF
+     - ``sg13g2_buf_8`` A 8.00 / 9.25 fF and the diode, together 9.12 /
+       10.30 fF
+     - 9.70 fF, about 51 µm of Metal2
+
+The west and east pins come at 2.10 µm pitch against 3.78 µm rows, so two
+port cells share most rows, and a stub runs about 12 to 20 µm from the die
+edge. That is 2.5 to 4 fF, and a west or east input then holds about 7 fF.
+The south margin is 11.34 µm, and the deepest cell port row starts 34 µm
+below the north edge, both well inside their allowance. These stub figures
+are estimates from the floorplan.
+
+``scripts/abutment.py`` (``make check-abutment``) reads every input pin's
+capacitance from the three Liberty views, against 10 fF for the ``s_axil_*``
+and ``w_*`` inputs and 20 fF for the others. It also loads each west and east
+output with its neighbour's twin input against the load that the output is
+signed off with, which holds the east inputs (``m_axil_*`` and ``e_*``) to
+10 fF as well. It then runs ``scripts/port_cells.py`` on the routed
+database, which checks each port's cells, their places and their dont_touch
+marks, and reports each cell's distance from its pin.
+
+Every output pin of the Liberty views carries a ``max_capacitance`` equal to
+the load that the output is signed off with, 10 fF on the west and east
+edges and 20 fF elsewhere, so that a chip's timer checks the load on it.
 
 
 Clock trees
 -----------
 
 Each clock enters on the south edge just east of symbol bank 1's halo and
-drives an ``sg13g2_buf_8`` at its pin. From there the tree builder lays an
-H-tree over the sinks of the clock, with ``sg13g2_buf_16`` buffers. Its
-non-leaf nets are held to Metal4 and above (Metal4 for vertical runs, Metal5
-for horizontal ones), and its leaves drive at most 8 sinks within 60 µm,
-because the kit's fanout limit of 8 applies to clock nets too. The leaf nets
-are routed on the signal layers.
+drives its port cell, an ``sg13g2_buf_8`` at its pin. From there the tree
+builder lays an H-tree over the sinks of the clock, with ``sg13g2_buf_16``
+buffers. Its non-leaf nets are held to Metal4 and above (Metal4 for vertical
+runs, Metal5 for horizontal ones), and its leaves drive at most 8 sinks within
+60 µm, because the kit's fanout limit of 8 applies to clock nets too. The leaf
+nets are routed on the signal layers. The spare flops are added after the
+tree, each on a leaf of its own beside a register leaf (see Spare flops), and
+insertion delay and skew are measured over them like every other register.
 
 Every clock gate is placed at the centre of the registers that it feeds
 before the tree is built. The tree builder then builds each gated subtree
@@ -1402,6 +1553,338 @@ Static IR drop must be at most 3% per rail. It is analysed with the feed
 points where the chip's TopMetal2 straps cross the TopMetal1 pins.
 
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later change can be made in metal
+alone. They stand in clusters on a staggered grid over the standard-cell
+area, outside the SRAMs and their halos. ``flow/spares.tcl`` builds and
+places them after global placement and before the scan chains are stitched,
+so the chains take in the spare flops. Every logic cell must lie within
+150 µm of a spare cell (``SPARE_REACH``), so that the wires of a rewired
+spare stay short.
+
+Grid
+~~~~
+
+The grid pitch is 300 µm in x and 162.16 µm in y (``SPARE_PITCH`` in
+``flow/config.mk``), and alternate rows are offset by half the x pitch. Two
+points fix the grid. One row runs through the centre of the central band
+(y = 833.49 µm), where the combiner is placed. One point sits on the cell
+port's rows (x = 836.16 µm, their centre), because those six rows are the
+only rows in the gap between the channel banks, and the nearest other row
+lies about 640 µm below them. Five grid rows above the band's centre, the
+pitch puts that point at y = 1,644.29 µm, inside the rows (1,629.18 to
+1,651.86 µm):
+
+   y pitch = (1,644.29 − 833.49) / 5 = 162.16 µm
+
+Since the number of rows between them is odd, the band's row takes the half
+offset, and its points lie at x = 86.16 + n × 300 µm.
+
+In a staggered grid every point of the core lies in a triangle of three grid
+points, such as (0, 0), (300, 0) and (150, 162.16) µm. The point farthest
+from all three is the triangle's circumcentre, 11.70 µm above the base:
+
+   √(150² + 11.70²) = 150.46 µm
+
+A cluster spreads along about 60 µm of row around its point, so the nearest
+spare cell lies closer than that. A rectangular grid of about the same reach
+(240 × 160 µm, half its diagonal 144.2 µm) needs 27% more points for the
+same area.
+
+A point whose square of ±150 µm holds no logic cell is skipped, which drops
+most points over the SRAMs. A point up to a third of the x pitch (100 µm)
+outside the core's west or east edge is kept and moved in, so every row
+reaches the logic along those edges. A cluster is placed first within a
+quarter of the x pitch and a third of the y pitch of its point (75 µm and
+54 µm). A point on an SRAM or its halo has no row that close, and its
+cluster goes to the nearest free rows within 80 µm in x and 60 µm in y. That
+reach keeps the cluster nearer its own point than any neighbour's. At the
+corner of the reach it is 100 µm from its point and 124 µm from the nearest
+neighbouring point.
+
+The cells of a cluster are placed one by one, largest first, on the free
+sites nearest the point, and every one is FIRM. Each is named
+``spare_<column>_<row>_<role>_<index>``. The column counts half x pitches
+from the west, the row counts y pitches from the south, and the role comes
+from the master (``sdfrbpx1`` for ``sg13g2_sdfrbp_1``, ``tielo`` for a
+tie-low cell). The point on the cell port's rows is column 6, row 10
+(``spare_06_10_*``).
+
+Mix
+~~~
+
+The mix follows the synthesized netlist's own use of cells. The table counts
+the cells of the release 2.0 flow's synthesized netlist (``1_2_yosys.v``,
+49,775 cells) by function, every drive strength counted with its function.
+
+.. list-table:: Cell use of the synthesized netlist, and the spare of each cluster
+   :header-rows: 1
+   :widths: 32 12 10 28 18
+
+   * - Function
+     - Cells
+     - Share
+     - Spare cell
+     - Area (µm²)
+   * - NAND2
+     - 9,060
+     - 18.2%
+     - ``sg13g2_nand2_1``
+     - 7.26
+   * - Inverter
+     - 5,060
+     - 10.2%
+     - ``sg13g2_inv_1``
+     - 5.44
+   * - XNOR2
+     - 4,788
+     - 9.6%
+     - XOR2 and the inverter
+     -
+   * - NOR2
+     - 4,474
+     - 9.0%
+     - ``sg13g2_nor2_1``
+     - 7.26
+   * - Flop with reset (``dfrbpq``)
+     - 4,294
+     - 8.6%
+     - ``sg13g2_sdfrbp_1``
+     - 68.95
+   * - Buffer
+     - 3,540
+     - 7.1%
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 9.07, 14.52
+   * - AOI21
+     - 3,248
+     - 6.5%
+     - ``sg13g2_a21oi_1``
+     - 9.07
+   * - OAI21
+     - 2,813
+     - 5.7%
+     - ``sg13g2_o21ai_1``
+     - 9.07
+   * - XOR2
+     - 2,571
+     - 5.2%
+     - ``sg13g2_xor2_1``
+     - 14.52
+   * - NAND3
+     - 2,284
+     - 4.6%
+     - none
+     -
+   * - AOI22
+     - 2,053
+     - 4.1%
+     - none
+     -
+   * - NAND2 and NOR2 with an inverted input
+     - 2,420
+     - 4.9%
+     - the inverter and a NAND2 or NOR2
+     -
+   * - AND2, NOR3, AO21
+     - 1,643
+     - 3.3%
+     - none
+     -
+   * - MUX2
+     - 348
+     - 0.7%
+     - ``sg13g2_mux2_1``
+     - 18.14
+   * - Clock gate (``slgcp``)
+     - 64
+     - 0.1%
+     - ``sg13g2_slgcp_1``
+     - 30.84
+   * - Delay cell
+     - 0
+     - 0%
+     - ``sg13g2_dlygate4sd3_1``
+     - 16.33
+   * - Other gates and ties
+     - 1,115
+     - 2.2%
+     - none
+     -
+
+Every function above 5% of the netlist has a spare, except XNOR2, which is
+made from the XOR2 and the inverter. The rarer gates are made from two or
+three spares. MUX2 is rare in the netlist, but with a spare a new select
+takes one cell instead of several. The delay cell and the clock gate serve the
+kinds of change that release 1.2 needed (DR-R3). The delay cell repairs
+hold, and the clock gate lets a change add an enable in metal. The buffers come in
+two strengths, ``sg13g2_buf_2`` for fanout and hold and ``sg13g2_buf_4`` for
+a heavier net. The mix stands in ``SPARE_CELLS`` in ``flow/config.mk``.
+
+A cluster holds one cell of each kind. A second flop in every cluster would
+add 6,274 µm² and take the spares to 3.4% of release 1.1's cell area, over
+the ceiling below. The 91 spare flops at global placement are fewer than the
+103 registers that release 1.2's change added (run R12), so a change of that
+size could not be made in metal alone.
+
+Every input of a spare logic cell is tied low on an ``sg13g2_tielo`` of its
+own cluster, the clock gate's CLK, GATE and SCE included, and so is each
+spare flop's D. A tie cell takes at most eight loads, so the 23 low loads of
+a cluster need three ``sg13g2_tielo``, and the flop's RESET_B takes one
+``sg13g2_tiehi``. Every spare output is open, except the flop's Q, which
+feeds the next scan input of its chain. Every spare cell other than the flop,
+and every tie net, is dont_touch from placement on, so repair neither sizes
+nor removes them.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flop is ``sg13g2_sdfrbp_1``, while the logic's flops are
+``sg13g2_sdfrbpq`` cells. ``DONT_USE_CELLS`` therefore takes in
+``sg13g2_sdfrbp_2``, which holds the spare flops' size through repair and
+costs the logic nothing. The spare flops cannot be dont_touch while repair
+runs. Their SCD and Q pins sit on scan nets, and a dont_touch load stops the
+resizer from buffering its net (RSZ-3006). They are FIRM from placement,
+and ``flow/post_global_route.tcl`` makes them dont_touch after the last
+repair, at the end of global routing.
+
+Each flop's D is tied low, its RESET_B high, and its SCE is on the
+registered scan enable. Its CLK is on ``core_clk`` or ``axil_clk``,
+whichever clocks more of the flops within 150 µm of the cluster in x and y
+(``core_clk`` on a tie). The flop joins a chain of that clock when
+``flow/scan_stitch.tcl`` stitches the chains at placement. With D low and
+RESET_B high it holds 0 in functional mode and shifts like any other flop in
+test, so the timing checks see no unclocked register and full scan holds
+(DR-R2). A later change rewires only its D, Q and RESET_B.
+
+The tree builder does not see the spare flops. They stand one to a cluster,
+away from the other registers, and the builder's balancing chased their long
+leaves (``core_clk`` sinks up to 3.44 ns), so ``flow/pre_cts.tcl`` takes
+them off the clock net. After the tree, ``flow/post_cts.tcl`` gives each
+one a leaf of its own. Its buffer is of the same size as the driver of the
+nearest register leaf whose parent net has fewer than eight loads, is driven
+from that parent net and is placed at the flop. A spare flop is then clocked
+at the depth of the register leaves around it, and none sits behind a clock
+gate. Hung on the register leaves themselves, the spares slowed the far
+leaves at the band's west end until those were the latest sinks by 0.37 ns.
+
+Area budget
+~~~~~~~~~~~
+
+The spare area must be 1% to 3% of the standard-cell area.
+
+.. list-table:: Area of one cluster (kit cell areas, rows of 3.78 µm)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Cells
+     - Number
+     - Area
+   * - logic cells, buffers, delay cell and clock gate
+     - 11
+     - 141.52 µm²
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 68.95 µm²
+   * - ``sg13g2_tielo`` and ``sg13g2_tiehi``
+     - 3 and 1
+     - 29.04 µm²
+   * - Cluster
+     - 16
+     - 239.51 µm², 63.4 µm of row
+
+At global placement the release 2.0 flow printed::
+
+   spares: 91 clusters at 300 x 162 um, 91 flops, 21795 um2 (3.10% of 703710 um2 of logic), farthest logic 146.8 um from a cluster
+
+The logic at that stage has had no repair, clock tree or hold buffers, so
+the share reads higher than the final one. Against release 1.1's 0.819 mm²
+of cells after repair (run R11) the same 91 clusters would come to 2.66%,
+which is an estimate. The share against release 2.0's final cell area is
+(release run). ``scripts/check_spares.py`` (``make check-spares``) fails
+outside 1% to 3%, and also on a cluster that differs from ``SPARE_CELLS``, a
+spare input off its own cluster's ties, a spare flop off its clock tree or
+scan chain, and a logic cell farther than 150 µm from every spare cell.
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+Bits 7:4 of the ``ID`` register hold the layout revision, 0x1 in
+release 2.0. Each bit comes from a pair of kit tie cells in
+``rtl/revision_ties.sv``, ``u_csr.u_revision.u_bit<i>_hi``
+(``sg13g2_tiehi``) and ``u_csr.u_revision.u_bit<i>_lo`` (``sg13g2_tielo``).
+One cell of each pair drives the bit, and the other stands beside it with
+its output open. In revision 0x1, bit 0 comes from its tie-high cell and
+bits 1 to 3 from their tie-low cells.
+
+Tie repair would replace each tie cell by copies at its loads and lose the
+open cell, so the eight cells and their nets are made dont_touch before the
+floorplan (``flow/pre_floorplan.tcl``). The floorplan's supply connection
+skips dont_touch cells, so ``flow/post_floorplan.tcl`` frees them again
+once tie repair is past. After detailed placement each open cell is placed
+beside its partner, and both are fixed and made dont_touch with their nets
+(``flow/place_ties.tcl``, ``flow/post_place.tcl``). A later revision moves
+each changed bit's net to the other cell of its pair in metal alone, which
+rewires at most four nets and keeps the four instances of the row
+identical.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's release run has not been made yet. The table gives what the
+release 2.0 flow printed at global placement, and each value marked
+(release run) is a placeholder until that run.
+
+.. list-table:: Release 2.0, measured
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Figure
+     - Measured by
+     - Global placement
+     - Release run
+   * - Clusters
+     - ``scripts/check_spares.py``
+     - 91
+     - (release run)
+   * - Spare cells, ties included
+     - ``scripts/check_spares.py``
+     - 1,456 (91 × 16)
+     - (release run)
+   * - Spare flops on ``core_clk`` and on ``axil_clk``
+     - ``scripts/check_spares.py``
+     - 91 in all
+     - (release run)
+   * - Spare area, and its share of the cell area
+     - ``scripts/check_spares.py``
+     - 21,795 µm², 3.10% of the logic
+     - (release run)
+   * - Farthest logic cell from a spare cell
+     - ``scripts/check_spares.py``
+     - 146.8 µm
+     - (release run)
+   * - Utilization
+     - ``scripts/check_floorplan.py``
+     - not measured
+     - (release run)
+   * - Largest west or east input pin capacitance, per corner
+     - ``scripts/abutment.py``
+     - no views
+     - (release run)
+   * - Largest capacitance of the other input pins and the clock pins
+     - ``scripts/abutment.py``
+     - no views
+     - (release run)
+   * - Farthest port cell from its pin
+     - ``scripts/port_cells.py``
+     - 36.0 µm (the flow's own measure)
+     - (release run)
+
+The scan chain lengths of release 2.0 are given in the integration notes.
+
+
 Verification
 ------------
 
@@ -1426,27 +1909,67 @@ those files, compares every cell bit for bit, and prints these figures:
        cell, from every run
 
 
-Release 1.2
------------
+Earlier releases
+----------------
 
-Release 1.2 differs from release 1.1 only in the weight threshold of the
-decision-directed term and in the version field of ``ID``. The threshold is
-held in ``DDWEIGHT``, which the interface description specifies, and
-travels as ``dd_min_weight``, the most significant field of
-``symbol_config_t``, so the other fields keep their bits. The slicer uses
-it as described under Weight threshold.
+Releases 1.1 and 1.2 are signed off, release 1.1 by run R11 and release 1.2
+by run R13. Both are rebuilt from commit ``2d1ee91``, where ``make signoff``
+builds release 1.1 from its sources, applies release 1.2's ECO to release
+1.1's routed database, signs both off and writes release 1.2's views. The
+sources of release 2.0 build neither of them.
 
-Release 1.2 is built as an ECO on release 1.1's routed database. The RTL
-change is the patch ``eco/rtl.patch``, and ``eco/make_copy.py`` applies the
-patches that ``eco/series`` lists to a copy of ``rtl/``, ``tb/``,
-``model/``, ``tests/`` and ``design.json`` under ``build/eco/src``. The
-sources in ``rtl/`` stay at release 1.1, so ``make`` still rebuilds
-release 1.1's database.
+Release 1.2 differs from release 1.1 only in the weight threshold and in
+the version field of ``ID``. It was built as an ECO. Its RTL, model and bench
+changes were patches applied to a copy of the sources, and its layout change
+was a script on release 1.1's routed database. The script replaced the 103
+new registers by scan flops, stitched them into the chains by place and kept
+them on the existing levels of the clock tree, because release 1.1 left
+37 ps of ``core_clk`` skew margin and an added leaf level costs about 0.1 ns
+(run R12). Release 2.0's RTL is release 1.2's patched RTL with the layout
+revision added to ``ID``, so the function is the same.
 
-The change adds 16 ``axil_clk`` flops in ``csr`` and about 80 ``core_clk``
-flops along the configuration pipeline. The ECO must replace each of them by
-a scan flop and stitch it into a chain by position, with the ``DDWEIGHT``
-flops in chain 7, because the flow swaps and stitches scan flops only in its
-own stages. The new flops must also be placed on existing clock leaves.
-Release 1.1 leaves 37 ps of ``core_clk`` skew margin at the slow corner, and
-an added leaf level costs about 0.1 ns.
+.. list-table:: What differs between the releases
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - Release 2.0
+   * - Build
+     - from RTL (run R11)
+     - ECO on release 1.1's routed database (runs R12 and R13)
+     - from RTL
+   * - ``ID``
+     - 0x5CF0_0100 + ``inst_id``
+     - 0x5CF0_0200 + ``inst_id``
+     - 0x5CF0_0210 + ``inst_id``
+   * - ``DDWEIGHT``
+     - unmapped
+     - at 0x024
+     - at 0x024
+   * - Port cells
+     - none
+     - none
+     - a buffer at every pin
+   * - Input pin capacitance
+     - the whole net inside the block
+     - the whole net inside the block, up to 0.384 pF (``s_axil_wvalid``,
+       slow view of run R13)
+     - at most 10 fF on the west and east edges, 20 fF elsewhere
+   * - ``max_capacitance`` on outputs
+     - none
+     - none
+     - the load each output is signed off with
+   * - Spare cells
+     - none
+     - none
+     - clusters on a staggered 300 × 162.16 µm grid
+   * - Layout revision
+     - none
+     - none
+     - 0x1, on kit tie cells
+
+The ports, the pin shapes and order, the outline, the macro places and the
+locked limits are the same in all three releases, and release 2.0 has
+release 1.2's function.

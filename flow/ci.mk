@@ -64,9 +64,15 @@ FLOW_IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach m,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
+# The spare cells, port cells and revision ties are drawn in colour, and
+# FLOW_IMAGE_BOX="x0 y0 x1 y1" in um draws a close-up to FLOW_IMAGE_NAME.png.
+FLOW_IMAGE_NAME ?= $(FLOW_IMAGE_STAGE)
 .PHONY: flow-image
 flow-image:
 	IMAGE_DB=$(FLOW_RESULTS)/$(FLOW_IMAGE_STAGE).odb IMAGE_DEF=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE).def \
 	  openroad -exit -no_splash flow/write_def.tcl > /dev/null
-	klayout -zz -rd layout=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE).def -rd png=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE).png \
-	  -rd lefs="$(FLOW_IMAGE_LEFS)" -r flow/render.py
+	openroad -python -exit -no_splash scripts/release_cells.py --odb $(FLOW_RESULTS)/$(FLOW_IMAGE_STAGE).odb \
+	  --out $(FLOW_WORK)/$(FLOW_IMAGE_STAGE).marks
+	klayout -zz -rd layout=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE).def -rd png=$(FLOW_WORK)/$(FLOW_IMAGE_NAME).png \
+	  -rd lefs="$(FLOW_IMAGE_LEFS)" -rd marks=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE).marks \
+	  $(if $(FLOW_IMAGE_BOX),-rd box="$(FLOW_IMAGE_BOX)") -r flow/render.py

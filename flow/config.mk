@@ -55,7 +55,7 @@ export SYNTH_KEEP_MODULES = $(foreach unit,$(SYNTH_UNITS),$(unit)$$crimper_sfc.u
 # Frozen at RTL freeze: the synthesized 601,136 um2 and 4,225 flops of the
 # frozen RTL, grown for scan and repair, give this area and the outline.
 export FLOORPLAN_CELL_AREA ?= 784123
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -73,6 +73,31 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+
+# Port cells
+# Each port gets one buffer at its pin, fixed before global placement, so that
+# an input pin holds only the buffer, its antenna diode and a short stub.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_cells.tcl
+export PORT_INPUT_BUFFER = sg13g2_buf_2
+export PORT_OUTPUT_BUFFER = sg13g2_buf_4
+export PORT_CLOCK_BUFFER = sg13g2_buf_8
+export PORT_DIODE = sg13g2_antennanp
+
+# Spare cells
+# Clusters on a staggered grid of 300 x 162.16 um, with one grid row through
+# the band's centre and a point on the north port region (a fifth of their
+# distance in y), leave no logic cell more than 150 um from a spare. The mix
+# follows the synthesized netlist's use of cells.
+export SPARE_PITCH = 300 162.16
+export SPARE_REACH = 150
+# The logic's flops are sdfrbpq cells, so the spare flops are sdfrbp_1, and
+# its larger size is kept from repair. The spare flops sit on scan nets and
+# cannot be dont_touch while repair runs (RSZ-3006), so this keeps their size.
+export DONT_USE_CELLS += sg13g2_sdfrbp_2
+export SPARE_CELLS = sg13g2_inv_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 \
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_dlygate4sd3_1 1 \
+  sg13g2_slgcp_1 1 sg13g2_sdfrbp_1 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
 

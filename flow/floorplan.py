@@ -24,6 +24,11 @@ MARGIN_Y = 3 * ROW_HEIGHT
 SCAN_AREA_PER_FLOP = 15.0
 REPAIR_GROWTH = 1.18
 
+# Rows for the cell port's pin buffers at the north end of the gap between the
+# channel banks, where the two halos are narrowed to this width
+PORT_HALO = 10.0
+PORT_ROWS = 6
+
 WEST_EAST_LAYER = "Metal3"
 NORTH_SOUTH_LAYER = "Metal2"
 WEST_EAST_PIN_SIZE = (1.0, 0.3)
@@ -138,6 +143,16 @@ def main():
     if history_halo_start - west_part_end < 300:
         raise SystemExit("floorplan: no room for carrier_in between the banks and the pilot history")
 
+    # Open the north end of the gap for the cell port's buffers
+    # The rows stop one row below the core's top edge. A rail on that edge
+    # would take a via from the TopMetal1 strap above the gap and lengthen the
+    # strap's pin by 0.41 um against release 1.2's pin table.
+    gap = (x_west + bank["width"], x_column1)
+    port_left = core[0] + snap(gap[0] + PORT_HALO - core[0], SITE_WIDTH, up=True)
+    port_right = core[0] + snap(gap[1] - PORT_HALO - core[0], SITE_WIDTH)
+    port_top = core[3] - ROW_HEIGHT
+    port_region = (round(port_left, 3), round(port_top - PORT_ROWS * ROW_HEIGHT, 3), round(port_right, 3), round(port_top, 3))
+
     # Place the pins
     west_east_y = spread(band[0] + 10, band[1] - 10, args.west_east_pins, TRACK_Y)
     north_x = spread(x_west + bank["width"], x_column1, args.north_pins, TRACK_X)
@@ -160,6 +175,7 @@ def main():
     print(f"north              {len(north_x)} pins, x {north_x[0]:.2f} to {north_x[-1]:.2f}")
     print(f"south carrier      {len(carrier_x)} pins, x {carrier_x[0]:.2f} to {carrier_x[-1]:.2f}")
     print(f"clocks             x {clock_x[0]:.2f} and {clock_x[1]:.2f}")
+    print(f"cell port rows     x {port_region[0]:.2f} to {port_region[2]:.2f}, y {port_region[1]:.2f} to {port_region[3]:.2f}")
     print(f"TopMetal1 stripes  {TOP_STRIPE_WIDTH} um at {TOP_STRIPE_PITCH:.2f} um per net,"
           f" {int(core_width // TOP_STRIPE_PITCH)} pairs")
 
@@ -183,6 +199,7 @@ def main():
             out.write(f"set ::floorplan(north_x) {{{' '.join(map(str, north_x))}}}\n")
             out.write(f"set ::floorplan(carrier_x) {{{' '.join(map(str, carrier_x))}}}\n")
             out.write(f"set ::floorplan(clock_x) {{{' '.join(map(str, clock_x))}}}\n")
+            out.write(f"set ::floorplan(port_region) {{{' '.join(f'{v:.3f}' for v in port_region)}}}\n")
             out.write(f"set ::floorplan(top_stripe) {{{TOP_STRIPE_WIDTH} {TOP_STRIPE_PITCH:.2f}}}\n")
             out.write(f"set ::floorplan(macro_strap) {{{MACRO_STRAP_WIDTH} {MACRO_STRAP_PITCH:.2f}}}\n")
         print(f"wrote {args.tcl}")

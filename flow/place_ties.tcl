@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set x 0
@@ -27,3 +28,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ties: $moved tie cells placed beside their pins"
+
+# Stand each revision bit's open tie cell beside the one that drives the bit
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_csr.u_revision.u_bit[0-3])_(hi|lo)$} [$inst getName] -> bit level]} continue
+  set pin [expr {$level eq "hi" ? "L_HI" : "L_LO"}]
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
+  set other [$block findInst ${bit}_[expr {$level eq "hi" ? "lo" : "hi"}]]
+  lassign [$other getLocation] x y
+  $inst setLocation [expr {$x + [[$other getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  incr pairs
+}
+if {$pairs != 4} { utl::error FLW 971 "ties: $pairs revision pairs, not 4" }
+puts "ties: $pairs revision tie pairs side by side"

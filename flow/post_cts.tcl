@@ -2,6 +2,13 @@
 
 set block [ord::get_db_block]
 
+# Put the antenna diodes back on the clock pins
+foreach entry $::clock_diodes {
+  lassign $entry inst net
+  [$inst findITerm A] connect $net
+  $inst setDoNotTouch 1
+}
+
 # Rename clock nets that carry a hierarchy divider
 # The tree builder names its nets after the gated net (u_interpolator/clk_stage3)
 # with the divider escaped, and parasitics written without the escape no
@@ -106,6 +113,101 @@ set ::clock_tree_built 1
 read_sdc $::env(CRIMPER_SDC)
 estimate_parasitics -placement
 
+# Hang each spare flop on its clock
+# Each spare flop gets a leaf of its own, a sibling of a register leaf near
+# it: a buffer of the same size, driven from that leaf's parent net and placed
+# at the flop. Of the leaves within 150 um of the nearest one, the sibling
+# copies the leaf whose clock arrives nearest the registers' median, so that
+# no spare becomes the latest sink. A leaf is a clock net below the root
+# through buffers alone, so no spare sits behind a clock gate. Hung on the
+# nearest leaves themselves, spares at the band's west end became the latest
+# sinks by 0.37 ns, and the balancing below then chased them.
+proc clock_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[[$inst getMaster] isSequential] && ![string match sg13g2_*lgcp* $master]} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers > 0 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation] [get_property $pin arrival_max_rise]]
+      }
+    }
+  }
+  return $leaves
+}
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+set leaves_of [dict create]
+set median_of [dict create]
+set farthest 0
+set hung 0
+set reach [expr {150 * $microns}]
+foreach entry $::spare_flop_roots {
+  lassign $entry inst root
+  set key [$root getName]
+  if {![dict exists $leaves_of $key]} {
+    set leaves [clock_leaves $root]
+    dict set leaves_of $key $leaves
+    set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 3}]]
+    dict set median_of $key [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  }
+  lassign [$inst getLocation] x y
+
+  # Take the leaves whose parents have room, nearest first
+  set candidates {}
+  foreach leaf [dict get $leaves_of $key] {
+    lassign $leaf driver leaf_x leaf_y arrival
+    if {[net_loads [[$driver findITerm A] getNet]] >= 8} continue
+    lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver $arrival]
+  }
+  if {[llength $candidates] == 0} { utl::error FLW 980 "post_cts: no leaf of $key with room beside it for [$inst getName]" }
+  set candidates [lsort -real -index 0 $candidates]
+  set nearest [lindex $candidates 0 0]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate distance driver arrival
+    if {$distance > $nearest + $reach} break
+    set miss [expr {abs($arrival - [dict get $median_of $key])}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $distance $driver] }
+  }
+  lassign $best miss distance driver
+
+  # Add the sibling at the flop
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_spare_buffer_$hung]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clock_spare_$hung]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm X] connect $branch
+  [$inst findITerm CLK] connect $branch
+  set farthest [expr {max($farthest, $distance)}]
+  incr hung
+}
+puts "post_cts: $hung spare flops on leaves of their own beside register leaves, farthest [format %.1f [expr {$farthest / double($microns)}]] um"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+
 # Size up clock drivers with slow register clock pins
 # Sign-off holds clock-pin slew to 150 ps at the typical corner. Slow-corner
 # slews on the clock leaves ran 1.25 to 1.30 times the typical ones, so the
@@ -182,7 +284,10 @@ estimate_parasitics -placement
 # Delay the early leaves of each tree
 # Leaves whose registers are clocked more than the window before the latest
 # register or SRAM pin get a buffer in front of their loads, round by round,
-# so that the sequential sinks of each clock lie within the window.
+# so that the sequential sinks of each clock lie within the window. A buffer
+# among the loads adds about 0.1 ns, and one whose loads then come after the
+# latest sink is taken back, since delaying past the latest made the rounds
+# chase a rising latest sink.
 set skew_window 0.36
 proc sink_arrivals {clock} {
   set arrivals {}
@@ -198,7 +303,19 @@ proc sink_arrivals {clock} {
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  for {set round 0} {$round < 6} {incr round} {
+
+  # Name the latest sinks before balancing
+  set arrivals [lsort -real -decreasing -index 1 [sink_arrivals $clock]]
+  foreach entry [lrange $arrivals 0 2] {
+    lassign $entry pin arrival
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    puts [format "post_cts: %s sink %s at %.3f ns on %s" $name [get_full_name $pin] $arrival [$net getName]]
+  }
+  puts [format "post_cts: %s earliest sink %s at %.3f ns" $name [get_full_name [lindex $arrivals end 0]] [lindex $arrivals end 1]]
+
+  # Delay in small steps, and take back a step that overshoots the latest sink
+  set frozen [dict create]
+  for {set round 0} {$round < 10} {incr round} {
     set arrivals [sink_arrivals $clock]
     set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
     set leaves [dict create]
@@ -208,20 +325,70 @@ foreach clock [all_clocks] {
       set key [$net getName]
       if {![dict exists $leaves $key] || [dict get $leaves $key] < $arrival} { dict set leaves $key $arrival }
     }
-    set early [dict filter $leaves script {net arrival} { expr {$latest - $arrival > $skew_window} }]
+    set early [dict filter $leaves script {net arrival} { expr {$latest - $arrival > $skew_window && ![dict exists $frozen $net]} }]
     if {[dict size $early] == 0} break
+    set inserted {}
     dict for {net_name arrival} $early {
       set net [$block findNet $net_name]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
-      lassign [[$driver getInst] getLocation] x y
-      insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
-        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+
+      # Put the buffer among the loads, so that the leaf's long wire stays on
+      # its own driver and the buffer adds little more than its own delay
+      set x 0
+      set y 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+      if {$loads == 0} continue
+      insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$x / double($loads) / $microns}] [expr {$y / double($loads) / $microns}]] \
         -buffer_name ${name}_skew_buffer
+
+      # Find the new buffer, on either side of the leaf's net
+      set buffer ""
+      set first [[$block findNet $net_name] getFirstOutput]
+      if {$first ne "NULL" && [string match ${name}_skew_buffer* [[$first getInst] getName]]} { set buffer [$first getInst] }
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isInputSignal] && [string match ${name}_skew_buffer* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+      }
+      if {$buffer eq ""} { utl::error FLW 981 "post_cts: no skew buffer found on $net_name" }
+      lappend inserted [list $buffer $net_name]
     }
     detailed_placement
     estimate_parasitics -placement
-    puts [format "post_cts: %s round %d, latest sink %.3f ns, %d early leaves delayed" $name $round $latest [dict size $early]]
+
+    # Take back the buffers whose loads now come after the latest sink
+    set undone 0
+    foreach entry $inserted {
+      lassign $entry buffer net_name
+      set output [[$buffer findITerm X] getNet]
+      set worst 0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1} { set worst [expr {max($worst, [get_property $pin arrival_max_rise])}] }
+      }
+      if {$worst <= $latest} continue
+      set input [[$buffer findITerm A] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict set frozen $net_name 1
+      incr undone
+    }
+    if {$undone > 0} { estimate_parasitics -placement }
+    puts [format "post_cts: %s round %d, latest sink %.3f ns, %d early leaves delayed, %d steps taken back" \
+      $name $round $latest [expr {[llength $inserted] - $undone}] $undone]
   }
   set arrivals [lmap entry [sink_arrivals $clock] {lindex $entry 1}]
   puts [format "post_cts: %s sequential sinks %.3f to %.3f ns" $name \

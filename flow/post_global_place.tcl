@@ -9,4 +9,7 @@ foreach group [$block getGroups] {
   if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
 
+# Add the spare cells ahead of the scan chains, which take in their flops
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -45,3 +45,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Keep the spare flops once the last repair is done
+# A dont_touch load stops the resizer from buffering its net (RSZ-3006), and
+# each spare flop's SCD and Q sit on scan nets, so the flops stay free until here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {spare_*_sdfrbp*} [$inst getName]]} { $inst setDoNotTouch 1 }
+}

@@ -11,24 +11,33 @@ set block [ord::get_db_block]
 set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 8.57431E-05 \
   -v_resistance 6.31424E-04 -v_capacitance 1.66454E-04
 
-# Buffer each clock right at its pin
-# The sign-off constraints drive the clock pins with sg13g2_buf_4. Without a
-# buffer at the pin, that driver would see the whole root wire. The tree
-# builder skips a net that holds a buffer added by timing repair (CTS-0105), so
-# the new buffer is marked as part of the netlist.
-set microns [$block getDbUnitsPerMicron]
-set y [expr {[[$block getCoreArea] yMin] / double($microns) + 2.0}]
-foreach clock [all_clocks] {
-  set port [get_full_name [get_property $clock sources]]
-  set pin_box [[$block findBTerm $port] getBBox]
-  set x [expr {0.5 * ([$pin_box xMin] + [$pin_box xMax]) / $microns}]
-  insert_buffer -net $port -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-    -buffer_name ${port}_pin_buffer -net_name ${port}_tree
-  foreach inst [$block getInsts] {
-    if {[string match ${port}_pin_buffer* [$inst getName]]} { $inst setSourceType NETLIST }
+# Take the antenna diodes off the clock pins
+# The tree builder counts a diode as a sink, and its latency balancer crashes
+# on a sink without an output. flow/post_cts.tcl puts them back.
+set ::clock_diodes {}
+foreach clock {core_clk axil_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::env(PORT_DIODE)} continue
+    lappend ::clock_diodes [list $inst $net]
+    $inst setDoNotTouch 0
+    $iterm disconnect
   }
-  puts "pre_cts: sg13g2_buf_8 at ($x, $y) on $port"
 }
+
+# Take the spare flops off the tree
+# They lie one to a cluster, away from the other registers, and the tree
+# builder's balancing chased their long leaves (core_clk sinks up to 3.44 ns).
+# flow/post_cts.tcl hangs each one on the nearest leaf of its clock.
+set ::spare_flop_roots {}
+foreach inst [$block getInsts] {
+  if {![string match {spare_*_sdfrbp*} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend ::spare_flop_roots [list $inst [$clock_pin getNet]]
+  $clock_pin disconnect
+}
+puts "pre_cts: [llength $::spare_flop_roots] spare flops taken off the tree"
 
 # Take the SRAM clock pins off the tree
 # The tree builder would give them a macro tree of their own, clocked later

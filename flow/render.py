@@ -40,22 +40,31 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# Mark boxes in um from a file when one is given (-rd marks=FILE, x0 y0 x1 y1 a line)
+# Mark boxes in um from a file when one is given (-rd marks=FILE)
+# Each line is x0 y0 x1 y1, with an optional group that picks the colour.
 if "marks" in globals():
     cell = view.cellview(0).cell
     layout_object = view.cellview(0).layout()
-    mark_layer = layout_object.layer(pya.LayerInfo(999, 0, "MARKS"))
+    mark_colours = {"": 0xff8000, "spare": 0xff8000, "port": 0x00a0a0, "revision": 0xe00000}
+    mark_layers = {}
     for line in open(marks):
-        if line.strip():
-            cell.shapes(mark_layer).insert(pya.DBox(*[float(value) for value in line.split()]))
+        fields = line.split()
+        if not fields:
+            continue
+        group = fields[4] if len(fields) > 4 else ""
+        if group not in mark_layers:
+            mark_layers[group] = 999 - len(mark_layers)
+        index = layout_object.layer(pya.LayerInfo(mark_layers[group], 0, "MARKS" + group))
+        cell.shapes(index).insert(pya.DBox(*[float(value) for value in fields[:4]]))
     view.add_missing_layers()
+    colours = {number: mark_colours.get(group, 0xff8000) for group, number in mark_layers.items()}
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
-        if properties.source_layer == 999:
+        if properties.source_layer in colours:
             properties.visible = True
-            properties.fill_color = 0xff8000
-            properties.frame_color = 0xff8000
+            properties.fill_color = colours[properties.source_layer]
+            properties.frame_color = colours[properties.source_layer]
             properties.dither_pattern = 0
             view.set_layer_properties(layer, properties)
         layer.next()

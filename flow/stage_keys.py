@@ -12,10 +12,10 @@ PATTERNS = {"synth": ["clock_period.txt", "mem*.json", "1_*"], "floorplan": ["fl
             "place": ["3_*"], "cts": ["4_*"], "route": ["5_1_*", "5_2_*", "5_3_*", "5_route*"], "final": ["6_*"]}
 INPUTS = {
     "synth": ["rtl/*.sv", "flow/config.mk", "flow/flow.sdc", "constraints/func.sdc"],
-    "floorplan": ["flow/floorplan.py", "flow/outline.tcl", "flow/post_floorplan.tcl", "flow/scan_replace.tcl",
+    "floorplan": ["flow/floorplan.py", "flow/pre_floorplan.tcl", "flow/outline.tcl", "flow/post_floorplan.tcl", "flow/scan_replace.tcl",
                   "flow/pins.tcl", "flow/regions.tcl", "flow/macros.tcl", "flow/read_registers.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
                   "flow/fastroute.tcl"],
-    "place": ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl", "flow/place_ties.tcl"],
+    "place": ["flow/port_cells.tcl", "flow/free_sites.tcl", "flow/spares.tcl", "flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl", "flow/place_ties.tcl"],
     "cts": ["flow/cts.mk", "flow/cts*.tcl", "flow/post_cts.tcl", "flow/pre_cts.tcl"],
     "route": ["flow/route.mk", "flow/*global_route.tcl", "flow/*detail_route.tcl"],
     "final": ["flow/sram_gds.py"],

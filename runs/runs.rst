@@ -244,17 +244,32 @@ use placement parasitics, so they are estimates.
      - n/a
      - 0 at 3 seams (30 µm strips)
      - 4 × 3333.96 × 1666.98 µm, 384 twins met
+   * - R14
+     - release 2.0
+     - release 2.0 sign-off (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
 
 R06 and R07 figures are from the routed database, extracted with the kit's
 rules and scaled to the corners as sign-off does; the sign-off run on R07 is
 in ``r07_signoff.rst``.
 
+R14 is the release run of release 2.0, which has not been made yet, and
+every value in its row is a placeholder. Release 2.0 has no flow trial with
+a record of its own.
+
 Bench-only sign-off runs reach no flow stage and have no row in the table.
 Their record is ``mutants.rst``, where run ``mutants_bist`` catches the BIST
-read mutant with a stuck SRAM bit (29 of 30 and 17 of 20).
+read mutant with a stuck SRAM bit (29 of 30 and 17 of 20). Its release 2.0
+section gives the runs on the release 2.0 sources, from ``function`` to
+``mutants_default_final``.
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
 ``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
 ``r08_closure.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``,
-``r11_signoff.rst``, ``mutants.rst``.
+``r11_signoff.rst``, ``r12_eco.rst``, ``r13_views.rst``, ``mutants.rst``.

@@ -16,20 +16,3 @@ crimper_sfc,setup_slack_ns,0.818544
 crimper_sfc,synth_cells,49537
 crimper_sfc,timed_endpoints,18618
 crimper_sfc,wire_length_um,3.58477e+06
-crimper_sfc-eco,bench_cell_latency,8
-crimper_sfc-eco,bench_combine_cells,6728
-crimper_sfc-eco,bench_combine_cycles,13463
-crimper_sfc-eco,bench_multipliers,6
-crimper_sfc-eco,cell_area_um2,828613
-crimper_sfc-eco,combine_throughput_ratio,1.00052
-crimper_sfc-eco,core_area_um2,5.44355e+06
-crimper_sfc-eco,die_area_um2,5.55764e+06
-crimper_sfc-eco,excepted_endpoints,0
-crimper_sfc-eco,exceptions,5
-crimper_sfc-eco,hold_slack_ns,0.065767
-crimper_sfc-eco,period_ns,11.428
-crimper_sfc-eco,power_mw,24.4789
-crimper_sfc-eco,setup_slack_ns,0.81418
-crimper_sfc-eco,synth_cells,49761
-crimper_sfc-eco,timed_endpoints,19030
-crimper_sfc-eco,wire_length_um,3.66092e+06

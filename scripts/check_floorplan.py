@@ -12,6 +12,8 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:])
 
 HALO_UM = 40.0
+PORT_HALO_UM = 10.0
+PORT_ROW_PREFIX = "port_row_"
 UTILIZATION_RANGE = (0.45, 0.60)
 BAND_DENSITY_MAX = 0.85
 COMBINER_IN_BAND_MIN = 0.5
@@ -193,27 +195,31 @@ def main():
                 report("macro overlap", False, f"{macros[first].getName()} and {macros[second].getName()}")
 
     # Keep-outs
+    # The cell port's rows stand in the bank gap's halos, 10 um from the banks
     halo = int(HALO_UM * micron)
+    port_halo = int(PORT_HALO_UM * micron)
+
+    def near(box, macro_box, margin):
+        return (box.xMax() > macro_box.xMin() - margin and box.xMin() < macro_box.xMax() + margin
+                and box.yMax() > macro_box.yMin() - margin and box.yMin() < macro_box.yMax() + margin)
+
+    port_rows = [row.getBBox() for row in block.getRows() if row.getName().startswith(PORT_ROW_PREFIX)]
+    in_port_rows = lambda box: any(box.xMin() >= r.xMin() and box.xMax() <= r.xMax()
+                                   and box.yMin() >= r.yMin() and box.yMax() <= r.yMax() for r in port_rows)
     intruders = []
     for inst in cells:
         cell = inst.getBBox()
-        for macro in macros:
-            box = macro.getBBox()
-            if (cell.xMax() > box.xMin() - halo and cell.xMin() < box.xMax() + halo
-                    and cell.yMax() > box.yMin() - halo and cell.yMin() < box.yMax() + halo):
-                intruders.append(inst.getName())
-                break
+        margin = port_halo if in_port_rows(cell) else halo
+        if any(near(cell, macro.getBBox(), margin) for macro in macros):
+            intruders.append(inst.getName())
     rows_in_halo = 0
     for row in block.getRows():
-        rbox = row.getBBox()
-        for macro in macros:
-            box = macro.getBBox()
-            if (rbox.xMax() > box.xMin() - halo and rbox.xMin() < box.xMax() + halo
-                    and rbox.yMax() > box.yMin() - halo and rbox.yMin() < box.yMax() + halo):
-                rows_in_halo += 1
-                break
+        margin = port_halo if row.getName().startswith(PORT_ROW_PREFIX) else halo
+        if any(near(row.getBBox(), macro.getBBox(), margin) for macro in macros):
+            rows_in_halo += 1
     report("keep-outs", not intruders and rows_in_halo == 0,
            f"{len(intruders)} cells and {rows_in_halo} rows within {HALO_UM:.0f} um of a macro"
+           f" ({PORT_HALO_UM:.0f} um on {len(port_rows)} cell port rows)"
            + (f", first {intruders[0]}" if intruders else ""))
 
     # Pin sides
