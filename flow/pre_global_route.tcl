@@ -23,27 +23,3 @@ set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.6E-04
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
-
-# Put a diode beside the first gate of every input
-# The chip's own wire reaches these pins from outside, where this block's
-# antenna check cannot see it.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set added 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [odb::dbInst_create $block $diode input_diode_$added]
-    lassign [[$iterm getInst] getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr added
-  }
-}
-puts "pre_global_route: $added input diodes"
-detailed_placement
-global_connect
