@@ -48,10 +48,15 @@ proc own_buffer {bterm} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+
+    # The port keeps its net and name, since a netlist writes a net of the
+    # port's name as the port itself, and the logic moves to the new net
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   return 1
 }
