@@ -415,7 +415,9 @@ def main():
             iterm = inst.findITerm(pin)
             if iterm is None or iterm.getNet() is None:
                 continue
-            loads = [other for other in iterm.getNet().getITerms() if other != iterm]
+            # An antenna diode on the scan net is no load of logic
+            loads = [other for other in iterm.getNet().getITerms()
+                     if other != iterm and not other.getInst().getMaster().getName().startswith("sg13g2_antennanp")]
             stray = [f"{other.getInst().getName()}/{other.getMTerm().getName()}" for other in loads
                      if pin == "Q_N" or (other.getInst().getName(), other.getMTerm().getName()) not in chain_pins]
             ports = [bterm.getName() for bterm in iterm.getNet().getBTerms()
