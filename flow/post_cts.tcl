@@ -288,7 +288,9 @@ estimate_parasitics -placement
 # among the loads adds about 0.1 ns, and one whose loads then come after the
 # latest sink is taken back, since delaying past the latest made the rounds
 # chase a rising latest sink.
-set skew_window 0.36
+# Sign-off's extraction read core_clk's skew 0.27 ns above this estimate on
+# run R14's first release run (0.629 ns against 0.359), so the window is 0.30.
+set skew_window 0.30
 proc sink_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -333,21 +335,35 @@ foreach clock [all_clocks] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
 
-      # Put the buffer among the loads, so that the leaf's long wire stays on
-      # its own driver and the buffer adds little more than its own delay
+      # Put the buffer at the load nearest the loads' centre, so that the
+      # leaf's long wire stays on its own driver and the buffer adds little
+      # more than its own delay. The centre itself lay where no site was free
+      # on R14's second release run (DPL-0036), and an SRAM's pin gives the
+      # driver's place instead.
       set x 0
       set y 0
-      set loads 0
+      set places {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] load_x load_y
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] load_x load_y
         set x [expr {$x + $load_x}]
         set y [expr {$y + $load_y}]
-        incr loads
+        lappend places [list $load_x $load_y [[$inst getMaster] isBlock]]
       }
-      if {$loads == 0} continue
+      if {[llength $places] == 0} continue
+      set x [expr {$x / double([llength $places])}]
+      set y [expr {$y / double([llength $places])}]
+      set best ""
+      foreach place $places {
+        lassign $place load_x load_y block_load
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $load_x $load_y $block_load] }
+      }
+      lassign $best distance x y block_load
+      if {$block_load} { lassign [[$driver getInst] getLocation] x y }
       insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {$x / double($loads) / $microns}] [expr {$y / double($loads) / $microns}]] \
+        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
         -buffer_name ${name}_skew_buffer
 
       # Find the new buffer, on either side of the leaf's net
@@ -397,8 +413,8 @@ foreach clock [all_clocks] {
 
 # Balance the two trees against each other
 # Paths between core_clk and axil_clk are timed as synchronous, so the earlier
-# tree gets buffers between its pin and its pin buffer until its median
-# register arrival meets the later one.
+# tree gets buffers behind its pin buffer until its median register arrival
+# meets the later one. The pin buffer and its diode stay alone on the pin.
 proc median_register_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -415,9 +431,16 @@ foreach clock [all_clocks] {
   set port [get_full_name [get_property $clock sources]]
   set pin_box [[$block findBTerm $port] getBBox]
   set location [list [expr {[$pin_box xMin] / double($microns)}] [expr {[[$block getCoreArea] yMin] / double($microns) + 2.0}]]
+  set pin_buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match ${port}_pin_buffer* [[$iterm getInst] getName]]} { set pin_buffer [$iterm getInst] }
+  }
+  if {$pin_buffer eq ""} { utl::error FLW 982 "post_cts: no pin buffer on $port" }
   set added 0
   while {$latest - [dict get $medians $name] > 0.03 && $added < 24} {
-    insert_buffer -net $port -buffer_cell sg13g2_buf_4 -location $location -buffer_name ${port}_delay_buffer
+    set root [[[$pin_buffer findITerm X] getNet] getName]
+    insert_buffer -net $root -buffer_cell sg13g2_buf_4 -location $location -buffer_name ${port}_delay_buffer \
+      -net_name ${port}_delay
     incr added
     estimate_parasitics -placement
     dict set medians $name [median_register_arrival $clock]

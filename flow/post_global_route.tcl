@@ -52,3 +52,6 @@ write_guides $::env(RESULTS_DIR)/route.guide
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match {spare_*_sdfrbp*} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+
+# Fix the kept cells again
+source $::env(FLOW_SCRIPTS)/fixed_cells.tcl

@@ -8,3 +8,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 # estimate, read at most 0.178 ns more than sign-off's at the fast corner.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export SRAM_HOLD_EXTRA = 0.05
+
+# Fix the kept cells again after the antenna repair's legalization
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl

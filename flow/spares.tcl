@@ -248,6 +248,14 @@ foreach point $points {
     set reach_x [expr {$outside ? $pitch_x * $micron / 2 : 80 * $micron}]
     set cells [spare_cluster $block $cluster $x $y $reach_x [expr {60 * $micron}]]
   }
+
+  # Move a point on an SRAM whose nearest rows lie beside it in its own row
+  # Only a move along the grid row keeps it clear of the diagonal neighbours.
+  # On run R14's first release run a hold buffer at x = 1,718 um, beside the
+  # symbol bank, lay 155.5 um from every spare without it.
+  if {$cells eq ""} {
+    set cells [spare_cluster $block $cluster $x $y [expr {0.45 * $pitch_x * $micron}] $row_height]
+  }
   if {$cells eq ""} {
     puts "spares: no room at $cluster"
     continue

@@ -17,7 +17,7 @@ INPUTS = {
                   "flow/fastroute.tcl"],
     "place": ["flow/port_cells.tcl", "flow/free_sites.tcl", "flow/spares.tcl", "flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/post_place.tcl", "flow/place_ties.tcl"],
     "cts": ["flow/cts.mk", "flow/cts*.tcl", "flow/post_cts.tcl", "flow/pre_cts.tcl"],
-    "route": ["flow/route.mk", "flow/*global_route.tcl", "flow/*detail_route.tcl"],
+    "route": ["flow/route.mk", "flow/*global_route.tcl", "flow/*detail_route.tcl", "flow/fixed_cells.tcl"],
     "final": ["flow/sram_gds.py"],
 }
 

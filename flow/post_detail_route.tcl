@@ -1,0 +1,3 @@
+# After detailed routing
+
+source $::env(FLOW_SCRIPTS)/fixed_cells.tcl
