@@ -244,23 +244,32 @@ use placement parasitics, so they are estimates.
      - n/a
      - 0 at 3 seams (30 µm strips)
      - 4 × 3333.96 × 1666.98 µm, 384 twins met
-   * - R14
+   * - R14a
      - release 2.0
-     - release 2.0 sign-off (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
+     - GDS, clean make signoff of 17bf373 with 3202c27; SIGNOFF FAIL (equiv, rtl, gatesim, structure on the e_test_mode loop; record)
+     - +0.681
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (main rules)
+     - 60,421 cells, 56.7% of the core; 78 spare clusters, 2.24%
+   * - R14b
+     - release 2.0
+     - clock tree of a clean make signoff of ec7b4fb, stopped by DPL-0036
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
 
 R06 and R07 figures are from the routed database, extracted with the kit's
 rules and scaled to the corners as sign-off does; the sign-off run on R07 is
 in ``r07_signoff.rst``.
 
-R14 is the release run of release 2.0, which has not been made yet, and
-every value in its row is a placeholder. Release 2.0 has no flow trial with
-a record of its own.
+R14a and R14b are release 2.0's release runs, and ``r14_release2.rst``
+gives them with the trials before them and the fixes after them. Release
+2.0 has not yet had a release run that signs it off.
 
 Bench-only sign-off runs reach no flow stage and have no row in the table.
 Their record is ``mutants.rst``, where run ``mutants_bist`` catches the BIST
@@ -272,4 +281,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
 ``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
 ``r08_closure.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``,
-``r11_signoff.rst``, ``r12_eco.rst``, ``r13_views.rst``, ``mutants.rst``.
+``r11_signoff.rst``, ``r12_eco.rst``, ``r13_views.rst``, ``r14_release2.rst``, ``mutants.rst``.
