@@ -15,9 +15,11 @@ Instance n (0 at the west end) is at x = n × die width. The die is
 These notes describe release 2.0, the block that you receive. Its function,
 ports, pins and outline are those of release 1.2, and it adds a buffer at
 every port pin, spare cells for a metal-only change, and a layout revision
-in the ``ID`` register. Release 2.0 has not been through its release run
-yet, so every figure below names the run that made it, and the places where
-a release 2.0 figure will stand are marked.
+in the ``ID`` register. Its first release run, R14a, is not a signing
+run, because its sign-off failed on a loop through the ``e_test_mode`` port
+buffer and the flow has been changed since. Every figure below names the run
+that made it, and the release run that signs release 2.0 off is still to
+come.
 
 
 Straps and end connections
@@ -96,18 +98,35 @@ not counted in it, because only the registers and SRAMs behind them take
 part in timing. Run R11 measured release 1.1, with sign-off's parasitics of
 each corner. Release 2.0's trees are built by the same scripts, and each
 spare flop then gets a leaf of its own beside the nearest register leaf, so
-the spare flops count among the sinks. Release 2.0's figures are placeholders
-until its release run.
+the spare flops count among the sinks. Run R14a measured release 2.0 in the
+same way. Its ``core_clk`` skew of 0.629 ns at the slow corner misses the
+0.6 ns target. The flow's balancing window has been narrowed from 0.36 to
+0.30 ns since, and the skew it gives has not been measured on a signing
+release run yet.
 
-.. list-table:: Release 2.0, clock trees
+.. list-table:: Release 2.0, clock trees, run R14a
    :header-rows: 1
 
    * - Corner
-     - ``core_clk`` insertion and skew
-     - ``axil_clk`` insertion and skew
-   * - slow, typical, fast
-     - (release run)
-     - (release run)
+     - ``core_clk`` insertion
+     - ``core_clk`` skew
+     - ``axil_clk`` insertion
+     - ``axil_clk`` skew
+   * - slow
+     - 1.072 to 2.580 ns
+     - 0.629 ns
+     - 1.621 to 2.445 ns
+     - 0.318 ns
+   * - typical
+     - 0.705 to 1.649 ns
+     - 0.383 ns
+     - 1.033 to 1.584 ns
+     - 0.224 ns
+   * - fast
+     - 0.497 to 1.160 ns
+     - 0.277 ns
+     - 0.716 to 1.117 ns
+     - 0.182 ns
 
 .. list-table:: Release 1.1, clock trees, run R11
    :header-rows: 1
@@ -194,11 +213,12 @@ place, and 23 ``axil_clk`` flops to chain 7: the 16 of ``DDWEIGHT`` and bits
 9 to 15 of the write-data register, which release 1.1 did not need.
 Release 2.0 has the same registers as release 1.2, and each of its chains
 also takes in spare flops of its clock, one for every cluster on that clock.
-Its lengths below were read on the placed database of the release 2.0 flow,
-where ``scripts/check_spares.py`` counts 586 or 587 scan flops in each of
-chains 0 to 6 and 204 in chain 7, without the end flop. The chains keep
-their flops through the later stages, and the release run is to confirm the
-lengths.
+Its lengths below are those of run R14a, whose flow
+stitched 584 or 585 scan flops into each of chains 0 to 6 and 204 into
+chain 7, without the end flop, and kept them through the clock tree stage.
+R14a's 78 spare flops are 75 on ``core_clk`` and 3 on ``axil_clk``. The four
+clusters added after R14a bring four more spare flops, so the lengths of a
+signing release run have not been measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -207,22 +227,27 @@ lengths.
      - Clock
      - Release 1.1, run R11
      - Release 1.2, run R13
-     - Release 2.0, placed
-   * - 0, 1, 3, 5
+     - Release 2.0, run R14a
+   * - 0
      - ``core_clk``
      - 563
      - 575
-     - 587
+     - 585
+   * - 1, 3, 5
+     - ``core_clk``
+     - 563
+     - 575
+     - 586
    * - 2, 4
      - ``core_clk``
      - 564
      - 575
-     - 588
+     - 585
    * - 6
      - ``core_clk``
      - 564
      - 574
-     - 588
+     - 586
    * - 7
      - ``axil_clk``
      - 179
@@ -279,7 +304,8 @@ Where two of your TopMetal2 lines wider than 5 µm run side by side for more
 than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.
 The macro holds its static IR drop to 3% per rail from the strap crossings.
 Run R11 measured 0.036% (0.43 mV) on release 1.1 with the workload's
-24.2 mW, and release 2.0's figure is (release run). Your grid's
+24.2 mW, and run R14a measured 0.078% (0.935 mV, on VSS) on release 2.0
+with 27.19 mW. Your grid's
 drop to those crossings adds to it, so the chip's own budget has to allow for
 the macro's share, which is small at this strap pitch.
 
@@ -348,7 +374,8 @@ hold arcs by up to 0.106 ns (probe p2 of ``runs/r13_views.rst``), and the
 heaviest input nets reach 0.61 ns of slew behind that cell at the slow
 corner (``s_axil_wvalid``). In release 2.0 every input drives only its port
 cell, so the slew at the pin depends only on your driver and at most 20 fF.
-How far release 2.0's arcs move with the input slew is (release run). Drive
+How far release 2.0's arcs move with the input slew was not measured on
+R14a and has not been measured on a signing release run yet. Drive
 the ports with a cell of similar strength, or time them on the netlist and
 SPEF instead.
 
@@ -366,18 +393,32 @@ timing of the routed layout to the sign-off slacks at the ports, and then
 compares every boundary arc of each view with it. It applies the SDC's
 clocks, loads and drivers to the view, as a chip would time it, but no
 derate. The clock-to-output deviations below are therefore the derate that
-your timer adds to those arcs. Release 2.0's deviations are placeholders
-until its release run.
+your timer adds to those arcs. Run R14a's views gave the figures below,
+and every one of the 656 arcs stayed within 3% at each corner.
 
-.. list-table:: Release 2.0, boundary arcs
+.. list-table:: Release 2.0, boundary arcs, run R14a
    :header-rows: 1
 
    * - Corner
-     - Largest deviation and share of the period
-     - Largest setup or hold deviation
-   * - slow, typical, fast
-     - (release run)
-     - (release run)
+     - Largest deviation, R14a
+     - Share of the period
+     - Arc
+     - Largest setup or hold deviation, R14a
+   * - slow
+     - −0.223 ns
+     - 1.95%
+     - ``m_cell_tdata[5]``, clock to output
+     - −0.041 ns, 0.36% (hold of ``w_core_rst_n``)
+   * - typical
+     - −0.138 ns
+     - 1.21%
+     - ``m_cell_tdata[5]``, clock to output
+     - −0.020 ns, 0.18% (hold of ``w_core_rst_n``)
+   * - fast
+     - −0.092 ns
+     - 0.80%
+     - ``e_scan_out[5]``, clock to output
+     - −0.009 ns, 0.08% (hold of ``w_core_rst_n``)
 
 .. list-table:: Release 1.2, boundary arcs, run R13
    :header-rows: 1
@@ -504,8 +545,17 @@ and ``w_*`` inputs and 20 fF for the others. It loads each west and east
 output with its neighbour's twin input against the load that the SDC gives
 it, which holds the east inputs (``m_axil_*`` and ``e_*``) to 10 fF as well.
 It also reports each port cell's distance from its pin on the routed
-database. At global placement the farthest stood 36.0 µm from its pin, and
-release 2.0's figures are (release run).
+database. On run R14a the flow fixed them within 39.8 µm of their pins,
+and on the routed database the farthest output buffer stood 33.02 µm from
+its pin (``m_cell_tuser``) and the farthest input buffer 26.18 µm
+(``m_cell_tready``). The row contract held on R14a at every corner. The
+largest west or east input was ``w_scan_in[3]`` at 6.5 fF (slow), the largest
+other input ``core_clk`` at 11.7 fF (fast), and the worst output load
+``e_scan_out[3]`` at 6.5 fF against 10 fF. The port cell check failed on
+R14a with 17 misses, because repair had left 16 north output buffers PLACED
+and ``axil_clk``'s balancing buffers stood between its pin and its pin
+buffer. Both are fixed in the flow since and have not been measured on a
+signing release run yet.
 
 
 Metal-only changes

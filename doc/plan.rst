@@ -1602,10 +1602,19 @@ quarter of the x pitch and a third of the y pitch of its point (75 µm and
 cluster goes to the nearest free rows within 80 µm in x and 60 µm in y. That
 reach keeps the cluster nearer its own point than any neighbour's. At the
 corner of the reach it is 100 µm from its point and 124 µm from the nearest
-neighbouring point.
+neighbouring point. A point on the symbol or channel banks whose nearest rows
+lie beside the bank in its own grid row moves along that row, up to 0.45 of
+the x pitch (135 µm), since a move along the row stays farther from its point
+than from no neighbour. That takes the points at x = 1,586.16 µm in rows 3, 7
+and 9, among others, to the rows east of the banks at x = 1,700 µm. Run R14a, which ran
+before that move, had no cluster there, and a hold buffer at x = 1,718 µm,
+y = 506.5 µm lay 155.5 µm from every spare (``runs/r14_release2.rst``).
 
 The cells of a cluster are placed one by one, largest first, on the free
-sites nearest the point, and every one is FIRM. Each is named
+sites nearest the point, and every one is FIRM. Repair and the antenna
+repair's legalization left some spare flops and port buffers PLACED at their
+sites on R14a, so ``flow/fixed_cells.tcl`` fixes the spare, port and revision
+cells again after global and after detailed routing. Each is named
 ``spare_<column>_<row>_<role>_<index>``. The column counts half x pitches
 from the west, the row counts y pitches from the south, and the role comes
 from the master (``sdfrbpx1`` for ``sg13g2_sdfrbp_1``, ``tielo`` for a
@@ -1795,15 +1804,21 @@ The spare area must be 1% to 3% of the standard-cell area.
      - 16
      - 239.51 µm², 63.4 µm of row
 
-At global placement the release 2.0 flow printed::
+At global placement the flow of run R14a printed::
 
-   spares: 91 clusters at 300 x 162 um, 91 flops, 21795 um2 (3.10% of 703710 um2 of logic), farthest logic 146.8 um from a cluster
+   spares: 78 clusters at 300 x 162 um, 78 flops, 18681 um2 (2.65% of 703710 um2 of logic), farthest logic 149.7 um from a cluster
+
+and, on a development build with the move along the grid row that came
+after R14a::
+
+   spares: 82 clusters at 300 x 162 um, 82 flops, 19639 um2 (2.79% of 703710 um2 of logic), farthest logic 146.5 um from a cluster
 
 The logic at that stage has had no repair, clock tree or hold buffers, so
-the share reads higher than the final one. Against release 1.1's 0.819 mm²
-of cells after repair (run R11) the same 91 clusters would come to 2.66%,
-which is an estimate. The share against release 2.0's final cell area is
-(release run). ``scripts/check_spares.py`` (``make check-spares``) fails
+the share reads higher than the final one. On R14a's routed database
+``scripts/check_spares.py`` read ``spares 18681.1 um2, logic 835360.6 um2,
+2.24%``. The four added clusters would take 958 µm² more, about 2.4% by
+estimate.
+``scripts/check_spares.py`` (``make check-spares``) fails
 outside 1% to 3%, and also on a cluster that differs from ``SPARE_CELLS``, a
 spare input off its own cluster's ties, a spare flop off its clock tree or
 scan chain, and a logic cell farther than 150 µm from every spare cell.
@@ -1830,57 +1845,68 @@ each changed bit's net to the other cell of its pair in metal alone, which
 rewires at most four nets and keeps the four instances of the row
 identical.
 
-Figures of the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of run R14a
+~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's release run has not been made yet. The table gives what the
-release 2.0 flow printed at global placement, and each value marked
-(release run) is a placeholder until that run.
+The figures below are those of run R14a, the first release run of release
+2.0. R14a is not a signing run. Its sign-off failed on a loop through the
+``e_test_mode`` port buffer, and the flow has been changed since to fix its
+misses (``runs/r14_release2.rst``). The release run that signs release 2.0
+off is still to come, and its figures will replace these.
 
-.. list-table:: Release 2.0, measured
+.. list-table:: Release 2.0, run R14a
    :header-rows: 1
-   :widths: 36 24 20 20
+   :widths: 30 22 20 28
 
    * - Figure
      - Measured by
      - Global placement
-     - Release run
+     - Routed
    * - Clusters
      - ``scripts/check_spares.py``
-     - 91
-     - (release run)
+     - 78
+     - 78
    * - Spare cells, ties included
      - ``scripts/check_spares.py``
-     - 1,456 (91 × 16)
-     - (release run)
+     - 1,248 (78 × 16)
+     - 1,248 in the written netlist
    * - Spare flops on ``core_clk`` and on ``axil_clk``
      - ``scripts/check_spares.py``
-     - 91 in all
-     - (release run)
+     - 78 in all
+     - 75 and 3, traced from each flop's clock pin in the written netlist
    * - Spare area, and its share of the cell area
      - ``scripts/check_spares.py``
-     - 21,795 µm², 3.10% of the logic
-     - (release run)
+     - 18,681 µm², 2.65% of the logic
+     - 18,681.1 µm², 2.24% of 835,360.6 µm² of logic
    * - Farthest logic cell from a spare cell
      - ``scripts/check_spares.py``
-     - 146.8 µm
-     - (release run)
+     - 149.7 µm
+     - 155.5 µm (``hold10384``), four cells beyond 150 µm
    * - Utilization
-     - ``scripts/check_floorplan.py``
+     - ``scripts/check_outline.py``
      - not measured
-     - (release run)
-   * - Largest west or east input pin capacitance, per corner
+     - 56.7%
+   * - Largest west or east input pin capacitance, slow, typical and fast
      - ``scripts/abutment.py``
      - no views
-     - (release run)
-   * - Largest capacitance of the other input pins and the clock pins
+     - 6.5, 6.3 and 6.1 fF (``w_scan_in[3]``)
+   * - Largest capacitance of the other input pins and the clock pins,
+       slow, typical and fast
      - ``scripts/abutment.py``
      - no views
-     - (release run)
+     - 11.0, 11.3 and 11.7 fF (``core_clk``)
    * - Farthest port cell from its pin
      - ``scripts/port_cells.py``
-     - 36.0 µm (the flow's own measure)
-     - (release run)
+     - 39.8 µm (the flow's own measure)
+     - 33.02 µm (``m_cell_tuser``), with 17 of 332 ports missed
+
+R14a missed the reach and the port cells. Four logic cells beside the
+symbol bank lay beyond 150 µm from every spare cell, 16 north output
+buffers and two spare flops were left PLACED by repair, and balancing
+buffers of ``axil_clk`` stood between its pin and its pin buffer. The move of the bank grid points along their row
+(82 clusters at global placement on a development build) and
+``flow/fixed_cells.tcl`` came after R14a, so the spare figures and the port
+cells have not been measured on a signing release run yet.
 
 The scan chain lengths of release 2.0 are given in the integration notes.
 
