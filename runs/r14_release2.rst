@@ -239,3 +239,40 @@ Each of R14a's and R14b's misses has a fix in the flow or the checks:
      - the buffer goes at a load, not at the loads' centre
 
 None of these has been through a release run.
+
+Development build after the fixes
+---------------------------------
+
+``make flow-final`` on ten threads in the development build, from the commit
+that holds the fixes, gave at global placement::
+
+    spares: 82 clusters at 300 x 162 um, 82 flops, 19639 um2 (2.79% of 703710 um2 of logic), farthest logic 146.5 um from a cluster
+
+On its placed database CI's constraint and placement checks passed in both
+modes, ``scripts/check_floorplan.py`` passed, the early sign-off passed
+(``lock``, ``exceptions``, ``constrained``, ``sdc``) and
+``scripts/check_spares.py --before-cts`` found no problem::
+
+    check_spares: grid: pitch 300.0 um by 162.5 um between neighbours, set to 300 um by 162 um in flow/config.mk, columns 0 to 23, rows 0 to 10, worst spare_11_09 124.7 um off its point
+    check_spares: reach: 55971 logic cells, the farthest u_pilot_unit/_12145_ at 140.4 um from a spare cell
+    check_spares: area: spares 19639.1 um2, logic 747959.2 um2, 2.63%
+
+The clock tree stage did not converge::
+
+    post_cts: 82 spare flops on leaves of their own beside register leaves, farthest 1332.7 um
+    post_cts: core_clk sink spare_00_04_sdfrbpx1_0/CLK at 2.662 ns on clock_spare_62
+    post_cts: core_clk earliest sink spare_04_06_sdfrbpx1_0/CLK at 1.596 ns
+    post_cts: core_clk round 0, latest sink 2.662 ns, 904 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 1, latest sink 2.778 ns, 897 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 2, latest sink 2.872 ns, 884 early leaves delayed, 0 steps taken back
+
+Near the band's west end every register leaf's parent net was full, so the
+spare flops there took siblings of leaves whose parents lay up to 1.3 mm
+away, and arrived last. With them as the latest sink, the 0.30 ns window
+took in 904 leaves, and the latest sink rose each round although no step
+was taken back, so something beyond the stepped leaves moved it; that was
+not traced. R14a, with 78 clusters and a 0.36 ns window, had the same
+hookup and stayed within its window. The spare flops' hookup to the tree
+is open: the candidates are leaves that the tree builder makes for the
+spares, or a hookup that bounds the parent net's length and joins the
+balancing only after the registers are balanced.

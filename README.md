@@ -8,193 +8,192 @@ combines every Alamouti pair into two cells with a channel-power weight for the
 demapper. It is hardened as an IHP SG13G2 macro with an 87.5 MHz core clock and
 five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 
-![Routed layout of release 1.2, the ECO's added cells in orange](runs/images/r12_final.png)
+![Routed layout of release 2.0, spare cells in orange and port cells in teal](runs/images/r14_final.png)
 
-The picture is the routed layout of release 1.2 (trial t4 of
-`runs/r12_eco.rst`, which runs R12 and R13 rebuilt with the same routed database
-checksum): the four
+The picture is the routed layout of release 2.0 from run R14a, its first
+release run: the four
 2048-word banks in two columns facing the central band that holds the
 combiner, the pilot history in the south-east corner, and the front end in
-the east part. The 549 cells that the ECO added are drawn in orange. The die
-is 3333.96 x 1666.98 um.
+the east part. The 78 spare-cell clusters are drawn in orange, the port cells
+at the pins in teal and the layout revision ties in red. The die is
+3333.96 x 1666.98 um. `runs/images/r14_north_pins.png` is a close-up of the
+cell port's rows at the north end of the gap between the channel banks.
 
-Release 1.2 adds the `DDWEIGHT` register, a weight threshold that keeps
-deep-faded cells out of the decision-directed phase term. It is built as an
-ECO on release 1.1's routed database: the RTL, model and bench changes are
-patches in `eco/`, and the layout change is a script on release 1.1's
-`6_final.odb`. Release 1.1 stays buildable as it is and is signed off
-(run R11).
+Release 2.0 is the block for tapeout. It is one new implementation from the
+RTL, with release 1.2's function, ports, pin shapes and order, outline,
+macro places and locked limits, and it adds three things that release 1.2
+lacked:
 
-**Release 1.2 is signed off.** Run R13, one `make signoff` from a clean
-checkout of commit `6dddace` with an empty `build/`, gave SIGNOFF PASS for
-release 1.1 (31 passed) and for the ECO's own configuration (32 passed) at
-the release bars, and every project script passed on release 1.2's views
-(2 h 32 min, `runs/r13_views.rst`). R13 rebuilt R12's databases with the
-same checksums; it differs from R12 (`runs/r12_eco.rst`) only in the Liberty
-views, which no longer count the SDC's input driver into their arcs.
-The kit's extra DRC rules, which a release of this size leaves out, ran on
-their own on R12's GDS, which holds the same layout as R13's, and ended with
-`drc` PASS, 3 of 3, and no marker in any group (see the release section).
+- The RTL in `rtl/` is release 1.2's: the `DDWEIGHT` threshold is folded in,
+  and `ID` reads 0x5CF0_0210 plus `inst_id`, with the layout revision (0x1)
+  on kit tie cells that a change of metal alone can set anew.
+- Every port has one buffer at its pin, and every input an antenna diode
+  beside it, so that an input pin holds a few femtofarads and the row's
+  electrical contract holds: each `s_axil_*` and `w_*` input at most 10 fF,
+  the load its twin output is signed off with, and every other input at most
+  20 fF. Each output of the Liberty views carries that load as its
+  `max_capacitance`.
+- Spare-cell clusters on a grid reach every logic cell within 150 um, so that
+  a fix after tapeout can be made in metal.
+
+**Release 2.0 is not signed off yet.** Its first release run, R14a (a
+clean `make signoff` of `17bf373` with the route fix `3202c27` pulled in
+before its route stage), reached GDS, and its sign-off failed five checks
+(SIGNOFF FAIL, 26 passed). Four came from one fault, a loop through the
+`e_test_mode` port buffer, which `ec7b4fb` removes; the fifth, `record`,
+compared the new figures with release 1.2's. Of the project scripts on
+R14a's views, the row contract, the Liberty bound and outputs' limits,
+twins, outline, TopMetal2, pin order and pin shapes passed, and the clock
+tree (core_clk skew 0.629 ns over 0.6), the port cells and the spare cells
+failed. The second release run, R14b of `ec7b4fb`, stopped in the clock
+tree stage (DPL-0036 on a balancing buffer). The fixes for every miss are
+in this commit's flow. On a development build of it the placed database
+passes CI's checks, the early sign-off and the spare check (farthest logic
+cell 140.4 um from a spare), but the clock tree's balancing did not
+converge: spare flops at the band's west end, on sibling leaves whose
+parent nets lie up to 1,332.7 um away, became the latest sinks at 2.662 ns,
+and the rounds chased them (`runs/r14_release2.rst`). The spare flops'
+place on the clock tree is therefore still open, and the release run that
+signs release 2.0 off comes after it. Releases 1.1 and 1.2 stay signed off
+(see below).
 
 ## Targets and results
 
-The figures come from run R13, one clean `make signoff` of commit `6dddace`
-with an empty `build/` (records in `runs/`, `runs/r13_views.rst` for this
-run, `runs/r12_eco.rst` for the ECO). R13 rebuilt release 1.1 with R11's
-`6_final.odb` checksum and signed it off again (SIGNOFF PASS, 31 passed);
-the release 1.1 column is R11's.
+The release 2.0 column is run R14a, one `make signoff` from a clean checkout
+of `17bf373` with an empty `build/` and `3202c27` pulled in before its route
+stage (flow 58 minutes, sign-off 30 minutes, `runs/r14_release2.rst`). Its
+netlist still had the `e_test_mode` loop. The release 1.2 column is run R13
+(`runs/r13_views.rst`).
 
-| Target | Specification | Release 1.2 (R13) | Release 1.1 (R11) | Status |
+| Target | Specification | Release 2.0 (R14a) | Release 1.2 (R13) | Status |
 |---|---|---|---|---|
-| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.814 ns | +0.819 ns | met |
-| Hold, every mode and corner | 50 ps uncertainty | worst slack +0.066 ns (fast) | +0.068 ns | met |
-| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.367 ns, axil_clk 2.316 ns | 2.367 and 2.315 ns | met |
-| Skew, registers and SRAM clock pins, slow corner | at most 0.6 ns | core_clk 0.563 ns, axil_clk 0.302 ns | 0.563 and 0.314 ns | met |
-| Clock-pin slew, typical | at most 150 ps | worst 83.0 ps | 61.7 ps | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 293.4 fF of 300 at slow | the same | met |
-| Static IR drop | at most 3% per rail | 0.036% (0.429 mV) | 0.036% (0.43 mV) | met |
-| Equivalence with the synthesized netlist | every register | 4,232 of 4,232 registers | passed | met |
-| Register comparison with the RTL | every register | 7 of 7 items | 7 of 7 items | met |
-| Gate-level simulation | every bench run | 24 of 24 | passed | met |
-| DRC, main rules | no marker | no marker | no marker | met |
-| DRC, the kit's extra rules | no marker | no marker (run of its own on R12's GDS, the same layout) | no marker | met |
-| LVS | every pin and port | 11 of 11 | 11 of 11 | met |
-| Recorded figures | within 2% of `runs/signoff.csv` | 19 of 19 items | 19 of 19 | met |
-| ECO: start cells moved | 0 | 0 | n/a | met |
-| ECO: cells added, nets routed again | at most 600 and 1,500 (derived in `signoff/crimper_sfc_eco.toml`) | 529 and 1,400 of 58,914 | n/a | met |
-| Pins, pin order and outline against release 1.1 | unchanged | unchanged (`frozen`, `scripts/pin_order.py`) | n/a | met |
-| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within at each corner, worst 1.99% (slow), timed behind the SDC's driver | worst 1.99% (slow), timed without a driver | met |
-| Four abutted instances | every crossing met, pins meet, no marker at the seams | worst setup +5.933 ns, hold +0.290 ns; 384 twins met; no marker within 30 um of the 3 seams | +5.663 and +0.293 ns | met |
-| West and east twins | same offset, layer, shape | 128 of 128 pairs | 128 of 128 | met |
-| Outline | 2:1 at 56% utilization | 2.0000:1, 56.2% | 56.0% | met |
-| TopMetal2 | nothing drawn | no shape | no shape | met |
-| Scan shift and capture | every chain of two abutted instances | 8 chains, 4,218 scan flops, every captured bit unloaded in order (`tests/scan/run_scan.py`) | met | met |
-| Four-state after reset | no unknown control output | none unknown (`tests/fourstate/run_fourstate.py`) | met | met |
-| Cell latency, throughput | at most 9 cycles, at most 1.02 | 8, 1.0005 | 8, 1.0005 | met |
-| Cells | about 31,000 (bar 62,000) | 49,761 synthesized cells as sign-off counts them, 59,018 placed | 49,537 and 58,571 | above the estimate |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | met |
-| Coverage | 90% of lines and branches | 99.7% and 99.0% | 99.7% and 98.9% | met |
-| Power, workload | reported | 24.48 mW | 24.17 mW | reported |
+| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.681 ns | +0.814 ns | met |
+| Hold, every mode and corner | 50 ps uncertainty | worst slack +0.032 ns (fast) | +0.066 ns | met |
+| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.580 ns, axil_clk 2.445 ns | 2.367 and 2.316 ns | met |
+| Skew over every sink, slow corner (`scripts/clock_tree.py`) | at most 0.6 ns | core_clk 0.629 ns, axil_clk 0.318 ns | 0.563 and 0.302 ns | missed on R14a; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (`electrical` 19 of 19) | no pin over | met |
+| Static IR drop | at most 3% per rail | 0.078% (0.935 mV) | 0.036% | met |
+| Equivalence, register comparison, gate-level simulation | every register, every run | failed on the `e_test_mode` loop (817 and 2,628 registers, 12 of 24 runs) | passed | fixed in `ec7b4fb`, not rerun |
+| DRC main rules, LVS | no marker, every pin | no marker; 11 of 11 | no marker; 11 of 11 | met |
+| DRC, the kit's extra rules | no marker | not run on release 2.0 | no marker | open |
+| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | 0 over; largest `core_clk` 11.7 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met |
+| Outputs' load in the row | at most the signed-off 10 fF | worst `e_scan_out[3]` 6.5 fF (slow) | up to 380.7 fF | met |
+| `max_capacitance` on every output | present, equal to the signed-off load | 172 of 172 at each corner | none | met |
+| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within, worst 1.95% (slow) | worst 1.99% | met |
+| Four abutted instances | every crossing met | setup and hold met at every crossing | +5.933 and +0.290 ns | met |
+| Twins, outline, TopMetal2, pin order, pin shapes | unchanged | 128 pairs; 56.7% utilization; no shape; both tables match | met | met |
+| Port cells at the pins | one buffer each, fixed, diode beside each input | farthest buffer 33.0 um (`m_cell_tuser`); 17 misses (16 output buffers PLACED, axil_clk's delay buffers ahead of its pin buffer) | none | missed on R14a; fixed since |
+| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | 78 clusters, 2.24%; 4 cells beyond 150 um (155.5 um), 2 spare flops PLACED | none | missed on R14a; fixed since |
+| Cells | about 31,000 (bar 62,000) | 49,775 synthesized, 60,421 placed | 49,761 and 59,018 | above the estimate |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 99.7% and 99.0% | the same | met |
+| Power, workload | reported | 27.19 mW (clock 12.99 mW) | 24.48 mW | reported |
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is the commit that carries this README. Its flow, ECO, views
-and sign-off inputs are those of commit `6dddace`, on which run R13 ran;
-the commits after it add records and documents only. `make signoff` builds
-release 1.1 and signs it off with `signoff/crimper_sfc.toml`, applies the
-ECO (`make eco-final`, `flow/eco.mk`) and signs release 1.2 off with
-`signoff/crimper_sfc_eco.toml`, which has the same locked limits, the
-patched copy's RTL, bench and synthesis, and a `[frozen]` table whose start
-is release 1.1's final database. It then writes release 1.2's views once, in
-`build/eco/views`, and runs every project script on them. It fails unless
-both verdicts are SIGNOFF PASS and every step passes.
+`make signoff` builds release 2.0 to GDS, signs it off with
+`signoff/crimper_sfc.toml` at the release bars, writes the views once in
+`build/views`, runs every project script and every bad-input run, and fails
+unless the verdict is SIGNOFF PASS and every step passes.
 
-- The change: `DDWEIGHT` at 0x024, `dd_min_weight` in the symbol's
-  configuration, the slicer's skip of cells with W below it, and version
-  0x02 in `ID` (`doc/interface.rst`, `doc/plan.rst`). Its design review
-  findings DR-E1 to DR-E5 are in `doc/design_review.rst`.
-- The patched copy (`python3 eco/make_copy.py`, under `build/eco/src`)
-  passes the bench with three new runs, coverage (99.7% of lines, 99.0% of
-  branches), mutants (29 of 30, 18 of 20 in control logic) and four planted
-  faults (the compare inverted, a threshold bit stuck at 0, the threshold
-  not carried with the symbol, the latency bound), each caught by its bench.
-- The ECO: 103 new registers, scan flops stitched by place into the chains
-  (chains 0 to 6 now 573 to 574 scan flops, the `axil_clk` chain 201), 270
-  logic cells, a tie for each new register, 3 added clock leaves beside full
-  ones, and 50 repair buffers; the 102 cells of the old read path are
-  removed. No start cell moved and none was resized.
-- The routing: only the nets whose pins changed, those whose wires lie over
-  a new cell, and those beside the antenna diodes were routed
-  (`nets_rerouted` 1,400 of 58,911). R11's trial e2 had routed every net
-  again, because track assignment takes every net that has a guide; the ECO
-  clears the other nets' guides. The router's read-back of the clock
-  trunks' non-default rule gave 186 false spacing markers on release 1.1's
-  untouched wires, so the ECO takes the rules off the nets that it does not
-  route. `runs/r12_eco.rst` gives the router's lines for each trial.
-- The views: R12 wrote the Liberty views with the SDC's
-  `set_driving_cell` in force, so every input arc held that driver's delay,
-  and a chip's timer adds its own driver at the port again. Timed behind the
-  same driver, R12's views gave setup arcs up to 0.321 ns longer and hold
-  arcs up to 0.297 ns shorter than the layout at the slow corner. From R13
-  on, `views/write_views.tcl` writes them without the driver and with the
-  slew that it gives at each input, and `scripts/check_liberty.py` times
-  them behind the driver; the largest setup or hold deviation is then
-  1.08% of the period (`runs/r13_views.rst`, `doc/integration.rst`).
+- Sources: `rtl/`, `model/` and `tb/` are release 1.2's, with the bench runs
+  `dd_threshold`, `dd_threshold_max` and `dd_threshold_write` and their
+  vectors from `model/gen_cases.py`. The planted faults of release 1.2 (the
+  compare inverted, a threshold bit stuck at 0, the threshold not carried
+  with the symbol) and the latency bound are `[[fault]]` entries of the main
+  configuration. `ID` reads 0x5CF0_0210 plus `inst_id` (`doc/interface.rst`).
+- Mutants: the default draw keeps 29 of 30 and 18 of 20 in control logic.
+  The draws with seeds 2 and 3 left survivors in release 1.1 logic, and
+  three new checks kill them; seed 2 then gives 30 of 30 and seed 3 27 of
+  30, and the six that stand are argued in `runs/mutants.rst`.
+- Port cells (`flow/port_cells.tcl`): one buffer at every pin, fixed before
+  global placement, with an antenna diode beside each input buffer. The
+  `m_cell_` pins get six rows at the north end of the gap between the
+  channel banks, where the halos are narrowed to 10 um (DR-R1).
+- Spare cells (`flow/spares.tcl`): 82 clusters (78 on R14a) on a staggered 300 x 162.16
+  um grid, each with one inverter, two buffers, NAND2, NOR2, AOI21, OAI21,
+  XOR2, MUX2, a delay cell, a clock gate and a scan flop with reset, their
+  inputs on the cluster's ties and their outputs open. Each spare flop is a
+  sink of its clock tree on a leaf of its own and a member of its clock's
+  scan chain (DR-R2). `doc/plan.rst` gives the plan and
+  `doc/integration.rst` how a metal-only fix uses the spares.
+- New checks, each seen to fail on its bad input: the row contract and the
+  outputs' `max_capacitance` (`scripts/abutment.py`,
+  `scripts/check_liberty.py`, `tests/views/run_row_faults.py`), the port
+  cells (`scripts/port_cells.py`), the spares and the revision ties
+  (`scripts/check_spares.py`, `scripts/check_revision.py`,
+  `tests/spares/run_bad_inputs.py`) and the pin shapes against release
+  1.2's table (`scripts/pin_shapes.py`, `doc/pin_shapes.tsv`). The row
+  contract failed on release 1.2's views, rebuilt from `2d1ee91`: 79 of 162
+  inputs over their bound at slow, up to 380.7 fF on `s_axil_wvalid`
+  (`runs/r14_release2.rst`).
+- The ECO scripts `flow/eco*.tcl`, `flow/eco_patch.py`, `flow/eco_step.py`
+  and `flow/eco_clear.py` are kept for the next change. They last ran on
+  release 1.2, and no target of this commit runs them.
 
-- Closed: the kit's extra DRC rules on release 1.2's GDS. They are left out
-  of a release of this size, so they ran on their own (`signoff run
-  signoff/crimper_sfc_eco.toml --only drc -j 4`) on R12's GDS, whose records
-  equal R13's apart from the dates (`scripts/gds_same.py`). Started at
-  09:22, the run ended at 15:23 with `drc` PASS, 3 of 3, 862 rules and no
-  marker in any group, after 6 h 1 min (21,681 s); extra4, the latch-up
-  rules, took 5 h 48 min (`runs/r13_views.rst`).
+Open, each in `signoff/pending` where it is a check of this project:
+
+- The release run. R14a's misses are each fixed in the flow after it:
+  the `e_test_mode` loop (`ec7b4fb`), port and spare cells left PLACED by
+  repair (`flow/fixed_cells.tcl` after global and detailed routing),
+  axil_clk's balancing buffers between its pin and its pin buffer (now
+  behind the pin buffer), the four cells beyond 150 um beside the symbol
+  bank (grid points there now move along their row), an antenna diode on a
+  spare flop's scan net read as logic (`scripts/check_spares.py`), the skew
+  over every sink (the flow's window is 0.30 ns, since sign-off read
+  core_clk's skew 0.27 ns above the flow's 0.359 ns), and R14b's DPL-0036 (a
+  balancing buffer goes at a load, not at the loads' centre). The placement
+  fixes passed on a development build; the clock tree's did not converge
+  there (see above), and none has been through a release run.
+- The spare flops' place on the clock tree. Hung after the tree on sibling
+  leaves, they became the earliest or the latest sinks depending on the
+  placement (R14a: within the estimate's window; the development build
+  after the fixes: 1.596 to 2.662 ns). A leaf built for them by the tree
+  builder, or a hookup that bounds the parent net's length, is the next step.
+- The kit's extra DRC rules on release 2.0's GDS, which take about 6 hours
+  on their own, have not run.
+- `runs/signoff.csv` holds R14a's figures. The next release run compares
+  with them, and its netlist differs in the `e_test_mode` buffer and the
+  fixes above, so it records its own with `--record`.
 
 Weaknesses:
 
-- Hold on the new scan links is repaired to 0.15 ns on the global-route
-  estimate only, as in the flow.
-- The new registers hang on leaves up to 244 um from their leaf driver, where
-  a leaf had room, instead of a leaf placed for them.
-- The patch is found by random simulation (32,768 patterns) of the two
-  netlists. A net of the new netlist that differs from a database net only in
-  rare states could be taken as that net. Sign-off's `equiv` and `rtl`
-  checks are what prove the result.
-- The second draw of 30 mutants (seed 2) on the patched copy left 5
-  survivors in release 1.1 logic, which the default draw does not pick; no
-  test was added for them.
-- The two parts of the ECO beyond the request (DR-E6 in
-  `doc/design_review.rst`) were reviewed only after the ECO's trials.
+- The spare flops cannot be dont_touch while repair runs, because a
+  dont_touch load stops the resizer from buffering its net (RSZ-3006). They
+  are fixed in place, their size is held by `DONT_USE_CELLS`, and they are
+  dont_touch only from the end of global routing. The output port buffers
+  are not dont_touch for the same reason; their pin nets are.
+- Spare flops far from any register leaf (the north port region and the
+  band's west end) hang on sibling leaves driven across up to 1,047 um of
+  their parent net (R14a's clock tree stage).
+- The survivors of the seed-2 and seed-3 draws that stand are argued by
+  reading the RTL and by probes, with no proof (`runs/mutants.rst`).
 - The setup and hold arcs are single values at the slew of
-  `sg13g2_buf_4`; a slower driver makes setup arcs optimistic. At the slow
-  corner the step from an ideal slew to that driver's moves them by up to
-  0.122 ns, and 20 inputs hold over 0.1 pF of net inside the macro.
-- Views handed off before R13 (releases 1.0 to 1.2 as R10 to R12 wrote
-  them) count the driver twice; `make views` now writes every release's
-  views without it.
-
-## Release 1.1
-
-Release 1.1 is the base of release 1.2. Its RTL, constraints and flow are
-those of commit `a959401`, on which run R11 ran, and the release 1.2 commits
-change no input of its flow, so `make signoff` rebuilds R11's databases
-(the same `6_final.odb` checksum) before it applies the ECO.
-
-- Verdict of `make signoff` on R11: SIGNOFF PASS at the release bars, with
-  every step after it passing (`runs/r11_signoff.rst`).
-- What changed from release 1.0: R10 missed 17 capacitance and 4 slew limits
-  at the slow corner. The cause was the flow's estimate of Metal5, at half
-  the capacitance that the extraction reads on the long runs across the
-  central band. The route stage now estimates Metal5 at the upper end of the
-  extraction for its electrical repair, and repairs hold once more on each
-  layer's fitted capacitance (`doc/plan.rst`, "Repair margins"; trials e2,
-  m1, m2 and m3 in `runs/r11_signoff.rst`).
-- Closed: every check of the sign-off command at the release bars, and every
-  project script: clock tree, Liberty bound, four-instance timing, twins,
-  outline, TopMetal2, pin order, four-instance row, seam DRC, SRAM cells,
-  scan shift and capture, four-state simulation, and each check seen to fail
-  on a bad input. `signoff/pending` is empty.
-- Closed: the kit's extra DRC rules on the release's layout. They are left
-  out of a release of over 10,000 cells, so they ran on their own (`signoff
-  run signoff/crimper_sfc.toml --only drc`), on the GDS of trial m3, whose
-  final database has the same checksum as R11's and whose stream holds the
-  same records apart from the dates (`scripts/gds_same.py`). Started at
-  20:01, the run ended at 00:50 with `drc` PASS, 3 of 3, and no marker in
-  any group, after 4 h 59 min (17955 s); `extra4`, the latch-up rules, took
-  4 h 48 min. The same run on release 1.0's GDS (R10) had also ended with
-  no marker.
-- Rebuild: from a clean checkout, link `build/` to an empty folder and run
-  `make signoff` (1 h 38 min on 15 cores for R11, the flow taking 44 minutes).
-
-Weaknesses, each written down in the records:
-
-- The worst capacitance is 293.4 fF against 300 at the slow corner, a 2.2%
-  margin, on an output-port buffer; trial m2 came within 0.1%.
-- The routed repair (`make flow-eco`, and trial e2's incremental form) is
-  kept as a trial only. Release 1.2's ECO routes only the nets that it
-  changes (see above).
-- The views were written twice in R11's `make signoff`; release 1.2's run
-  writes each view once.
+  `sg13g2_buf_4`; a slower driver makes setup arcs optimistic.
 - The clock-to-output Liberty arcs carry no derate.
+- Views handed off before R13 (releases 1.0 to 1.2 as R10 to R12 wrote
+  them) count the input driver twice.
+
+## Releases 1.2 and 1.1
+
+Releases 1.1 and 1.2 are signed off, and commit `2d1ee91` rebuilds both:
+its `make signoff` builds release 1.1 to GDS and signs it off with its own
+configuration, applies release 1.2 as an ECO on that routed database and
+signs it off with the ECO's configuration, then writes release 1.2's views
+and runs every project script on them. Nothing in this commit depends on
+them.
+
+- Release 1.2 (run R13, a clean `make signoff` of `6dddace`): SIGNOFF PASS
+  for release 1.1 (31 passed) and for the ECO (32 passed) at the release
+  bars, every project script passed, setup +0.814 ns, hold +0.066 ns; the
+  kit's extra DRC rules ran on its own GDS and ended with no marker
+  (`runs/r12_eco.rst`, `runs/r13_views.rst`).
+- Release 1.1 (run R11, a clean `make signoff` of `a959401`): SIGNOFF PASS
+  at the release bars (31 passed), every project script passed, setup +0.819
+  ns, hold +0.068 ns; the extra DRC rules ended with no marker
+  (`runs/r11_signoff.rst`).
+- Release 1.2 outputs are signed off with 10 fF but drive up to 0.38 pF of
+  their neighbour's input net in the row, and neither release has spare
+  cells. Release 2.0 closes both.
 
 ## RTL freeze
 
@@ -209,6 +208,9 @@ report:
 - The interpolator's `h_arrive` is packed, its slope products are 28 bits and
   `location_high` keeps only its changing bits, because sign-off's register
   comparison left 542 registers unmatched on R08.
+
+Release 1.2's change (the `DDWEIGHT` threshold) is folded into the RTL for
+release 2.0, with no other change of function.
 
 ## Tools
 
@@ -226,16 +228,15 @@ The project needs these tools on the path, as installed on the build machine:
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs pytest and runs `make ci` |
-| `make ci` | model tests, the flow through placement with its checks, bench, coverage, mutants and goals on the placed database (`signoff/ci.toml`), early sign-off |
+| `make ci` | model tests, the flow through placement with port cells and spares and its checks, bench, coverage, mutants and goals on the placed database (`signoff/ci.toml`), early sign-off |
 | `make function` | `signoff run signoff/ci.toml --only lock,design,bench,coverage,mutants,placement,goals` |
 | `make flow-place`, `make flow-cts`, `make flow-final` | the flow to placement, clock tree or GDS, rerunning only stages whose inputs changed in content |
-| `make flow-eco` | the trial repair of the routed database, written beside the flow's results |
-| `make eco-src`, `make eco-final` | release 1.2's patched copy of the sources, and the ECO on release 1.1's routed database (`flow/eco.mk`), each step rerunning only when its inputs change |
-| `make eco-function` | the ECO configuration's lock, design and bench checks on the patched copy (in `make ci`) |
-| `make signoff` | release 1.1 to GDS and `signoff run --release`, the ECO and its own `signoff run --release`, then release 1.2's views, every project script and the bad-input runs; fails unless both verdicts are SIGNOFF PASS and every step passes |
+| `make flow-image` | the layout picture of a stage, spares, port cells and revision ties in colour (`FLOW_IMAGE_BOX` for a close-up) |
+| `make flow-eco` | the trial repair of release 1.1's routed database, written beside the flow's results |
+| `make signoff` | release 2.0 to GDS and `signoff run --release`, then the views, every project script and the bad-input runs; fails unless the verdict is SIGNOFF PASS and every step passes |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC in `build/views/` |
-| `make signoff-scripts` | twins, Liberty bound, four-instance timing, outline, TopMetal2 and clock tree |
-| `make check-pin-order`, `make check-row`, `make check-seams`, `make check-sram-cells` | the hand-off checks of the pin table, the four-instance row, the seam DRC and the SRAM cells |
+| `make signoff-scripts` | twins, Liberty bound and outputs' limits, row contract and four-instance timing, outline, TopMetal2 and clock tree |
+| `make check-pin-order`, `make check-pin-shapes`, `make check-row`, `make check-seams`, `make check-sram-cells`, `make check-spares`, `make check-revision` | the hand-off checks of the pin table and shapes, the four-instance row, the seam DRC, the SRAM cells, the spare cells and the revision ties |
 | `make check-faults`, `make handoff-bad-inputs` | every project check on a bad input, where each must fail |
 | `make pin-order` | regenerate `doc/pin_order.rst` from the LEF abstract |
 | `make model` | regenerate the pilot ROMs and the bench vectors from the model |
@@ -248,15 +249,14 @@ The project needs these tools on the path, as installed on the build machine:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.1, one module per file, compile order in `rtl/files.f` |
-| `eco/` | release 1.2's patches of the RTL, model, bench and design, the planted faults, and the script that applies them to a copy |
+| `rtl/` | SystemVerilog of release 2.0, one module per file, compile order in `rtl/files.f` |
 | `tb/` | the top-level testbench and the SRAM simulation models |
 | `model/` | the reference model, the vector generator and the ROM generator |
-| `tests/` | model tests, generated vectors, scan, four-state, view and hand-off tests |
+| `tests/` | model tests, generated vectors, planted faults, scan, four-state, spare, view and hand-off tests |
 | `constraints/` | SDC by mode |
-| `flow/` | flow settings and Tcl hooks, floorplan and trunk generators, and the ECO's scripts (`eco_*`) |
+| `flow/` | flow settings and Tcl hooks, port cells, spares, floorplan and trunk generators, and the ECO scripts of release 1.2 (`eco_*`) |
 | `views/` | hand-off view scripts and targets |
 | `scripts/` | the project's own checks and the estimate correlations |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, review table, integration notes and pin order |
+| `doc/` | specification, interface, review table, integration notes, pin order and pin shapes |
 | `runs/` | run table, records and layout pictures |
