@@ -276,3 +276,13 @@ hookup and stayed within its window. The spare flops' hookup to the tree
 is open: the candidates are leaves that the tree builder makes for the
 spares, or a hookup that bounds the parent net's length and joins the
 balancing only after the registers are balanced.
+
+The stage then stopped after the third round::
+
+    [INFO DPL-0035]  clock_spare_buffer_6
+    [ERROR DPL-0036] Detailed placement failed.
+
+A spare flop's sibling buffer goes at the flop, and there no free site lay
+within the legalizer's reach. No routed database came from this build, so
+the fixes of the kept cells' status and of the reach after routing have not
+been run.

@@ -52,7 +52,8 @@ passes CI's checks, the early sign-off and the spare check (farthest logic
 cell 140.4 um from a spare), but the clock tree's balancing did not
 converge: spare flops at the band's west end, on sibling leaves whose
 parent nets lie up to 1,332.7 um away, became the latest sinks at 2.662 ns,
-and the rounds chased them (`runs/r14_release2.rst`). The spare flops'
+and the rounds chased them, until the legalizer found no site for one
+spare's sibling buffer (DPL-0036, `runs/r14_release2.rst`). The spare flops'
 place on the clock tree is therefore still open, and the release run that
 signs release 2.0 off comes after it. Releases 1.1 and 1.2 stay signed off
 (see below).
