@@ -178,8 +178,21 @@ The project scripts then ran on R14a's views, written once in
    * - ``pin_order.py``, ``pin_shapes.py``, ``check_row.py``
      - PASS: the pin table and every pin shape match release 1.2's
 
+The hand-off checks that followed passed the seam DRC (``seam_drc: PASS``)
+and the SRAM cells (``check_sram_cells: PASS 2 SRAMs match the kit cell by
+cell``). The scan and four-state simulations failed on the same loop as the
+sign-off::
+
+    %Error: /work/release/build/scan/netlists/6_final.v:245392:21: Wire inputs its own output, creating circular logic (wire x=x)
+    scan: verilator could not build the testbench
+    fourstate: e_test_mode is unknown 0 cycles after reset
+
+The scan tracer found ``4296 of 4296 scan flops on 8 chains``, chains 0 to
+6 of 584 or 585 and chain 7 of 204, the 78 spare flops among them.
+
 ``scripts/check_spares.py`` and ``scripts/check_revision.py``, run by hand
-on R14a's routed database, gave::
+on R14a's routed database and again by ``make check-spares`` and ``make
+check-revision``, gave::
 
     check_spares:   FAIL 2 spare cells are not FIXED, spare_12_00_sdfrbpx1_0, spare_23_07_sdfrbpx1_0
     check_spares: reach: 58905 logic cells, the farthest hold10384 at 155.5 um from a spare cell
