@@ -408,9 +408,11 @@ were added for mutants that the bench had let through, as
        3 on ``axil_clk``), and ``scripts/clock_tree.py`` counted them among
        the sinks. It missed on ``core_clk`` skew, 0.629 ns against 0.6 ns,
        and the flow's balancing window is 0.30 ns instead of 0.36 ns since.
-       On a development build after that change the balancing did not
-       converge, with spare flops on far sibling leaves as the latest
-       sinks, so DR-R2's clock part is still open.
+       On a development build the balancing first did not converge, with
+       spare flops on far sibling leaves as the latest sinks. With the spare
+       flops on register leaves with room, or on siblings beside a leaf's
+       driver, it converged to 1.997 to 2.309 ns in the flow's estimate.
+       Extraction has not confirmed that, so DR-R2's clock part is open.
        ``scripts/check_spares.py`` missed on two spare flops left PLACED
        (now fixed again after routing) and on an antenna diode on a spare
        flop's scan net, which the check now leaves out. The scan shift and

@@ -101,10 +101,10 @@ spare flop then gets a leaf of its own beside the nearest register leaf, so
 the spare flops count among the sinks. Run R14a measured release 2.0 in the
 same way. Its ``core_clk`` skew of 0.629 ns at the slow corner misses the
 0.6 ns target. The flow's balancing window has been narrowed from 0.36 to
-0.30 ns since. On a development build with that window the balancing did
-not converge, because spare flops at the band's west end hung on far sibling
-leaves and arrived last, so the skew that release 2.0 will give is still
-open.
+0.30 ns since, and spare flops hang on register leaves with room or on
+siblings beside a leaf's driver. On a development build that gave core_clk
+sinks from 1.997 to 2.309 ns in the flow's estimate. Extraction has not
+measured it yet, so the skew that release 2.0 will give is still open.
 
 .. list-table:: Release 2.0, clock trees, run R14a
    :header-rows: 1

@@ -114,14 +114,14 @@ read_sdc $::env(CRIMPER_SDC)
 estimate_parasitics -placement
 
 # Hang each spare flop on its clock
-# Each spare flop gets a leaf of its own, a sibling of a register leaf near
-# it: a buffer of the same size, driven from that leaf's parent net and placed
-# at the flop. Of the leaves within 150 um of the nearest one, the sibling
-# copies the leaf whose clock arrives nearest the registers' median, so that
-# no spare becomes the latest sink. A leaf is a clock net below the root
-# through buffers alone, so no spare sits behind a clock gate. Hung on the
-# nearest leaves themselves, spares at the band's west end became the latest
-# sinks by 0.37 ns, and the balancing below then chased them.
+# A spare flop goes on the nearest register leaf with room within 150 um. A
+# leaf is a clock net below the root through buffers alone, so no spare sits
+# behind a clock gate, that clocks a register, and it has room below the
+# fanout limit of 8, since a split leaf gets a level more. A spare with no
+# such leaf near, as in the north port region, gets a sibling of the nearest
+# register leaf: a buffer of the same size beside that leaf's driver, on its
+# parent net. Siblings placed at the flops, and chosen by arrival, made the
+# far spares the latest sinks and once found no free site.
 proc clock_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -156,43 +156,46 @@ proc net_loads {net} {
   return $loads
 }
 set leaves_of [dict create]
-set median_of [dict create]
 set farthest 0
 set hung 0
+set on_leaves 0
 set reach [expr {150 * $microns}]
 foreach entry $::spare_flop_roots {
   lassign $entry inst root
   set key [$root getName]
-  if {![dict exists $leaves_of $key]} {
-    set leaves [clock_leaves $root]
-    dict set leaves_of $key $leaves
-    set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 3}]]
-    dict set median_of $key [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  }
+  if {![dict exists $leaves_of $key]} { dict set leaves_of $key [clock_leaves $root] }
   lassign [$inst getLocation] x y
 
-  # Take the leaves whose parents have room, nearest first
-  set candidates {}
+  # Hang the flop on the nearest register leaf with room within reach
+  set direct ""
+  foreach leaf [dict get $leaves_of $key] {
+    lassign $leaf driver leaf_x leaf_y arrival
+    if {[net_loads [[$driver findITerm X] getNet]] >= 8} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance <= $reach && ($direct eq "" || $distance < [lindex $direct 0])} { set direct [list $distance $driver] }
+  }
+  if {$direct ne ""} {
+    lassign $direct distance driver
+    [$inst findITerm CLK] connect [[$driver findITerm X] getNet]
+    set farthest [expr {max($farthest, $distance)}]
+    incr on_leaves
+    continue
+  }
+
+  # Else give it a sibling of the nearest leaf whose parent has room
+  # The sibling stands beside that leaf's driver, where the legalizer finds
+  # room (at the flop it found none, DPL-0036), and drives the flop's wire.
+  set best ""
   foreach leaf [dict get $leaves_of $key] {
     lassign $leaf driver leaf_x leaf_y arrival
     if {[net_loads [[$driver findITerm A] getNet]] >= 8} continue
-    lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver $arrival]
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $driver] }
   }
-  if {[llength $candidates] == 0} { utl::error FLW 980 "post_cts: no leaf of $key with room beside it for [$inst getName]" }
-  set candidates [lsort -real -index 0 $candidates]
-  set nearest [lindex $candidates 0 0]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate distance driver arrival
-    if {$distance > $nearest + $reach} break
-    set miss [expr {abs($arrival - [dict get $median_of $key])}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $distance $driver] }
-  }
-  lassign $best miss distance driver
-
-  # Add the sibling at the flop
+  if {$best eq ""} { utl::error FLW 980 "post_cts: no leaf of $key with room beside it for [$inst getName]" }
+  lassign $best distance driver
   set buffer [odb::dbInst_create $block [$driver getMaster] clock_spare_buffer_$hung]
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block clock_spare_$hung]
   $branch setSigType CLOCK
@@ -202,7 +205,7 @@ foreach entry $::spare_flop_roots {
   set farthest [expr {max($farthest, $distance)}]
   incr hung
 }
-puts "post_cts: $hung spare flops on leaves of their own beside register leaves, farthest [format %.1f [expr {$farthest / double($microns)}]] um"
+puts "post_cts: spare flops on their clocks, $on_leaves on register leaves, $hung on siblings of them, farthest [format %.1f [expr {$farthest / double($microns)}]] um"
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -299,3 +299,24 @@ A spare flop's sibling buffer goes at the flop, and there no free site lay
 within the legalizer's reach. No routed database came from this build, so
 the fixes of the kept cells' status and of the reach after routing have not
 been run.
+
+Spare flops on leaves with room
+-------------------------------
+
+The hookup then changed: a spare flop goes on the nearest register leaf with
+room within 150 µm, and only a spare with no such leaf gets a sibling, now
+placed beside the leaf's driver instead of at the flop. ``make flow-cts`` on
+seven threads in the development build gave::
+
+    post_cts: spare flops on their clocks, 41 on register leaves, 41 on siblings of them, farthest 972.1 um
+    post_cts: core_clk sink u_symbol_bank1.rdata[56]$_DFF_P_/CLK at 2.308 ns on clknet_3_5__leaf_u_symbol_bank1.read_clk_high
+    post_cts: core_clk earliest sink spare_03_05_sdfrbpx1_0/CLK at 1.605 ns
+    post_cts: core_clk round 0, latest sink 2.308 ns, 188 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 4, latest sink 2.309 ns, 2 early leaves delayed, 0 steps taken back
+    post_cts: core_clk sequential sinks 1.997 to 2.309 ns
+    post_cts: axil_clk sequential sinks 1.245 to 1.522 ns
+
+The balancing converged in five rounds, and the stage ended without a
+legalizer fault. These are the flow's placement-parasitic estimates; R14a's
+extraction read core_clk's skew 0.27 ns above its estimate, which would put
+this tree near 0.58 ns. No routing, extraction or sign-off has run on it.

@@ -49,13 +49,12 @@ failed. The second release run, R14b of `ec7b4fb`, stopped in the clock
 tree stage (DPL-0036 on a balancing buffer). The fixes for every miss are
 in this commit's flow. On a development build of it the placed database
 passes CI's checks, the early sign-off and the spare check (farthest logic
-cell 140.4 um from a spare), but the clock tree's balancing did not
-converge: spare flops at the band's west end, on sibling leaves whose
-parent nets lie up to 1,332.7 um away, became the latest sinks at 2.662 ns,
-and the rounds chased them, until the legalizer found no site for one
-spare's sibling buffer (DPL-0036, `runs/r14_release2.rst`). The spare flops'
-place on the clock tree is therefore still open, and the release run that
-signs release 2.0 off comes after it. Releases 1.1 and 1.2 stay signed off
+cell 140.4 um from a spare), and the clock tree stage, with the spare flops
+on register leaves with room or on siblings beside a leaf's driver, gives
+core_clk sinks from 1.997 to 2.309 ns and axil_clk sinks from 1.245 to
+1.522 ns in the flow's estimate (`runs/r14_release2.rst`). No routing,
+extraction or sign-off has run on it, and the release run that signs
+release 2.0 off is the next step. Releases 1.1 and 1.2 stay signed off
 (see below).
 
 ## Targets and results
@@ -143,13 +142,13 @@ Open, each in `signoff/pending` where it is a check of this project:
   over every sink (the flow's window is 0.30 ns, since sign-off read
   core_clk's skew 0.27 ns above the flow's 0.359 ns), and R14b's DPL-0036 (a
   balancing buffer goes at a load, not at the loads' centre). The placement
-  fixes passed on a development build; the clock tree's did not converge
-  there (see above), and none has been through a release run.
-- The spare flops' place on the clock tree. Hung after the tree on sibling
-  leaves, they became the earliest or the latest sinks depending on the
-  placement (R14a: within the estimate's window; the development build
-  after the fixes: 1.596 to 2.662 ns). A leaf built for them by the tree
-  builder, or a hookup that bounds the parent net's length, is the next step.
+  and clock tree fixes passed on a development build up to the clock tree
+  stage, and none has been through routing or a release run.
+- The spare flops' place on the clock tree. Hung on sibling leaves at the
+  flops, they became the latest sinks on a development build and the
+  balancing did not converge; on register leaves with room, or on siblings
+  beside a leaf's driver, it converged in the estimate. Extraction has yet
+  to confirm the skew, since R14a's read 0.27 ns above its estimate.
 - The kit's extra DRC rules on release 2.0's GDS, which take about 6 hours
   on their own, have not run.
 - `runs/signoff.csv` holds R14a's figures. The next release run compares
@@ -164,8 +163,8 @@ Weaknesses:
   dont_touch only from the end of global routing. The output port buffers
   are not dont_touch for the same reason; their pin nets are.
 - Spare flops far from any register leaf (the north port region and the
-  band's west end) hang on sibling leaves driven across up to 1,047 um of
-  their parent net (R14a's clock tree stage).
+  band's west end) hang on siblings of register leaves and drive up to
+  972 um of wire (the development build's clock tree stage).
 - The survivors of the seed-2 and seed-3 draws that stand are argued by
   reading the RTL and by probes, with no proof (`runs/mutants.rst`).
 - The setup and hold arcs are single values at the slew of
