@@ -1421,12 +1421,32 @@ reported beside the skew but not counted in it. The targets are a skew of at
 most 0.6 ns and an insertion delay of at most 2.7 ns on each clock at the
 slow corner, over every sink.
 
-After the tree, every leaf whose sinks are clocked more than 0.36 ns before
-the latest sequential sink of its clock gets a delay buffer, round by round.
-The window leaves 0.24 ns for the difference between the flow's estimate and
-the extracted layout. ``axil_clk`` then gets delay buffers at its pin until
-its median register arrival is within 0.03 ns of ``core_clk``'s, because the
-paths between the two clocks are timed as synchronous.
+After the tree, every leaf whose sinks are clocked more than 0.30 ns before
+the latest sequential sink of its clock gets a delay buffer, round by round,
+on the placement estimate (``flow/post_cts.tcl``). Release 1.1 used 0.36 ns;
+run R14a's extraction read core_clk's skew 0.27 ns above that estimate
+(0.629 ns against 0.359 ns), so the window was narrowed. ``axil_clk`` then
+gets delay buffers at its pin until its median register arrival is within
+0.03 ns of ``core_clk``'s, because the paths between the two clocks are
+timed as synchronous.
+
+The placement estimate gives every clock wire the Metal4 and Metal5 values,
+while the routed leaves and the delay chains ahead of the bank read gates
+run partly on Metal2 and Metal3. On the global routes, with each layer's
+fitted values, the development build read core_clk's sequential sinks at
+2.023 to 2.467 ns against 1.997 to 2.309 ns on the placement estimate, and
+the latest sinks all lay behind clock gates whose delay buffers the tree
+builder had sized on the placement estimate. The route stage therefore
+balances the tree once more after global routing
+(``flow/skew_global_route.tcl``, window ``GRT_SKEW_WINDOW`` = 0.30 ns): it
+takes out the tree builder's delay buffers on the latest sink's path while
+the sinks below still come after the earliest sink, then delays the highest
+branches whose sinks all lie at least 0.15 ns before the latest and one of
+them more than the window before it. On that build (trial d1 in
+``runs/r14_release2.rst``) it took out three delay buffers and inserted 18,
+for 2.113 to 2.416 ns (0.304 ns), and sign-off's extraction then read
+core_clk's skew at 0.384 ns at the slow corner, where the same flow without
+this step (run R14c) read 0.563 ns.
 
 Sign-off holds the clock-pin slew to 150 ps at the typical corner. On run
 R07 the slow-corner slew at the slowest clock pins was 1.25 to 1.30 times

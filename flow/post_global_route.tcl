@@ -17,6 +17,14 @@ foreach {layer ohms farads} {
   set_layer_rc -layer $layer -resistance $ohms -capacitance $farads
 }
 estimate_parasitics -global_routing
+
+# Balance the clock leaves again on the global routes, ahead of the hold
+# repair, so that hold is repaired on the balanced tree
+source $::env(FLOW_SCRIPTS)/skew_global_route.tcl
+estimate_parasitics -global_routing
+puts "post_global_route: setup after the clock balancing"
+report_worst_slack -max -digits 3
+
 puts "post_global_route: hold on the fitted estimate"
 report_worst_slack -min -digits 3
 

@@ -9,5 +9,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export SRAM_HOLD_EXTRA = 0.05
 
+# Balance the clock leaves again on the global routes: every leaf whose
+# sinks lie more than this before the latest sequential sink of its clock is
+# delayed (flow/skew_global_route.tcl)
+export GRT_SKEW_WINDOW = 0.30
+
 # Fix the kept cells again after the antenna repair's legalization
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
