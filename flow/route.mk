@@ -14,5 +14,11 @@ export SRAM_HOLD_EXTRA = 0.05
 # delayed (flow/skew_global_route.tcl)
 export GRT_SKEW_WINDOW = 0.30
 
+# Repair antennas after detailed routing for up to ten rounds, each a diode
+# per violating net and a detailed routing of the changed nets. Trial d1
+# went 38, 6, 4, 1, 1 and 2 violations over the default five rounds, and the
+# last two reached sign-off's antenna check.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 10
+
 # Fix the kept cells again after the antenna repair's legalization
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
