@@ -14,6 +14,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $kept] flops stay out of the chains"
 
+# Keep the SRAMs' BIST enable register a plain flop
+# bist_enable_delayed drives A_BIST_EN of all five SRAMs. In a chain it takes
+# shift data, so the macros would switch in and out of BIST mode while the
+# shifted enables make accesses, which their datasheet forbids in the cycle
+# before and the cycle after A_BIST_EN changes. On trial d1 the gate-level
+# bench stopped on that rule in its scan shift (test=resets). As a plain flop
+# it takes bist_en, which the tester holds, in every mode.
+set bist_enable {}
+foreach inst [$block getInsts] {
+  if {[string match {bist_enable_delayed*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend bist_enable $inst
+  }
+}
+if {[llength $bist_enable] != 1} {
+  utl::error FLW 921 "scan: found [llength $bist_enable] BIST enable registers (bist_enable_delayed), not 1"
+}
+foreach inst $bist_enable {
+  $inst setDoNotTouch 1
+  lappend kept $inst
+}
+puts "scan: [[lindex $bist_enable 0] getName] stays out of the chains"
+
 scan_replace
 
 foreach inst $kept { $inst setDoNotTouch 0 }
