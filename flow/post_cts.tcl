@@ -284,6 +284,56 @@ split_fanout
 detailed_placement
 estimate_parasitics -placement
 
+# Lift the late spare siblings up the tree
+# A spare flop on a sibling drives a long wire from beside its leaf's driver,
+# up to 970 um from the north port rows, and on the first release run of
+# 05bfe4b such a spare came 0.24 ns after the latest register. The balancing
+# below then took it as its target, delayed 867 leaves and chased a latest
+# sink that rose every round, to 3.326 ns. A sibling whose flop comes after
+# the latest register or SRAM pin moves its input one buffer up the tree, up
+# to three times, while the net there has room below the fanout limit.
+proc register_latest {clock} {
+  set latest 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  foreach pin [get_pins -quiet -hierarchical */u_macro/A_CLK] {
+    if {[lsearch [lmap c [get_property $pin clocks] {get_name $c}] [get_name $clock]] < 0} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set lifted 0
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach clock [all_clocks] {
+    set latest [register_latest $clock]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![string match spare_* [get_full_name $pin]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival <= $latest} continue
+      set branch [[sta::sta_to_db_pin $pin] getNet]
+      if {![string match clock_spare_* [$branch getName]]} continue
+      set sibling [[$branch getFirstOutput] getInst]
+      set input [[$sibling findITerm A] getNet]
+      set upper [$input getFirstOutput]
+      if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} continue
+      set above [[[$upper getInst] findITerm A] getNet]
+      if {$above eq "NULL" || [$above getFirstOutput] eq "NULL" || [net_loads $above] >= 8} continue
+      [$sibling findITerm A] disconnect
+      [$sibling findITerm A] connect $above
+      puts [format "post_cts: %s at %.3f ns after the latest register at %.3f ns, %s lifted from %s to %s" \
+        [get_full_name $pin] $arrival $latest [$sibling getName] [$input getName] [$above getName]]
+      incr moved
+    }
+  }
+  if {$moved == 0} break
+  incr lifted $moved
+  estimate_parasitics -placement
+}
+puts "post_cts: $lifted spare siblings lifted"
+
 # Delay the early leaves of each tree
 # Leaves whose registers are clocked more than the window before the latest
 # register or SRAM pin get a buffer in front of their loads, round by round,
