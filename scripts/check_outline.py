@@ -50,6 +50,12 @@ def main():
         die = block.getDieArea()
         block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx() // 10, die.yMax()))
         cells = [i for i in insts if not i.getMaster().isBlock()]
+        # The revision ties and the port cells' pin nets are dont_touch, which
+        # forbids removing a cell on them; the fault lives in memory only
+        for net in block.getNets():
+            net.setDoNotTouch(False)
+        for inst in cells:
+            inst.setDoNotTouch(False)
         for inst in cells[::2]:
             odb.dbInst_destroy(inst)
         insts = list(block.getInsts())
