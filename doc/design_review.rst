@@ -28,7 +28,11 @@ R14a, the first release run of release 2.0. R14a is not a signing run,
 because its sign-off failed on a loop through the ``e_test_mode`` port
 buffer, and several fixes have come after it. The release run that signs
 release 2.0 off is still to come, and a covering test that has not run on
-it says so.
+it says so. Trial d1, a development build taken through the whole ``make
+signoff``, and trial d2, a development build of the current flow with
+``signoff run --release``, measured them again after R14a; the entries give
+their figures where they differ, and ``runs/r14_release2.rst`` gives all of
+them.
 
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
@@ -412,7 +416,13 @@ were added for mutants that the bench had let through, as
        spare flops on far sibling leaves as the latest sinks. With the spare
        flops on register leaves with room, or on siblings beside a leaf's
        driver, it converged to 1.997 to 2.309 ns in the flow's estimate.
-       Extraction has not confirmed that, so DR-R2's clock part is open.
+       Extraction has since measured it on development builds:
+       ``core_clk`` skew 0.384 ns on trial d1 and 0.485 ns on trial d2,
+       where a spare flop 970 µm from its leaf had first made the balancing
+       diverge until its sibling was lifted up the tree (``8a4fd1e``). On
+       d1 ``make scan-test`` passed with 4,300 scan flops on 8 chains, the
+       82 spare flops among them. DR-R2 stays open until a signing release
+       run measures it.
        ``scripts/check_spares.py`` missed on two spare flops left PLACED
        (now fixed again after routing) and on an antenna diode on a spare
        flop's scan net, which the check now leaves out. The scan shift and

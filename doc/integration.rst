@@ -102,9 +102,13 @@ the spare flops count among the sinks. Run R14a measured release 2.0 in the
 same way. Its ``core_clk`` skew of 0.629 ns at the slow corner misses the
 0.6 ns target. The flow's balancing window has been narrowed from 0.36 to
 0.30 ns since, and spare flops hang on register leaves with room or on
-siblings beside a leaf's driver. On a development build that gave core_clk
-sinks from 1.997 to 2.309 ns in the flow's estimate. Extraction has not
-measured it yet, so the skew that release 2.0 will give is still open.
+siblings beside a leaf's driver. The route stage now balances the tree once
+more on the global routes (``flow/skew_global_route.tcl``). On trial d1, a
+development build of that flow taken through the whole sign-off, sign-off's
+extraction gave ``core_clk`` a skew of 0.384 ns and an insertion of 1.062
+to 2.437 ns, and ``axil_clk`` 0.396 ns and 1.446 to 2.359 ns, at the slow
+corner (``runs/r14_release2.rst``). d1 is not the released layout, and no
+signing release run has measured release 2.0 yet.
 
 .. list-table:: Release 2.0, clock trees, run R14a
    :header-rows: 1
@@ -219,8 +223,11 @@ Its lengths below are those of run R14a, whose flow
 stitched 584 or 585 scan flops into each of chains 0 to 6 and 204 into
 chain 7, without the end flop, and kept them through the clock tree stage.
 R14a's 78 spare flops are 75 on ``core_clk`` and 3 on ``axil_clk``. The four
-clusters added after R14a bring four more spare flops, so the lengths of a
-signing release run have not been measured yet.
+clusters added after R14a bring four more spare flops: on trial d1 the
+scan tracer found 585 scan flops in each of chains 0 to 5, 586 in chain 6
+and 204 in chain 7 (4,300 in all). Since ``05bfe4b`` the SRAMs' BIST enable
+register is a plain flop, so one ``core_clk`` chain is one flop shorter, and
+the lengths of a signing release run have not been measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +563,10 @@ other input ``core_clk`` at 11.7 fF (fast), and the worst output load
 ``e_scan_out[3]`` at 6.5 fF against 10 fF. The port cell check failed on
 R14a with 17 misses, because repair had left 16 north output buffers PLACED
 and ``axil_clk``'s balancing buffers stood between its pin and its pin
-buffer. Both are fixed in the flow since and have not been measured on a
-signing release run yet.
+buffer. Both are fixed in the flow since. On run R14c and trial d1 the port
+cell check passed, and on d1 the row contract passed at every corner, the
+largest input ``axil_clk`` at 11.9 fF (fast) and the worst output load
+``m_axil_wdata[3]`` at 6.3 fF (slow). Neither is a signing release run.
 
 
 Metal-only changes

@@ -1055,8 +1055,15 @@ symbols are ignored until the next frame start.
 Test
 ----
 
-Full scan covers every flop except the feedthrough registers named above and
-the chain-end flops. There are 8 chains, from ``w_scan_in[7:0]`` to
+Full scan covers every flop except the feedthrough registers named above,
+the chain-end flops and the SRAMs' BIST enable register
+(``bist_enable_delayed``). That register drives ``A_BIST_EN`` of all five
+SRAMs, and the macros' datasheet allows no access in the cycle before or
+after ``A_BIST_EN`` changes. In a chain it would take shift data and switch
+the macros in and out of BIST mode while the shifted enables make accesses,
+which the gate-level bench's scan shift caught on trial d1
+(``runs/r14_release2.rst``). As a plain flop it takes ``bist_en``, which the
+tester holds, in every mode (``flow/scan_replace.tcl``). There are 8 chains, from ``w_scan_in[7:0]`` to
 ``e_scan_out[7:0]``, arranged by clock domain with no mixing. Chains 0 to 6
 hold the core-clock flops, within one flop of each other in length, and
 chain 7 the AXI-clock flops. The integration notes give their lengths. The
@@ -1353,7 +1360,7 @@ buffers. Its non-leaf nets are held to Metal4 and above (Metal4 for vertical
 runs, Metal5 for horizontal ones), and its leaves drive at most 8 sinks within
 60 µm, because the kit's fanout limit of 8 applies to clock nets too. The leaf
 nets are routed on the signal layers. The spare flops are added after the
-tree, each on a leaf of its own beside a register leaf (see Spare flops), and
+tree, on register leaves or on siblings of them (see Spare flops), and
 insertion delay and skew are measured over them like every other register.
 
 Every clock gate is placed at the centre of the registers that it feeds
@@ -1791,13 +1798,16 @@ test, so the timing checks see no unclocked register and full scan holds
 The tree builder does not see the spare flops. They stand one to a cluster,
 away from the other registers, and the builder's balancing chased their long
 leaves (``core_clk`` sinks up to 3.44 ns), so ``flow/pre_cts.tcl`` takes
-them off the clock net. After the tree, ``flow/post_cts.tcl`` gives each
-one a leaf of its own. Its buffer is of the same size as the driver of the
-nearest register leaf whose parent net has fewer than eight loads, is driven
-from that parent net and is placed at the flop. A spare flop is then clocked
-at the depth of the register leaves around it, and none sits behind a clock
-gate. Hung on the register leaves themselves, the spares slowed the far
-leaves at the band's west end until those were the latest sinks by 0.37 ns.
+them off the clock net. After the tree, ``flow/post_cts.tcl`` hangs each on
+the nearest register leaf with fewer than eight loads within 150 µm. A
+spare with no such leaf, as in the north port rows and at the band's west
+end, gets a sibling of the nearest register leaf whose parent net has room:
+a buffer of the leaf driver's size beside that driver, on its parent net,
+driving the flop's wire. Placed at the flop, such a sibling once found no
+free site (DPL-0036). A sibling's wire runs up to 970 µm, so its flop can
+come after every register; the sibling whose flop does moves its input one
+buffer up the tree, up to three times, before the leaves are balanced
+(trial d2 in ``runs/r14_release2.rst``). No spare sits behind a clock gate.
 
 Area budget
 ~~~~~~~~~~~

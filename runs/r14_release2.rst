@@ -320,3 +320,362 @@ The balancing converged in five rounds, and the stage ended without a
 legalizer fault. These are the flow's placement-parasitic estimates; R14a's
 extraction read core_clk's skew 0.27 ns above its estimate, which would put
 this tree near 0.58 ns. No routing, extraction or sign-off has run on it.
+
+A clean run cut off
+-------------------
+
+A clean ``make flow-final`` of ``21ab473`` on seven threads was in detailed
+routing when its machine was shut down. Its build went with the machine, and
+nothing of it was kept.
+
+R14c: a clean flow of ``21ab473``
+---------------------------------
+
+``make flow-final FLOW_CORES=7`` from a clean checkout of ``21ab473`` with
+an empty ``build/`` reached GDS in 76 minutes (01:41 to 02:57 UTC), beside
+trial d1 on seven threads of its own. Its clock tree stage printed the same
+figures as the development build::
+
+    post_cts: core_clk sequential sinks 1.997 to 2.309 ns
+    post_cts: axil_clk sequential sinks 1.245 to 1.522 ns
+
+``signoff run signoff/crimper_sfc.toml --only slack -j 4`` on its routed
+database::
+
+    PASS  slack        30 of 30 items passed, 212 s
+    figures: period_ns=11.428 setup_slack_ns=0.563 hold_slack_ns=0.0658
+
+``scripts/clock_tree.py`` on that run's slow extraction passed, with 37 ps
+left under the bar::
+
+    clock_tree: core_clk: insertion 0.949 to 2.519 ns, latest at u_symbol_bank1.rdata\[62\]$_DFF_P_/CLK
+    clock_tree: core_clk: skew 0.563 ns over registers and SRAM pins, u_pilot_unit/product_iq\[7\]$_DFF_P_/CLK at 1.956 to u_symbol_bank1.rdata\[62\]$_DFF_P_/CLK at 2.519
+    clock_tree: axil_clk: skew 0.379 ns over registers and SRAM pins, u_axil_chain/reg_write_offset\[9\]$_DFF_P_/CLK at 1.963 to u_axil_chain/m_axil_arvalid$_SDFFE_PP0P_/CLK at 2.342
+    clock_tree: PASS
+
+``scripts/check_spares.py`` and ``scripts/port_cells.py`` on the same
+database passed, which R14a had missed::
+
+    check_spares: every spare cell is FIRM and dont_touch
+    check_spares: reach: 59128 logic cells, the farthest u_pilot_unit/_12145_ at 140.4 um from a spare cell
+    check_spares: area: spares 19639.1 um2, logic 839882.1 um2, 2.34%
+    check_spares: PASS
+    port_cells: 172 output buffers placed, farthest output5106 of m_cell_tuser at 33.02 um from its pin, mean 14.15 um
+    port_cells: PASS every one of 332 ports has its own buffer, and every input its diode
+
+No sign-off beyond ``slack`` ran on R14c, since trial d1 gave the layout
+that went on to the release run.
+
+Trial d1: the clock balanced again on the global routes
+-------------------------------------------------------
+
+R14c's latest sink sat behind ``u_symbol_bank1``'s read gate. On the
+development build's global routes, with each layer's fitted values,
+core_clk's sequential sinks read 2.023 to 2.467 ns against 1.997 to 2.309 ns
+on the placement estimate. The latest sinks all sat behind clock gates, the first three on branches
+with the tree builder's delay buffers (``delaybuf_*``) ahead of the gate,
+each stage reading 8 to 15% slower on the global routes (``gates.tcl``, a
+probe run by hand and not kept, on an earlier development build of the same
+clock tree; the blank cells were not recorded):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Sinks behind
+     - Latest, global routes
+     - Delay buffers ahead
+   * - ``u_symbol_bank1`` read gate, high half
+     - 2.467 ns
+     - ``delaybuf_18``, ``delaybuf_19``
+   * - ``half_rate`` hold gate
+     - 2.430 ns
+     - ``delaybuf_25``
+   * - ``u_symbol_bank0`` read gate, high half
+     - 2.423 ns
+     - ``delaybuf_28``
+   * - output gate
+     - 2.419 ns
+     -
+   * - ``u_carrier_in`` first-carrier gate
+     - 2.410 ns
+     -
+   * - ``u_channel_bank1`` read gate, low half
+     - 2.403 ns
+     -
+   * - symbol gate
+     - 2.362 ns
+     -
+
+``flow/skew_global_route.tcl`` (``db1a05f``) runs in the route stage after
+global routing, on the fitted values and ahead of the hold repair. It takes
+out the delay buffers on the latest sink's path while the sinks below still
+come after the earliest, then delays the highest branches whose sinks all
+lie 0.15 ns or more before the latest and one of them more than 0.30 ns
+before it. Two earlier forms were tried on a standalone copy of the
+development build's ``5_1_grt.odb``: a buffer on every early leaf (673
+buffers, 2.175 to 2.478 ns, setup +0.718 ns) and a buffer on the highest
+branch whose sinks all lay early (76 buffers, 0.393 ns left, since the
+earliest sinks share leaves with later ones). The last form, in ``make
+flow-final`` on seven threads in the development build (01:41 to 03:03)::
+
+    skew_global_route: core_clk sequential sinks 2.023 to 2.467 ns before balancing
+    skew_global_route: core_clk delaybuf_18_core_clk taken out (0.132 ns), latest sink was 2.467 ns, sinks now 2.023 to 2.430 ns
+    skew_global_route: core_clk delaybuf_25_core_clk taken out (0.115 ns), latest sink was 2.430 ns, sinks now 2.023 to 2.423 ns
+    skew_global_route: core_clk delaybuf_28_core_clk taken out (0.107 ns), latest sink was 2.423 ns, sinks now 2.023 to 2.416 ns
+    skew_global_route: core_clk round 0, latest sink 2.416 ns, 18 early branches delayed, 0 steps taken back
+    skew_global_route: core_clk sequential sinks 2.113 to 2.416 ns (0.304 ns) after balancing
+    skew_global_route: axil_clk sequential sinks 2.117 to 2.376 ns (0.260 ns) after balancing
+    skew_global_route: 3 delay buffers taken out, 18 buffers kept
+
+Sign-off's ``slack`` and ``scripts/clock_tree.py`` on its routed database::
+
+    PASS  slack        30 of 30 items passed, 197 s
+    figures: period_ns=11.428 setup_slack_ns=0.47449 hold_slack_ns=0.07691
+    clock_tree: core_clk: insertion 1.062 to 2.437 ns, latest at u_carrier_in/first_k\[11\]$_DFF_P_/CLK
+    clock_tree: core_clk: skew 0.384 ns over registers and SRAM pins, spare_22_08_sdfrbpx1_0/CLK at 2.052 to u_carrier_in/first_k\[11\]$_DFF_P_/CLK at 2.437
+    clock_tree: axil_clk: skew 0.396 ns over registers and SRAM pins, u_axil_chain/reg_write_offset\[6\]$_DFF_P_/CLK at 1.963 to u_axil_chain/m_axil_arvalid$_SDFFE_PP0P_/CLK at 2.359
+    clock_tree: PASS
+
+.. list-table:: R14c against trial d1, slow corner, sign-off's extraction
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R14c (``21ab473``)
+     - d1 (``db1a05f``)
+   * - core_clk skew over registers and SRAM pins
+     - 0.563 ns
+     - 0.384 ns
+   * - core_clk latest sink
+     - 2.519 ns
+     - 2.437 ns
+   * - axil_clk skew
+     - 0.379 ns
+     - 0.396 ns
+   * - setup slack
+     - +0.563 ns
+     - +0.474 ns
+   * - hold slack
+     - +0.066 ns
+     - +0.077 ns
+
+The estimate on the global routes read core_clk at 0.304 ns, and the
+extraction at 0.384 ns: the gap is 0.08 ns, against 0.27 ns between the
+placement estimate and the extraction on R14a. The skew step costs 0.089 ns
+of setup slack; it was not traced to paths. ``db1a05f`` took the step into
+the flow, and ``runs/signoff.csv`` took d1's figures with ``signoff run
+... --only bench,placement,constrained,exceptions,sdc,slack,power,size,routing,goals
+--record`` (``d042cb2``). The kit's extra DRC rules were started on d1's GDS
+at 03:15 (``signoff run signoff/crimper_sfc.toml --only drc -j 4 --out
+build/signoff/drc_extra``), to be held to the release run's GDS with
+``scripts/gds_same.py``.
+
+Sign-off of trial d1
+--------------------
+
+``make signoff FLOW_CORES=4 SIGNOFF_CORES=4`` in the development build,
+which reran no flow stage, took trial d1 through the whole sign-off
+(03:25 to 04:15 UTC for the command's own run)::
+
+    FAIL  antenna      0 of 1 items passed, 227 s
+            fail nets: 2 nets break an antenna rule: net5090 on Metal2 at output5091/A (ratio 424.05, at most 200.00), net7559 on Metal3 at load_slew7559/A (ratio 222.48, at most 200.00)
+    FAIL  gatesim      22 of 24 items passed, 2410 s
+            fail final/test=resets,seed=1: fails from seed1, seed2, seed3, ones: %Error: sram_models.sv:108: Assertion failed in crimper_sfc_tb.dut.u_u_pilot_history.u_macro.u_array: crimper_sfc_tb.dut.u_u_pilot_history.u_macro.u_array: access in the cycle before or after A_BIST_EN changed to 1
+            fail final/test=resets,seed=2: (the same)
+    SIGNOFF FAIL crimper_sfc (not signed off): 29 passed; failed: gatesim, antenna; not applicable: frozen, rebuilt, levels
+
+Every other check passed, ``drc`` (main rules) and ``lvs`` among them, and
+``record`` passed 19 of 19 against the figures it had written. The
+command's steps after the verdict ran on d1's views until 05:06 and passed
+all but one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result on d1
+   * - ``check_twins.py``, ``check_topmetal2.py``, ``pin_order.py``,
+       ``pin_shapes.py``, ``check_row.py``
+     - PASS; 128 pairs, the pin table and every pin shape as in release 1.2
+   * - ``check_liberty.py``
+     - PASS: ``max_capacitance`` on all 172 outputs at each corner; 656 arcs
+       within 3%, worst 1.82% (slow, ``m_cell_tdata[22]`` clock to output),
+       1.12% (typical), 0.76% (fast)
+   * - ``abutment.py``
+     - PASS: ``162 inputs, 0 over their bound, largest axil_clk 11.9 fF``
+       (fast); ``128 outputs loaded by a twin, 0 over their signed-off load,
+       worst m_axil_wdata[3] 6.3 fF against 10 fF`` (slow); port cells PASS,
+       farthest 33.02 µm (``m_cell_tuser``); four instances: setup worst
+       +6.679 ns, hold worst +0.400 ns
+   * - ``check_outline.py``
+     - PASS, ``56.8% against 56 +- 3% (60809 cells 0.862 mm2, 5 macros
+       2.230 mm2, core 5.444 mm2)``
+   * - ``clock_tree.py``
+     - PASS, as in the table above
+   * - ``seam_drc.py``, ``check_sram_cells.py``, ``check_revision.py``
+     - PASS
+   * - ``check_spares.py``
+     - PASS: every spare cell FIRM and dont_touch, the farthest logic cell
+       140.4 µm from a spare, ``spares 19639.1 um2, logic 841166.7 um2,
+       2.33%``
+   * - ``make scan-test``
+     - ``SCAN PASS``: ``4300 of 4300 scan flops on 8 chains``, chains 0 to 5
+       of 585, chain 6 of 586 and chain 7 of 204, shift and capture through
+       two instances
+   * - ``make fourstate-test``
+     - ``FOURSTATE PASS``, 26 control outputs known for 1,200 cycles
+   * - ``make check-faults``
+     - FAIL: ``check_outline stopped before its fault was planted``. Its
+       fault removes every second cell, and removing one on a revision
+       tie's dont_touch net raised ``[ERROR ODB-0372]`` and aborted the
+       session. ``08c8a3c`` clears the flags in memory first, and on d1's
+       database the check then failed on its bad input, as it must. Every
+       other check failed on its bad input.
+   * - ``make handoff-bad-inputs``
+     - PASS, every hand-off check failed on its bad input
+
+Antenna. The flow's repair after detailed routing ran its default five
+rounds, and the violations went 38, 6, 4, 1, 1 and 2
+(``[INFO ANT-0002] Found 2 net violations.`` after the last round), so
+the last round left more than the one before it. ``61d3fdf``
+gives the repair up to ten rounds, which stop as soon as none is left.
+
+Gate-level bench. ``bist_enable_delayed`` drives ``A_BIST_EN`` of all five
+SRAMs (traced on d1's routed database: through ``fanout9714`` and its
+buffers to each macro). It was a scan flop, so in the bench's scan shift
+with both resets held it took shift data, and the SRAMs switched into BIST
+mode while the shifted enables made accesses. The bench's model of the
+macros stops on the datasheet's rule against an access in the cycle before
+or after ``A_BIST_EN`` changes. The RTL bench has no chains and cannot see
+this; the rule held on release 1.2 (R13) only because of where the
+register stood in its chain. ``05bfe4b`` keeps the register a plain flop,
+as the feedthrough stages are, so that it takes ``bist_en``, which the
+tester holds, in every mode; FLW 921 stops the flow if the register is not
+found. The chains lose one flop.
+
+Release runs stopped for these fixes
+------------------------------------
+
+- R14d, a clean ``make signoff`` of ``d042cb2``, was stopped in its clock
+  tree stage when d1's sign-off failed ``antenna``.
+- R14e, a clean ``make flow-final`` of ``61d3fdf``, was stopped in detailed
+  routing when d1's sign-off failed ``gatesim``.
+
+Neither reached a result.
+
+R14f: the clock tree chased a late spare
+----------------------------------------
+
+``make flow-final FLOW_CORES=7`` from a clean checkout of ``05bfe4b`` (the
+BIST enable register out of the chains) reached the clock tree stage in 25
+minutes, and there the balancing did not converge::
+
+    scan: bist_enable_delayed$_DFF_P_ stays out of the chains
+    post_cts: spare flops on their clocks, 45 on register leaves, 36 on siblings of them, farthest 970.1 um
+    post_cts: core_clk sink spare_06_10_sdfrbpx1_0/CLK at 2.591 ns on clock_spare_2
+    post_cts: core_clk earliest sink u_channel_bank1.u_macro/A_CLK at 1.556 ns
+    post_cts: core_clk round 0, latest sink 2.591 ns, 867 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 1, latest sink 2.824 ns, 869 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 2, latest sink 2.928 ns, 862 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 6, latest sink 3.326 ns, 808 early leaves delayed, 0 steps taken back
+
+One flop fewer in the chains changed the placement, and the spare flop of
+the cluster in the north port rows (``spare_06_10``) now hung on a sibling
+970 µm away whose leaf was late, 0.24 ns after the latest register
+(2.346 ns). The balancing took that spare as its target. The run was
+stopped.
+
+``8a4fd1e`` lifts such a sibling before the balancing: a sibling whose flop
+comes after the latest register or SRAM pin moves its input one buffer up
+the tree, up to three times, while the net there has fewer than eight
+loads. ``make flow-cts`` on seven threads in a copy of R14f's build, whose
+synthesis, floorplan and placement it kept, gave::
+
+    post_cts: spare_06_10_sdfrbpx1_0/CLK at 2.591 ns after the latest register at 2.346 ns, clock_spare_buffer_2 lifted from clock_slew_4 to clock_slew_8
+    post_cts: 5 spare siblings lifted
+    post_cts: core_clk round 0, latest sink 2.352 ns, 456 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 3, latest sink 2.426 ns, 133 early leaves delayed, 0 steps taken back
+    post_cts: core_clk round 5, latest sink 2.426 ns, 6 early leaves delayed, 0 steps taken back
+    post_cts: core_clk sequential sinks 2.116 to 2.426 ns
+    post_cts: axil_clk sequential sinks 1.239 to 1.446 ns
+
+The balancing converged, although its latest sink still rose by 0.074 ns
+over the rounds with no step taken back; what moved it was not traced.
+That build went on as trial d2.
+
+Trial d2: the current flow on a development build
+-------------------------------------------------
+
+The copy of R14f's build with ``8a4fd1e``'s clock tree went on with ``make
+flow-final`` on seven threads (04:51 to 06:16 UTC, beside another run on
+seven threads). Its synthesis, floorplan and placement are those of a clean
+run of ``05bfe4b``, whose inputs ``8a4fd1e`` does not change. The route
+stage printed::
+
+    skew_global_route: core_clk sequential sinks 2.139 to 2.455 ns before balancing
+    skew_global_route: core_clk round 0, latest sink 2.455 ns, 6 early branches delayed, 0 steps taken back
+    skew_global_route: core_clk sequential sinks 2.149 to 2.455 ns (0.306 ns) after balancing
+    skew_global_route: axil_clk sequential sinks 2.191 to 2.458 ns (0.267 ns) after balancing
+    skew_global_route: 0 delay buffers taken out, 6 buffers kept
+
+and the antenna repair after detailed routing ended with none left in its
+fourth round::
+
+    [INFO GRT-0012] Found 32 antenna violations.
+    [INFO ANT-0002] Found 3 net violations.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO ANT-0002] Found 0 net violations.
+
+``signoff run ... --only bench,placement,constrained,exceptions,sdc,slack,power,size,routing,goals
+--record`` wrote d2's figures to ``runs/signoff.csv`` (``c2f4e64``)::
+
+    figures: ... cell_area_um2=8.7698e+05 wire_length_um=3.6887e+06 power_mw=29.104 period_ns=11.428 setup_slack_ns=0.54022 hold_slack_ns=0.026684 ...
+
+``scripts/clock_tree.py`` on that run's extraction passed::
+
+    clock_tree: core_clk: insertion 1.071 to 2.536 ns, latest at u_combiner/m_cell_tdata\[19\]$_SDFF_PN1_/CLK
+    clock_tree: core_clk: skew 0.485 ns over registers and SRAM pins, u_pilot_unit/corr_im\[22\]$_SDFF_PP0_/CLK at 2.051 to u_combiner/m_cell_tdata\[19\]$_SDFF_PN1_/CLK at 2.536
+    clock_tree: axil_clk: skew 0.278 ns over registers and SRAM pins, spare_22_04_sdfrbpx1_0/CLK at 2.055 to u_axil_chain/m_axil_awvalid$_SDFFE_PP0P_/CLK at 2.333
+    clock_tree: PASS
+
+.. list-table:: Trials d1 and d2, slow corner, sign-off's extraction
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - d1 (``db1a05f``)
+     - d2 (``8a4fd1e``)
+   * - core_clk skew, global-route estimate
+     - 0.304 ns
+     - 0.306 ns
+   * - core_clk skew, extraction
+     - 0.384 ns
+     - 0.485 ns
+   * - core_clk latest sink
+     - 2.437 ns
+     - 2.536 ns
+   * - setup slack
+     - +0.474 ns
+     - +0.540 ns
+   * - hold slack
+     - +0.077 ns
+     - +0.027 ns
+   * - cell area
+     - 862,401 µm²
+     - 876,980 µm²
+   * - power, workload
+     - 27.06 mW
+     - 29.10 mW
+   * - antenna violations after routing
+     - 2
+     - 0
+
+d2 keeps 0.115 ns under the skew bar, against 0.216 ns on d1. Its clock
+tree stage delayed about 1,000 leaves over six rounds against 188 on d1,
+which is where its cell area, clock power and the later latest sink come
+from, and the gap between the global-route estimate and the extraction grew
+from 0.08 to 0.18 ns; neither was traced further. The layout picture of d2
+is ``images/r14_d2_final.png``, with the north pins in
+``images/r14_d2_north_pins.png``.

@@ -262,14 +262,51 @@ use placement parasitics, so they are estimates.
      - not routed
      - not routed
      - n/a
+   * - R14c
+     - release 2.0
+     - GDS, clean make flow-final of 21ab473; slack and project scripts only (core_clk skew 0.563 ns)
+     - +0.563
+     - 0
+     - +0.066 (fast)
+     - not run
+     - not run
+     - 82 spare clusters, 2.34%
+   * - d1
+     - release 2.0
+     - GDS, development build of db1a05f (the tree balanced on the global routes); make signoff: SIGNOFF FAIL (antenna 2 nets, gatesim BIST enable in the scan shift), 29 passed; core_clk skew 0.384 ns
+     - +0.474
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0 (main rules)
+     - 60,809 cells, 56.8% of the core; 82 spare clusters, 2.33%
+   * - R14d, R14e
+     - release 2.0
+     - clean runs of d042cb2 and 61d3fdf, stopped for d1's misses
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+   * - R14f
+     - release 2.0
+     - clock tree of a clean make flow-final of 05bfe4b, stopped: the balancing chased a late spare to 3.326 ns
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
 
 R06 and R07 figures are from the routed database, extracted with the kit's
 rules and scaled to the corners as sign-off does; the sign-off run on R07 is
 in ``r07_signoff.rst``.
 
-R14a and R14b are release 2.0's release runs, and ``r14_release2.rst``
-gives them with the trials before them and the fixes after them. Release
-2.0 has not yet had a release run that signs it off.
+R14a to R14f are release 2.0's release runs and d1 its development build
+taken through the whole sign-off; ``r14_release2.rst`` gives them with the
+trials between them and the fixes after them. Release 2.0 has not yet had a
+release run that signs it off.
 
 Bench-only sign-off runs reach no flow stage and have no row in the table.
 Their record is ``mutants.rst``, where run ``mutants_bist`` catches the BIST
