@@ -679,3 +679,58 @@ from, and the gap between the global-route estimate and the extraction grew
 from 0.08 to 0.18 ns; neither was traced further. The layout picture of d2
 is ``images/r14_d2_final.png``, with the north pins in
 ``images/r14_d2_north_pins.png``.
+
+Sign-off of trial d2
+--------------------
+
+``signoff run signoff/crimper_sfc.toml --release -j 14`` on d2's databases
+(06:23 UTC on) passed ``antenna`` (1 of 1) and ``gatesim`` (24 of 24),
+which d1 had failed, and failed ``clocks`` on one spare flop's clock pin::
+
+    FAIL  clocks       14 of 16 items passed, 393 s
+            fail slew/func/typ_1p20V_25C: 167.56 ps (at most 150), spare_23_05_sdfrbpx1_0/CLK; 1 of 4313 pins over
+            fail slew/shift/typ_1p20V_25C: 167.56 ps (at most 150), spare_23_05_sdfrbpx1_0/CLK; 1 of 4313 pins over
+
+``spare_23_05`` is an ``axil_clk`` spare at the east edge on a sibling
+leaf. Its sibling was already ``sg13g2_buf_16`` with one load, and the
+clock tree stage had said so and gone on (``post_cts: clock driver
+clock_spare_buffer_16 has one load and cannot be sized up``), then lifted
+it up the tree. The flow holds clock pins to 160 ps at slow on the
+placement estimate, and a driver at the largest size with one load was
+left over it without a fault. d1 passed ``clocks``; its siblings' wires
+were shorter.
+
+A repeater halfway along such a wire was tried on the clock tree stage of
+d2's placement (trial d3, clock tree only): the resizer's ``insert_buffer``
+inside the sizing loop stopped with ``[ERROR EST-0104] inconsistent
+parasitics state`` after the loop's own cell edits, and with the repeaters
+inserted after each round's estimate the stage converged (core_clk 2.116
+to 2.426 ns, axil_clk 1.232 to 1.468 ns). The lift then moved the repeater
+instead of the sibling and left four siblings without a load, so the
+change was not kept. The open fix is a repeater that the lift walks past
+to the sibling, or a hookup that bounds the sibling's wire.
+
+The run ended at 06:51 with ``SIGNOFF FAIL crimper_sfc (not signed off): 30
+passed; failed: clocks``. ``record`` passed against d2's own figures, ``ir``
+read 0.042% (0.509 mV), and ``drc`` (main rules), ``lvs``, ``equiv``,
+``rtl``, ``mutants`` (29 of 30, 18 of 20) and ``coverage`` passed.
+
+The command's steps after the verdict then ran by hand on d2's views,
+written with the ``--record`` run's parasitics (``SIGNOFF_DIR`` set to
+that run's folder). Up to the row check, each passed:
+
+- ``check_liberty.py``: 656 arcs within 3%, worst 1.95% (slow,
+  ``m_cell_tdata[36]`` clock to output), 1.21% (typical), 0.79% (fast);
+  ``max_capacitance`` on every output;
+- ``abutment.py``: ``162 inputs, 0 over their bound, largest axil_clk
+  11.9 fF`` (fast), worst output load ``e_scan_out[3]`` 6.5 fF (slow); port
+  cells PASS, farthest 33.02 µm; four instances, setup worst +6.676 ns and
+  hold worst +0.351 ns;
+- ``check_outline.py``: ``57.1% against 56 +- 3% (61518 cells 0.877 mm2,
+  5 macros 2.230 mm2, core 5.444 mm2)``;
+- ``check_twins.py``, ``check_topmetal2.py``, ``clock_tree.py`` (as
+  above), ``pin_order.py``, ``pin_shapes.py``, ``check_row.py``.
+
+The seam DRC, SRAM cells, spares, revision ties, scan and four-state
+simulations and the bad-input runs had not ended when this record was
+written, and their results are not given here.

@@ -298,13 +298,23 @@ use placement parasitics, so they are estimates.
      - not routed
      - not routed
      - n/a
+   * - d2
+     - release 2.0
+     - GDS, development build of 8a4fd1e (05bfe4b's placement); signoff run --release: SIGNOFF FAIL (clocks: one spare clock pin 167.56 ps at typical), 30 passed; core_clk skew 0.485 ns
+     - +0.540
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0 (main rules)
+     - 61,518 cells, 57.1% of the core; 82 spare clusters
 
 R06 and R07 figures are from the routed database, extracted with the kit's
 rules and scaled to the corners as sign-off does; the sign-off run on R07 is
 in ``r07_signoff.rst``.
 
-R14a to R14f are release 2.0's release runs and d1 its development build
-taken through the whole sign-off; ``r14_release2.rst`` gives them with the
+R14a to R14f are release 2.0's release runs, d1 its development build
+taken through the whole sign-off and d2 the development build of the current
+flow; ``r14_release2.rst`` gives them with the
 trials between them and the fixes after them. Release 2.0 has not yet had a
 release run that signs it off.
 

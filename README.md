@@ -8,16 +8,16 @@ combines every Alamouti pair into two cells with a channel-power weight for the
 demapper. It is hardened as an IHP SG13G2 macro with an 87.5 MHz core clock and
 five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 
-![Routed layout of release 2.0, spare cells in orange and port cells in teal](runs/images/r14_final.png)
+![Routed layout of release 2.0 on trial d2, spare cells in orange and port cells in teal](runs/images/r14_d2_final.png)
 
-The picture is the routed layout of release 2.0 from run R14a, its first
-release run: the four
-2048-word banks in two columns facing the central band that holds the
-combiner, the pilot history in the south-east corner, and the front end in
-the east part. The 78 spare-cell clusters are drawn in orange, the port cells
-at the pins in teal and the layout revision ties in red. The die is
-3333.96 x 1666.98 um. `runs/images/r14_north_pins.png` is a close-up of the
-cell port's rows at the north end of the gap between the channel banks.
+The picture is the routed layout of release 2.0 from trial d2, a development
+build of this flow (`runs/r14_release2.rst`): the four 2048-word banks in
+two columns facing the central band that holds the combiner, the pilot
+history in the south-east corner, and the front end in the east part. The
+82 spare-cell clusters are drawn in orange, the port cells at the pins in
+teal and the layout revision ties in red. The die is 3333.96 x 1666.98 um.
+`runs/images/r14_d2_north_pins.png` is a close-up of the cell port's rows
+at the north end of the gap between the channel banks.
 
 Release 2.0 is the block for tapeout. It is one new implementation from the
 RTL, with release 1.2's function, ports, pin shapes and order, outline,
@@ -36,57 +36,84 @@ lacked:
 - Spare-cell clusters on a grid reach every logic cell within 150 um, so that
   a fix after tapeout can be made in metal.
 
-**Release 2.0 is not signed off yet.** Its first release run, R14a (a
-clean `make signoff` of `17bf373` with the route fix `3202c27` pulled in
-before its route stage), reached GDS, and its sign-off failed five checks
-(SIGNOFF FAIL, 26 passed). Four came from one fault, a loop through the
-`e_test_mode` port buffer, which `ec7b4fb` removes; the fifth, `record`,
-compared the new figures with release 1.2's. Of the project scripts on
-R14a's views, the row contract, the Liberty bound and outputs' limits,
-twins, outline, TopMetal2, pin order and pin shapes passed, and the clock
-tree (core_clk skew 0.629 ns over 0.6), the port cells and the spare cells
-failed. The second release run, R14b of `ec7b4fb`, stopped in the clock
-tree stage (DPL-0036 on a balancing buffer). The fixes for every miss are
-in this commit's flow. On a development build of it the placed database
-passes CI's checks, the early sign-off and the spare check (farthest logic
-cell 140.4 um from a spare), and the clock tree stage, with the spare flops
-on register leaves with room or on siblings beside a leaf's driver, gives
-core_clk sinks from 1.997 to 2.309 ns and axil_clk sinks from 1.245 to
-1.522 ns in the flow's estimate (`runs/r14_release2.rst`). No routing,
-extraction or sign-off has run on it, and the release run that signs
-release 2.0 off is the next step. Releases 1.1 and 1.2 stay signed off
-(see below).
+**Release 2.0 is not signed off yet.** No release run of this commit's flow
+has been made. The runs so far (`runs/r14_release2.rst`):
+
+- R14a, a clean `make signoff` of `17bf373`, reached GDS and failed on a
+  loop through the `e_test_mode` port buffer (fixed in `ec7b4fb`), with
+  core_clk skew 0.629 ns over 0.6.
+- R14c, a clean `make flow-final` of `21ab473`, gave core_clk skew 0.563 ns,
+  setup +0.563 ns and hold +0.066 ns at sign-off's extraction, and passed
+  the port cell and spare checks that R14a had missed. No other check ran
+  on it.
+- Trial d1, a development build of `db1a05f`, which balances the clock tree
+  once more on the global routes, went through the whole `make signoff`:
+  core_clk skew 0.384 ns, SIGNOFF FAIL with 29 checks passed and two
+  failed. `antenna` found 2 nets over their ratio after the flow's five
+  repair rounds, and `gatesim` stopped in the scan shift of `test=resets`,
+  where the SRAMs' BIST enable register, then in a scan chain, switched
+  `A_BIST_EN` under random accesses. Every project step on its views passed
+  except `check-faults`, where `check_outline`'s planted fault aborted on a
+  dont_touch net.
+- The fixes: up to ten antenna rounds (`61d3fdf`), the BIST enable register
+  a plain flop (`05bfe4b`), late spare siblings lifted up the tree before
+  the balancing (`8a4fd1e`, after R14f's clock tree stage chased a late
+  spare to 3.326 ns) and the planted fault's dont_touch (`08c8a3c`).
+- Trial d2, a development build of `8a4fd1e`, the flow of this commit,
+  had `signoff run --release`: SIGNOFF FAIL with 30 checks passed and
+  `clocks` failed on one pin, `spare_23_05`'s clock pin at 167.56 ps
+  against 150 ps at the typical corner. That spare's sibling, already the
+  largest buffer with one load, drives a long wire, and the clock tree stage
+  left it over its own 160 ps bound without a fault. `antenna` and
+  `gatesim` passed, and core_clk skew was 0.485 ns. A repeater on such a
+  wire was tried on the clock tree stage and not kept
+  (`runs/r14_release2.rst`). The project steps that ran on d2's views (the
+  twins, the Liberty bound, the row contract and four instances, outline,
+  TopMetal2, clock tree, pin order and shapes, the row) passed; they took
+  the parasitics of the `--record` run, and the others had not ended when
+  these figures were written.
+
+The next steps are a fix for the spare siblings' long clock wires, then one
+clean `make signoff`, then the kit's extra DRC rules on its GDS in a run of
+their own (about 6 hours). Releases
+1.1 and 1.2 stay signed off (see below).
 
 ## Targets and results
 
-The release 2.0 column is run R14a, one `make signoff` from a clean checkout
-of `17bf373` with an empty `build/` and `3202c27` pulled in before its route
-stage (flow 58 minutes, sign-off 30 minutes, `runs/r14_release2.rst`). Its
-netlist still had the `e_test_mode` loop. The release 1.2 column is run R13
-(`runs/r13_views.rst`).
+No column below is a signing run. The release 2.0 columns are trial d2, a
+development build of `8a4fd1e`'s flow (the flow of this commit) on seven
+threads, and trial d1, a development build of `db1a05f` taken through the
+whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
+`clocks` alone) and the project steps up to the row check. The release
+1.2 column is run R13 (`runs/r13_views.rst`). Every figure is from
+`runs/r14_release2.rst`.
 
-| Target | Specification | Release 2.0 (R14a) | Release 1.2 (R13) | Status |
-|---|---|---|---|---|
-| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | worst slack +0.681 ns | +0.814 ns | met |
-| Hold, every mode and corner | 50 ps uncertainty | worst slack +0.032 ns (fast) | +0.066 ns | met |
-| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.580 ns, axil_clk 2.445 ns | 2.367 and 2.316 ns | met |
-| Skew over every sink, slow corner (`scripts/clock_tree.py`) | at most 0.6 ns | core_clk 0.629 ns, axil_clk 0.318 ns | 0.563 and 0.302 ns | missed on R14a; open |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (`electrical` 19 of 19) | no pin over | met |
-| Static IR drop | at most 3% per rail | 0.078% (0.935 mV) | 0.036% | met |
-| Equivalence, register comparison, gate-level simulation | every register, every run | failed on the `e_test_mode` loop (817 and 2,628 registers, 12 of 24 runs) | passed | fixed in `ec7b4fb`, not rerun |
-| DRC main rules, LVS | no marker, every pin | no marker; 11 of 11 | no marker; 11 of 11 | met |
-| DRC, the kit's extra rules | no marker | not run on release 2.0 | no marker | open |
-| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | 0 over; largest `core_clk` 11.7 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met |
-| Outputs' load in the row | at most the signed-off 10 fF | worst `e_scan_out[3]` 6.5 fF (slow) | up to 380.7 fF | met |
-| `max_capacitance` on every output | present, equal to the signed-off load | 172 of 172 at each corner | none | met |
-| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within, worst 1.95% (slow) | worst 1.99% | met |
-| Four abutted instances | every crossing met | setup and hold met at every crossing | +5.933 and +0.290 ns | met |
-| Twins, outline, TopMetal2, pin order, pin shapes | unchanged | 128 pairs; 56.7% utilization; no shape; both tables match | met | met |
-| Port cells at the pins | one buffer each, fixed, diode beside each input | farthest buffer 33.0 um (`m_cell_tuser`); 17 misses (16 output buffers PLACED, axil_clk's delay buffers ahead of its pin buffer) | none | missed on R14a; fixed since |
-| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | 78 clusters, 2.24%; 4 cells beyond 150 um (155.5 um), 2 spare flops PLACED | none | missed on R14a; fixed since |
-| Cells | about 31,000 (bar 62,000) | 49,775 synthesized, 60,421 placed | 49,761 and 59,018 | above the estimate |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 99.7% and 99.0% | the same | met |
-| Power, workload | reported | 27.19 mW (clock 12.99 mW) | 24.48 mW | reported |
+| Target | Specification | Release 2.0, d2 | Release 2.0, d1 | Release 1.2 (R13) | Status |
+|---|---|---|---|---|---|
+| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | +0.540 ns | +0.474 ns | +0.814 ns | met on d1 and d2 |
+| Hold, every mode and corner | 50 ps uncertainty | +0.027 ns (fast) | +0.077 ns (fast) | +0.066 ns | met on d1 and d2 |
+| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.536 ns, axil_clk 2.333 ns | 2.437 and 2.359 ns | 2.367 and 2.316 ns | met on d1 and d2 |
+| Skew over every sink, slow corner (`scripts/clock_tree.py`) | at most 0.6 ns | core_clk 0.485 ns, axil_clk 0.278 ns | 0.384 and 0.396 ns | 0.563 and 0.302 ns | met on d1 and d2 |
+| Antenna | no net over its ratio | none (`antenna` 1 of 1) | 2 nets (424 and 222 against 200) | none | met on d2 |
+| Gate-level simulation | every run | 24 of 24 | 22 of 24; `test=resets` stopped on the BIST enable in the scan shift | passed | met on d2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (`electrical` 19 of 19) | no pin over | no pin over | met on d1 and d2 |
+| Clock-pin slew (`clocks`) | at most 150 ps at the typical corner | 167.56 ps at `spare_23_05_sdfrbpx1_0/CLK`, 1 of 4,313 pins | passed | passed | missed on d2; open |
+| Static IR drop | at most 3% per rail | 0.042% (0.509 mV) | 0.047% (0.566 mV) | 0.036% | met on d1 and d2 |
+| Equivalence, register comparison | every register | passed (`equiv`, `rtl`) | passed | passed | met on d1 and d2 |
+| DRC main rules, LVS | no marker, every pin | no marker; 11 of 11 | no marker; 11 of 11 | no marker; 11 of 11 | met on d1 and d2 |
+| DRC, the kit's extra rules | no marker | not run | not run | no marker | open |
+| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | not run | 0 over; largest `axil_clk` 11.9 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met on d1 |
+| Outputs' load in the row | at most the signed-off 10 fF | not run | worst `m_axil_wdata[3]` 6.3 fF (slow) | up to 380.7 fF | met on d1 |
+| `max_capacitance` on every output | present, equal to the signed-off load | not run | 172 of 172 at each corner | none | met on d1 |
+| Boundary arcs in the Liberty views | within 3% of the period | not run | 656 arcs within, worst 1.82% (slow) | worst 1.99% | met on d1 |
+| Four abutted instances | every crossing met | not run | setup +6.679 ns, hold +0.400 ns worst | +5.933 and +0.290 ns | met on d1 |
+| Twins, outline, TopMetal2, pin order, pin shapes, seams, SRAM cells | unchanged | not run | 128 pairs; 56.8% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | met | met on d1 |
+| Port cells at the pins | one buffer each, fixed, diode beside each input | not run | every port, farthest buffer 33.02 um (`m_cell_tuser`) | none | met on d1 and R14c |
+| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | not run | 82 clusters, farthest logic cell 140.4 um, 2.33% | none | met on d1 and R14c |
+| Scan shift and capture, four-state | every chain; no unknown control output | not run | 4,300 scan flops on 8 chains; 26 outputs known | passed | met on d1 |
+| Cells | about 31,000 (bar 62,000) | 49,775 synthesized, cell area 876,980 um2 | 49,775 and 60,809 placed | 49,761 and 59,018 | above the estimate |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 99.7% and 99.0% | 29 of 30 and 18 of 20; 99.7% and 99.0% | the same | met |
+| Power, workload | reported | 29.10 mW | 27.06 mW (clock 12.81 mW) | 24.48 mW | reported |
 
 ## Release 2.0
 
@@ -109,12 +136,12 @@ unless the verdict is SIGNOFF PASS and every step passes.
   global placement, with an antenna diode beside each input buffer. The
   `m_cell_` pins get six rows at the north end of the gap between the
   channel banks, where the halos are narrowed to 10 um (DR-R1).
-- Spare cells (`flow/spares.tcl`): 82 clusters (78 on R14a) on a staggered 300 x 162.16
-  um grid, each with one inverter, two buffers, NAND2, NOR2, AOI21, OAI21,
+- Spare cells (`flow/spares.tcl`): 82 clusters (78 on R14a) on a staggered
+  300 x 162.16 um grid, each with one inverter, two buffers, NAND2, NOR2, AOI21, OAI21,
   XOR2, MUX2, a delay cell, a clock gate and a scan flop with reset, their
   inputs on the cluster's ties and their outputs open. Each spare flop is a
-  sink of its clock tree on a leaf of its own and a member of its clock's
-  scan chain (DR-R2). `doc/plan.rst` gives the plan and
+  sink of its clock tree, on a register leaf with room or on a sibling of
+  one, and a member of its clock's scan chain (DR-R2). `doc/plan.rst` gives the plan and
   `doc/integration.rst` how a metal-only fix uses the spares.
 - New checks, each seen to fail on its bad input: the row contract and the
   outputs' `max_capacitance` (`scripts/abutment.py`,
@@ -132,28 +159,19 @@ unless the verdict is SIGNOFF PASS and every step passes.
 
 Open, each in `signoff/pending` where it is a check of this project:
 
-- The release run. R14a's misses are each fixed in the flow after it:
-  the `e_test_mode` loop (`ec7b4fb`), port and spare cells left PLACED by
-  repair (`flow/fixed_cells.tcl` after global and detailed routing),
-  axil_clk's balancing buffers between its pin and its pin buffer (now
-  behind the pin buffer), the four cells beyond 150 um beside the symbol
-  bank (grid points there now move along their row), an antenna diode on a
-  spare flop's scan net read as logic (`scripts/check_spares.py`), the skew
-  over every sink (the flow's window is 0.30 ns, since sign-off read
-  core_clk's skew 0.27 ns above the flow's 0.359 ns), and R14b's DPL-0036 (a
-  balancing buffer goes at a load, not at the loads' centre). The placement
-  and clock tree fixes passed on a development build up to the clock tree
-  stage, and none has been through routing or a release run.
-- The spare flops' place on the clock tree. Hung on sibling leaves at the
-  flops, they became the latest sinks on a development build and the
-  balancing did not converge; on register leaves with room, or on siblings
-  beside a leaf's driver, it converged in the estimate. Extraction has yet
-  to confirm the skew, since R14a's read 0.27 ns above its estimate.
+- The clock-pin slew of the spare flops on siblings: on d2 one reached
+  167.56 ps against 150 ps at the typical corner (`clocks`). The clock tree
+  stage leaves a largest driver with one slow load as it is.
+- The release run: one clean `make signoff` of the commit that fixes it,
+  which builds the flow from an empty `build/`, signs it off at the release
+  bars, writes the views and runs every project step. This commit's flow
+  has run only as trial d2, whose synthesis, floorplan and placement came
+  from a clean run of `05bfe4b` (R14f) and whose clock tree and routing ran
+  in a copy of that build.
 - The kit's extra DRC rules on release 2.0's GDS, which take about 6 hours
   on their own, have not run.
-- `runs/signoff.csv` holds R14a's figures. The next release run compares
-  with them, and its netlist differs in the `e_test_mode` buffer and the
-  fixes above, so it records its own with `--record`.
+- `runs/signoff.csv` holds d2's figures (`c2f4e64`), which the release run's
+  `record` check compares with.
 
 Weaknesses:
 
@@ -164,7 +182,18 @@ Weaknesses:
   are not dont_touch for the same reason; their pin nets are.
 - Spare flops far from any register leaf (the north port region and the
   band's west end) hang on siblings of register leaves and drive up to
-  972 um of wire (the development build's clock tree stage).
+  970 um of wire; a sibling whose flop comes after the latest register is
+  lifted up the tree before the balancing (`8a4fd1e`).
+- The clock tree stage's balancing is sensitive to the placement: one flop
+  fewer in the chains (R14f) made a late spare its target and the latest
+  sink rose every round. With the siblings lifted it converged on d2, but
+  it delayed about 1,000 leaves against 188 on d1, and its latest sink still
+  rose by 0.074 ns over the rounds, which was not traced. d2's skew keeps
+  0.115 ns under the bar, and its hold slack is +0.027 ns.
+- Sign-off's extraction read core_clk's skew 0.08 ns (d1) and 0.18 ns (d2)
+  above the estimate on the global routes that the route stage balances on.
+- The SRAMs' BIST enable register is left out of the scan chains, so its
+  input is not tested by scan.
 - The survivors of the seed-2 and seed-3 draws that stand are argued by
   reading the RTL and by probes, with no proof (`runs/mutants.rst`).
 - The setup and hold arcs are single values at the slew of
