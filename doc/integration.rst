@@ -226,8 +226,10 @@ R14a's 78 spare flops are 75 on ``core_clk`` and 3 on ``axil_clk``. The four
 clusters added after R14a bring four more spare flops: on trial d1 the
 scan tracer found 585 scan flops in each of chains 0 to 5, 586 in chain 6
 and 204 in chain 7 (4,300 in all). Since ``05bfe4b`` the SRAMs' BIST enable
-register is a plain flop, so one ``core_clk`` chain is one flop shorter, and
-the lengths of a signing release run have not been measured yet.
+register is a plain flop, so one ``core_clk`` chain is one flop shorter:
+on trial d2 the tracer found 584 in chain 0, 585 in each of chains 1 to 6
+and 204 in chain 7 (4,298 with 81 spare flops). The lengths of a signing
+release run have not been measured yet.
 
 .. list-table::
    :header-rows: 1

@@ -731,6 +731,14 @@ that run's folder). Up to the row check, each passed:
 - ``check_twins.py``, ``check_topmetal2.py``, ``clock_tree.py`` (as
   above), ``pin_order.py``, ``pin_shapes.py``, ``check_row.py``.
 
-The seam DRC, SRAM cells, spares, revision ties, scan and four-state
-simulations and the bad-input runs had not ended when this record was
-written, and their results are not given here.
+The steps after the row check passed as well: ``seam_drc: PASS``,
+``check_sram_cells: PASS 2 SRAMs match the kit cell by cell``,
+``check_revision: PASS``, and ``check_spares: PASS`` with ``1296 spare
+cells in 81 clusters`` (the placement of ``05bfe4b`` found room for one
+cluster fewer than d1's 82), the farthest logic cell 143.6 µm from a spare
+and ``spares 19399.6 um2, logic 856101.1 um2, 2.27%``. ``make scan-test``
+gave ``SCAN PASS`` with ``4298 of 4298 scan flops on 8 chains``: chain 0 of
+584, chains 1 to 6 of 585 and chain 7 of 204. ``make fourstate-test``
+gave ``FOURSTATE PASS``. The planted faults (``make check-faults``) and
+the hand-off bad inputs had not ended when this record was written, and
+their results are not given here.

@@ -67,11 +67,13 @@ has been made. The runs so far (`runs/r14_release2.rst`):
   left it over its own 160 ps bound without a fault. `antenna` and
   `gatesim` passed, and core_clk skew was 0.485 ns. A repeater on such a
   wire was tried on the clock tree stage and not kept
-  (`runs/r14_release2.rst`). The project steps that ran on d2's views (the
-  twins, the Liberty bound, the row contract and four instances, outline,
-  TopMetal2, clock tree, pin order and shapes, the row) passed; they took
-  the parasitics of the `--record` run, and the others had not ended when
-  these figures were written.
+  (`runs/r14_release2.rst`). The project steps on d2's views, written with
+  the parasitics of the `--record` run, passed up to the four-state
+  simulation: the twins, the Liberty bound, the row contract and four
+  instances, outline, TopMetal2, clock tree, pin order and shapes, the row,
+  seams, SRAM cells, spares (81 clusters, 2.27%), revision ties, scan shift
+  and capture and four-state. The planted faults and the hand-off bad
+  inputs had not ended when these figures were written.
 
 The next steps are a fix for the spare siblings' long clock wires, then one
 clean `make signoff`, then the kit's extra DRC rules on its GDS in a run of
@@ -84,7 +86,7 @@ No column below is a signing run. The release 2.0 columns are trial d2, a
 development build of `8a4fd1e`'s flow (the flow of this commit) on seven
 threads, and trial d1, a development build of `db1a05f` taken through the
 whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
-`clocks` alone) and the project steps up to the row check. The release
+`clocks` alone) and the project steps up to the four-state simulation. The release
 1.2 column is run R13 (`runs/r13_views.rst`). Every figure is from
 `runs/r14_release2.rst`.
 
@@ -102,15 +104,15 @@ whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
 | Equivalence, register comparison | every register | passed (`equiv`, `rtl`) | passed | passed | met on d1 and d2 |
 | DRC main rules, LVS | no marker, every pin | no marker; 11 of 11 | no marker; 11 of 11 | no marker; 11 of 11 | met on d1 and d2 |
 | DRC, the kit's extra rules | no marker | not run | not run | no marker | open |
-| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | not run | 0 over; largest `axil_clk` 11.9 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met on d1 |
-| Outputs' load in the row | at most the signed-off 10 fF | not run | worst `m_axil_wdata[3]` 6.3 fF (slow) | up to 380.7 fF | met on d1 |
-| `max_capacitance` on every output | present, equal to the signed-off load | not run | 172 of 172 at each corner | none | met on d1 |
-| Boundary arcs in the Liberty views | within 3% of the period | not run | 656 arcs within, worst 1.82% (slow) | worst 1.99% | met on d1 |
-| Four abutted instances | every crossing met | not run | setup +6.679 ns, hold +0.400 ns worst | +5.933 and +0.290 ns | met on d1 |
-| Twins, outline, TopMetal2, pin order, pin shapes, seams, SRAM cells | unchanged | not run | 128 pairs; 56.8% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | met | met on d1 |
-| Port cells at the pins | one buffer each, fixed, diode beside each input | not run | every port, farthest buffer 33.02 um (`m_cell_tuser`) | none | met on d1 and R14c |
-| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | not run | 82 clusters, farthest logic cell 140.4 um, 2.33% | none | met on d1 and R14c |
-| Scan shift and capture, four-state | every chain; no unknown control output | not run | 4,300 scan flops on 8 chains; 26 outputs known | passed | met on d1 |
+| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | 0 over; largest `axil_clk` 11.9 fF (fast) | 0 over; largest `axil_clk` 11.9 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met on d1 and d2 |
+| Outputs' load in the row | at most the signed-off 10 fF | worst `e_scan_out[3]` 6.5 fF (slow) | worst `m_axil_wdata[3]` 6.3 fF (slow) | up to 380.7 fF | met on d1 and d2 |
+| `max_capacitance` on every output | present, equal to the signed-off load | 172 of 172 at each corner | 172 of 172 at each corner | none | met on d1 and d2 |
+| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within, worst 1.95% (slow) | 656 arcs within, worst 1.82% (slow) | worst 1.99% | met on d1 and d2 |
+| Four abutted instances | every crossing met | setup +6.676 ns, hold +0.351 ns worst | setup +6.679 ns, hold +0.400 ns worst | +5.933 and +0.290 ns | met on d1 and d2 |
+| Twins, outline, TopMetal2, pin order, pin shapes, seams, SRAM cells | unchanged | 128 pairs; 57.1% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | 128 pairs; 56.8% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | met | met on d1 and d2 |
+| Port cells at the pins | one buffer each, fixed, diode beside each input | every port, farthest buffer 33.02 um | every port, farthest buffer 33.02 um (`m_cell_tuser`) | none | met on d1, d2 and R14c |
+| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | 81 clusters, farthest logic cell 143.6 um, 2.27% | 82 clusters, farthest logic cell 140.4 um, 2.33% | none | met on d1, d2 and R14c |
+| Scan shift and capture, four-state | every chain; no unknown control output | 4,298 scan flops on 8 chains; 26 outputs known | 4,300 scan flops on 8 chains; 26 outputs known | passed | met on d1 and d2 |
 | Cells | about 31,000 (bar 62,000) | 49,775 synthesized, cell area 876,980 um2 | 49,775 and 60,809 placed | 49,761 and 59,018 | above the estimate |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 99.7% and 99.0% | 29 of 30 and 18 of 20; 99.7% and 99.0% | the same | met |
 | Power, workload | reported | 29.10 mW | 27.06 mW (clock 12.81 mW) | 24.48 mW | reported |
