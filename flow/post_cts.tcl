@@ -220,6 +220,7 @@ set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set slew_split 0
 for {set round 0} {$round < 3} {incr round} {
   set drivers [dict create]
+  set repeaters {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -241,7 +242,15 @@ for {set round 0} {$round < 3} {incr round} {
       if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
     }
     if {[llength $loads] < 2} {
-      puts "post_cts: clock driver $name has one load and cannot be sized up"
+      # A largest driver with one slow load drives a spare sibling's long
+      # wire. On trial d2 one such wire, left as it was, reached 167.56 ps
+      # at sign-off's typical corner against 150. It gets a repeater halfway
+      # along the wire once this round's edits are estimated, since the
+      # resizer inserts only on a consistent estimate (EST-0104); a late
+      # flop is then lifted up the tree below.
+      lassign [lindex $loads 0] iterm load_x load_y
+      lassign [$inst getLocation] driver_x driver_y
+      lappend repeaters [list $name [$output getName] $driver_x $driver_y $load_x $load_y]
       continue
     }
     set xs [lmap load $loads {lindex $load 1}]
@@ -278,6 +287,18 @@ for {set round 0} {$round < 3} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+  foreach repeater $repeaters {
+    lassign $repeater name net_name driver_x driver_y load_x load_y
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $microns}] [expr {($driver_y + $load_y) / 2.0 / $microns}]] \
+      -buffer_name clock_repeater
+    puts [format "post_cts: clock driver %s drives one load %.1f um away, repeater placed halfway" $name \
+      [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($microns)}]]
+  }
+  if {[llength $repeaters] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
   puts "post_cts: round $round, [dict size $drivers] clock drivers sized up for clock-pin slew"
 }
 split_fanout
@@ -316,6 +337,13 @@ for {set round 0} {$round < 3} {incr round} {
       set branch [[sta::sta_to_db_pin $pin] getNet]
       if {![string match clock_spare_* [$branch getName]]} continue
       set sibling [[$branch getFirstOutput] getInst]
+      # Walk past the repeater on the sibling's wire to the sibling itself
+      while {[string match clock_repeater* [$sibling getName]]} {
+        set before [[[$sibling findITerm A] getNet] getFirstOutput]
+        if {$before eq "NULL"} break
+        set sibling [$before getInst]
+      }
+      if {![string match clock_spare_buffer_* [$sibling getName]]} continue
       set input [[$sibling findITerm A] getNet]
       set upper [$input getFirstOutput]
       if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} continue
