@@ -706,9 +706,23 @@ inside the sizing loop stopped with ``[ERROR EST-0104] inconsistent
 parasitics state`` after the loop's own cell edits, and with the repeaters
 inserted after each round's estimate the stage converged (core_clk 2.116
 to 2.426 ns, axil_clk 1.232 to 1.468 ns). The lift then moved the repeater
-instead of the sibling and left four siblings without a load, so the
-change was not kept. The open fix is a repeater that the lift walks past
-to the sibling, or a hookup that bounds the sibling's wire.
+instead of the sibling and left four siblings without a load, so that
+form was not kept. In ``6827d59`` the lift walks past the repeaters to the
+sibling itself. The clock tree stage on the same placement (trial d4,
+clock tree only) then printed::
+
+    post_cts: clock driver clock_spare_buffer_16 drives one load 973.9 um away, repeater placed halfway
+    post_cts: clock driver clock_repeater9895 drives one load 784.8 um away, repeater placed halfway
+    post_cts: spare_06_10_sdfrbpx1_0/CLK at 2.483 ns after the latest register at 2.349 ns, clock_spare_buffer_2 lifted from clock_slew_8 to clknet_5_24_0_core_clk_tree4820_regs
+    post_cts: 6 spare siblings lifted
+    post_cts: core_clk sequential sinks 2.116 to 2.426 ns
+    post_cts: axil_clk sequential sinks 1.239 to 1.446 ns
+
+and on its database, with the placement estimate at slow,
+``spare_23_05``'s clock pin read 89 ps. The largest clock-pin slews on that
+estimate were ``u_channel_bank1.read_pending`` at 181 ps and
+``spare_11_07`` at 168 ps, over the flow's 160 ps; d2's sign-off passed
+those pins at typical. d4 has not been routed or signed off.
 
 The run ended at 06:51 with ``SIGNOFF FAIL crimper_sfc (not signed off): 30
 passed; failed: clocks``. ``record`` passed against d2's own figures, ``ir``

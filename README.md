@@ -59,14 +59,13 @@ has been made. The runs so far (`runs/r14_release2.rst`):
   a plain flop (`05bfe4b`), late spare siblings lifted up the tree before
   the balancing (`8a4fd1e`, after R14f's clock tree stage chased a late
   spare to 3.326 ns) and the planted fault's dont_touch (`08c8a3c`).
-- Trial d2, a development build of `8a4fd1e`, the flow of this commit,
+- Trial d2, a development build of `8a4fd1e`,
   had `signoff run --release`: SIGNOFF FAIL with 30 checks passed and
   `clocks` failed on one pin, `spare_23_05`'s clock pin at 167.56 ps
   against 150 ps at the typical corner. That spare's sibling, already the
   largest buffer with one load, drives a long wire, and the clock tree stage
   left it over its own 160 ps bound without a fault. `antenna` and
-  `gatesim` passed, and core_clk skew was 0.485 ns. A repeater on such a
-  wire was tried on the clock tree stage and not kept
+  `gatesim` passed, and core_clk skew was 0.485 ns
   (`runs/r14_release2.rst`). The project steps on d2's views, written with
   the parasitics of the `--record` run, passed up to the four-state
   simulation: the twins, the Liberty bound, the row contract and four
@@ -75,16 +74,21 @@ has been made. The runs so far (`runs/r14_release2.rst`):
   and capture and four-state. The planted faults and the hand-off bad
   inputs had not ended when these figures were written.
 
-The next steps are a fix for the spare siblings' long clock wires, then one
-clean `make signoff`, then the kit's extra DRC rules on its GDS in a run of
-their own (about 6 hours). Releases
+- `6827d59` puts a repeater halfway along a spare sibling's long clock
+  wire, the fix for d2's `clocks` miss. It has run through the clock tree
+  stage only (trial d4, on d2's placement): the stage converged with the
+  same sink ranges as d2, and `spare_23_05`'s clock pin read 89 ps on the
+  placement estimate. It has not been routed or signed off.
+
+The next step is one clean `make signoff` of this commit, then the kit's
+extra DRC rules on its GDS in a run of their own (about 6 hours). Releases
 1.1 and 1.2 stay signed off (see below).
 
 ## Targets and results
 
 No column below is a signing run. The release 2.0 columns are trial d2, a
-development build of `8a4fd1e`'s flow (the flow of this commit) on seven
-threads, and trial d1, a development build of `db1a05f` taken through the
+development build of `8a4fd1e`'s flow on seven threads (this commit adds
+the repeater of `6827d59` to its clock tree stage), and trial d1, a development build of `db1a05f` taken through the
 whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
 `clocks` alone) and the project steps up to the four-state simulation. The release
 1.2 column is run R13 (`runs/r13_views.rst`). Every figure is from
@@ -162,14 +166,14 @@ unless the verdict is SIGNOFF PASS and every step passes.
 Open, each in `signoff/pending` where it is a check of this project:
 
 - The clock-pin slew of the spare flops on siblings: on d2 one reached
-  167.56 ps against 150 ps at the typical corner (`clocks`). The clock tree
-  stage leaves a largest driver with one slow load as it is.
-- The release run: one clean `make signoff` of the commit that fixes it,
-  which builds the flow from an empty `build/`, signs it off at the release
-  bars, writes the views and runs every project step. This commit's flow
-  has run only as trial d2, whose synthesis, floorplan and placement came
-  from a clean run of `05bfe4b` (R14f) and whose clock tree and routing ran
-  in a copy of that build.
+  167.56 ps against 150 ps at the typical corner (`clocks`). `6827d59`
+  adds a repeater on such a wire, run through the clock tree stage only.
+- The release run: one clean `make signoff` of this commit, which builds
+  the flow from an empty `build/`, signs it off at the release bars, writes
+  the views and runs every project step. This flow has run as trial d2
+  (without the repeater; its synthesis, floorplan and placement from a
+  clean run of `05bfe4b`, R14f) and trial d4 (the clock tree stage with
+  it).
 - The kit's extra DRC rules on release 2.0's GDS, which take about 6 hours
   on their own, have not run.
 - `runs/signoff.csv` holds d2's figures (`c2f4e64`), which the release run's
