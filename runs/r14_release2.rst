@@ -753,6 +753,8 @@ cluster fewer than d1's 82), the farthest logic cell 143.6 µm from a spare
 and ``spares 19399.6 um2, logic 856101.1 um2, 2.27%``. ``make scan-test``
 gave ``SCAN PASS`` with ``4298 of 4298 scan flops on 8 chains``: chain 0 of
 584, chains 1 to 6 of 585 and chain 7 of 204. ``make fourstate-test``
-gave ``FOURSTATE PASS``. The planted faults (``make check-faults``) and
-the hand-off bad inputs had not ended when this record was written, and
-their results are not given here.
+gave ``FOURSTATE PASS``. ``make check-faults``, with ``08c8a3c``'s
+``check_outline``, saw every check fail on its bad input, ``check_outline
+failed on its bad input, as it must`` among them. The hand-off bad inputs
+had not ended when this record was written, and their result is not given
+here.

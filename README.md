@@ -71,8 +71,9 @@ has been made. The runs so far (`runs/r14_release2.rst`):
   simulation: the twins, the Liberty bound, the row contract and four
   instances, outline, TopMetal2, clock tree, pin order and shapes, the row,
   seams, SRAM cells, spares (81 clusters, 2.27%), revision ties, scan shift
-  and capture and four-state. The planted faults and the hand-off bad
-  inputs had not ended when these figures were written.
+  and capture, four-state and the planted faults (every check failed on
+  its bad input). The hand-off bad inputs had not ended when these figures
+  were written.
 
 - `6827d59` puts a repeater halfway along a spare sibling's long clock
   wire, the fix for d2's `clocks` miss. It has run through the clock tree
@@ -90,7 +91,7 @@ No column below is a signing run. The release 2.0 columns are trial d2, a
 development build of `8a4fd1e`'s flow on seven threads (this commit adds
 the repeater of `6827d59` to its clock tree stage), and trial d1, a development build of `db1a05f` taken through the
 whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
-`clocks` alone) and the project steps up to the four-state simulation. The release
+`clocks` alone) and the project steps up to the planted faults. The release
 1.2 column is run R13 (`runs/r13_views.rst`). Every figure is from
 `runs/r14_release2.rst`.
 
