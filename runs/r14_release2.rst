@@ -755,6 +755,6 @@ gave ``SCAN PASS`` with ``4298 of 4298 scan flops on 8 chains``: chain 0 of
 584, chains 1 to 6 of 585 and chain 7 of 204. ``make fourstate-test``
 gave ``FOURSTATE PASS``. ``make check-faults``, with ``08c8a3c``'s
 ``check_outline``, saw every check fail on its bad input, ``check_outline
-failed on its bad input, as it must`` among them. The hand-off bad inputs
-had not ended when this record was written, and their result is not given
-here.
+failed on its bad input, as it must`` among them, and ``make
+handoff-bad-inputs`` ended with ``bad_inputs: PASS`` at 07:16, so every
+project step passed on d2.

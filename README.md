@@ -59,22 +59,19 @@ has been made. The runs so far (`runs/r14_release2.rst`):
   a plain flop (`05bfe4b`), late spare siblings lifted up the tree before
   the balancing (`8a4fd1e`, after R14f's clock tree stage chased a late
   spare to 3.326 ns) and the planted fault's dont_touch (`08c8a3c`).
-- Trial d2, a development build of `8a4fd1e`,
-  had `signoff run --release`: SIGNOFF FAIL with 30 checks passed and
+- Trial d2, a development build of `8a4fd1e`, had `signoff run
+  --release`: SIGNOFF FAIL with 30 checks passed and
   `clocks` failed on one pin, `spare_23_05`'s clock pin at 167.56 ps
   against 150 ps at the typical corner. That spare's sibling, already the
   largest buffer with one load, drives a long wire, and the clock tree stage
   left it over its own 160 ps bound without a fault. `antenna` and
   `gatesim` passed, and core_clk skew was 0.485 ns
   (`runs/r14_release2.rst`). The project steps on d2's views, written with
-  the parasitics of the `--record` run, passed up to the four-state
-  simulation: the twins, the Liberty bound, the row contract and four
+  the parasitics of the `--record` run, passed: the twins, the Liberty bound, the row contract and four
   instances, outline, TopMetal2, clock tree, pin order and shapes, the row,
   seams, SRAM cells, spares (81 clusters, 2.27%), revision ties, scan shift
-  and capture, four-state and the planted faults (every check failed on
-  its bad input). The hand-off bad inputs had not ended when these figures
-  were written.
-
+  and capture, four-state, the planted faults and the hand-off bad inputs
+  (every check failed on its bad input).
 - `6827d59` puts a repeater halfway along a spare sibling's long clock
   wire, the fix for d2's `clocks` miss. It has run through the clock tree
   stage only (trial d4, on d2's placement): the stage converged with the
@@ -91,7 +88,7 @@ No column below is a signing run. The release 2.0 columns are trial d2, a
 development build of `8a4fd1e`'s flow on seven threads (this commit adds
 the repeater of `6827d59` to its clock tree stage), and trial d1, a development build of `db1a05f` taken through the
 whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
-`clocks` alone) and the project steps up to the planted faults. The release
+`clocks` alone) and every project step, each of which passed. The release
 1.2 column is run R13 (`runs/r13_views.rst`). Every figure is from
 `runs/r14_release2.rst`.
 
