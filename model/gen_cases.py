@@ -171,6 +171,35 @@ def case_dd_threshold_write():
     return symbols, faded_channel(), ()
 
 
+def case_short_clear():
+    # l = 2 cut after carrier 1218, and l = 3 changes the pattern, so its held start beat starts a clear
+    before = SymbolConfig(frame_symbols=8, dd_enable=1, constellation=1, pattern=1)
+    after = dataclasses.replace(before, pattern=0)
+    symbols = frame(before, "ppddd", ramp=math.radians(3.0), lengths={2: 1219})
+    for symbol in symbols[3:]:
+        symbol.config = after
+    return symbols, Channel(noise=0.5), ()
+
+
+def case_double_clear():
+    # l = 4 is carriers 0 to 2, l = 5 is carrier 0 alone in PP4, and l = 6 returns to PP2, so the start
+    # beats of l = 5 and l = 6 each start a clear while the one before them is still held
+    config = SymbolConfig(frame_symbols=30, dd_enable=1, constellation=1, pattern=0)
+    symbols = frame(config, "ppddddddd", ramp=math.radians(3.0), lengths={4: 3, 5: 1})
+    symbols[5].config = dataclasses.replace(config, pattern=2)
+    return symbols, Channel(noise=0.5), ()
+
+
+def case_chained_clear():
+    # l = 2 is short and l = 3 is carrier 0 alone, so the start beat of l = 4 is taken in the cycle in which
+    # the held start beat of l = 3 is taken in, and l = 4 changes the pattern
+    config = SymbolConfig(dd_enable=1, constellation=1, pattern=0)
+    symbols = frame(config, "ppdddd", ramp=math.radians(3.0), lengths={2: 1219, 3: 1})
+    for symbol in symbols[4:]:
+        symbol.config = dataclasses.replace(config, pattern=2)
+    return symbols, Channel(noise=0.5), ()
+
+
 TWO_FRAMES = "a frame of L_F = 5 closed by an FCS, then the next frame up to its first data symbol"
 
 CASES = {
@@ -201,6 +230,12 @@ CASES = {
     "dd_threshold_write": (case_dd_threshold_write, "PP4 normal, 64-QAM, faded channel, DDWEIGHT 0x1000, written "
                            "to 0x1800 during the pass of l = 2 and to 0x2400 with the start beat of l = 6, with "
                            "expected_old.hex and symbols_old.txt for the run in which l = 6 keeps 0x1800"),
+    "short_clear": (case_short_clear, "PP3, 16-QAM, l = 2 cut after carrier 1218, then PP2 from l = 3, whose "
+                    "held start beat starts a history clear"),
+    "double_clear": (case_double_clear, "PP2, 16-QAM, l = 4 of carriers 0 to 2, l = 5 of carrier 0 alone in PP4, "
+                     "then PP2 again from l = 6, so two history clears follow each other"),
+    "chained_clear": (case_chained_clear, "PP2, 16-QAM, l = 2 of 1,219 carriers, l = 3 of carrier 0 alone, then "
+                      "PP4 from l = 4, whose start beat is taken while that of l = 3 is taken in"),
 }
 
 # Cases whose writes at a start beat (other than the first) race that beat in the testbench
