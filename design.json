@@ -57,6 +57,7 @@
       "tb/cell_sink.sv",
       "tb/cell_checker.sv",
       "tb/port_monitor.sv",
+      "tb/carrier_monitor.sv",
       "tb/crimper_sfc_tb.sv"
     ],
     "inc": [],
@@ -70,12 +71,12 @@
       "+test=sink_wait,sink_toggle",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=config",
+      "+test=config,short_clear",
       "+test=symbols",
-      "+test=axil",
+      "+test=axil,double_clear",
       "+test=bist +sram_fault=u_channel_bank1,1234,37,1",
       "+test=dd_threshold",
-      "+test=dd_threshold_max",
+      "+test=dd_threshold_max,chained_clear",
       "+test=dd_threshold_write"
     ]
   },

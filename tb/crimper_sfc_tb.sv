@@ -120,6 +120,10 @@ module crimper_sfc_tb;
 
   logic        checks_enabled = 1'b0;
 
+  // CONFIG as the next start beat takes it, with a flag while a write to it or an AXI reset is in flight
+  logic [31:0] config_shadow = '0;
+  logic        config_unsettled = 1'b0;
+
   // In shift mode both clocks run together at 50 ns, because the chip bypasses its divider
   localparam real SHIFT_PERIOD_NS = 50.0;
 
@@ -339,6 +343,22 @@ module crimper_sfc_tb;
     .m_axil_rready    (m_axil_rready)
   );
 
+  carrier_monitor u_carrier_monitor (
+    .core_clk         (core_clk),
+    .core_cycle       (core_cycle),
+    .enable           (checks_enabled),
+    .core_rst_n       (e_core_rst_n),
+    .bist_en          (e_bist_en),
+    .carrier_tuser    (s_carrier_tuser),
+    .carrier_tvalid   (s_carrier_tvalid),
+    .carrier_tready   (s_carrier_tready),
+    .cell_tuser       (m_cell_tuser),
+    .cell_tvalid      (m_cell_tvalid),
+    .cell_tready      (m_cell_tready),
+    .config_value     (config_shadow),
+    .config_unsettled (config_unsettled)
+  );
+
   // Messages
 
   task automatic fail(input string reason);
@@ -428,7 +448,6 @@ module crimper_sfc_tb;
 
   // Register access
 
-  logic [31:0] config_shadow = '0;
   logic [31:0] frame_shadow = FRAME_RESET;
 
   function automatic logic [11:0] own(input logic [9:0] offset);
@@ -450,6 +469,8 @@ module crimper_sfc_tb;
     logic [1:0] response;
     bit completed;
 
+    if (address == own(REG_CONFIG))
+      config_unsettled = 1'b1;
     axil_write(address, data, strobe, 3'b000, 0, response, completed);
     if (!completed)
       fail($sformatf("write to 0x%03h abandoned", address));
@@ -465,6 +486,7 @@ module crimper_sfc_tb;
       if (address[9:0] == REG_FRAME)
         frame_shadow = merge(frame_shadow, data, strobe) & FRAME_MASK;
     end
+    config_unsettled = 1'b0;
   endtask
 
   task automatic read_register_body(input logic [11:0] address, output logic [31:0] data,
@@ -558,12 +580,14 @@ module crimper_sfc_tb;
     @(negedge core_clk);
     s_axil_aresetn = 1'b0;
     u_master.abort = 1;
+    config_unsettled = 1'b1;
     repeat (cycles) @(posedge axil_clk);
     @(negedge core_clk);
     s_axil_aresetn = 1'b1;
     u_master.abort = 0;
     config_shadow = '0;
     frame_shadow = FRAME_RESET;
+    config_unsettled = 1'b0;
   endtask
 
   task automatic both_resets();
@@ -2224,6 +2248,13 @@ module crimper_sfc_tb;
     expect_register(own(REG_DDWEIGHT), last_written(REG_DDWEIGHT));
   endtask
 
+  // Start beats held while a history clear is due
+
+  task automatic test_held_clear(input string name);
+    run_case(name);
+    check_case_status();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2239,6 +2270,9 @@ module crimper_sfc_tb;
       "dd_threshold": test_dd_threshold();
       "dd_threshold_max": test_dd_threshold_max();
       "dd_threshold_write": test_dd_threshold_write();
+      "short_clear": test_held_clear(name);
+      "chained_clear": test_held_clear(name);
+      "double_clear": test_held_clear(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
