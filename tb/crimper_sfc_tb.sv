@@ -801,18 +801,125 @@ module crimper_sfc_tb;
     u_source.abort = 0;
   endtask
 
+  // PHASE and STATUS against the model after each pass
+
+  int          phase_rows [2];
+  int          row_l [2][64];
+  int          row_pairs [2][64];
+  logic [31:0] row_phase [2][64];
+
+  task automatic read_phase_rows(input string file, input int run);
+    string line;
+    string kind;
+    int handle;
+    int fields;
+    int symbol, pattern, extended, pairs, last_k, cleared;
+    logic [15:0] phi, theta_cp, theta_dd;
+
+    handle = $fopen({CASE_FOLDER, loaded_case, "/", file}, "r");
+    if (handle == 0)
+      fail($sformatf("no %s for %s", file, loaded_case));
+    phase_rows[run] = 0;
+    while ($fgets(line, handle) != 0) begin
+      fields = $sscanf(line, "%d %s %d %d %d %d %d %h %h %h", symbol, kind, pattern, extended, pairs, last_k,
+                       cleared, phi, theta_cp, theta_dd);
+      if (fields == 10) begin
+        if (phase_rows[run] == 64)
+          fail($sformatf("%s of %s has more symbols than the testbench stores", file, loaded_case));
+        row_l[run][phase_rows[run]] = symbol;
+        row_pairs[run][phase_rows[run]] = pairs;
+        row_phase[run][phase_rows[run]] = {theta_cp, phi};
+        phase_rows[run]++;
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  // Row of a pass with cells, counting only the symbols that have pairs
+  function automatic int pass_row(input int run, input int pass);
+    int seen;
+
+    seen = 0;
+    for (int r = 0; r < phase_rows[run]; r++)
+      if (row_pairs[run][r] > 0) begin
+        if (seen == pass)
+          return r;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // STATUS may name this pass, a pass without cells after it, or the next pass with cells
+  function automatic bit phase_fits(input int run, input int pass, input logic [8:0] l, input logic [31:0] phase);
+    int first;
+    int last;
+
+    first = pass_row(run, pass);
+    if (first < 0)
+      return 0;
+    last = pass_row(run, pass + 1);
+    if (last < 0)
+      last = phase_rows[run] - 1;
+    for (int r = first; r <= last; r++)
+      if (9'(row_l[run][r]) == l)
+        return phase === row_phase[run][r];
+    return 0;
+  endfunction
+
+  // Cycles from the last cell of a pass to the PHASE read
+  localparam int PHASE_READ_DELAY = 600;
+
+  // Read PHASE between two reads of STATUS that name the same pass. The read waits until the next
+  // symbol's interpolation has started, which is where PHASE must still show the finished pass.
+  task automatic check_pass_phase(input int pass, input bit new_run, input bit old_run);
+    logic [31:0] status;
+    logic [31:0] phase;
+    logic [31:0] again;
+    int run;
+    int row;
+
+    repeat (PHASE_READ_DELAY) @(posedge core_clk);
+    for (int tries = 0; tries < 3; tries++) begin
+      read_register(own(REG_STATUS), status);
+      read_register(own(REG_PHASE), phase);
+      read_register(own(REG_STATUS), again);
+      if (again[24:16] === status[24:16])
+        break;
+    end
+    if (again[24:16] !== status[24:16])
+      fail($sformatf("%s: STATUS changed around every read of PHASE after pass %0d", loaded_case, pass));
+    if ((new_run && phase_fits(0, pass, status[24:16], phase)) || (old_run && phase_fits(1, pass, status[24:16], phase)))
+      return;
+    run = new_run ? 0 : 1;
+    row = pass_row(run, pass);
+    if (row < 0)
+      fail($sformatf("%s: pass %0d has no symbol in the model's table", loaded_case, pass));
+    fail($sformatf("%s: PHASE reads %08h with STATUS l = %0d after pass %0d, expected %08h, the phase of l = %0d",
+                   loaded_case, phase, status[24:16], pass, row_phase[run][row], row_l[run][row]));
+  endtask
+
   task automatic wait_for_case();
     int waited;
     int limit;
+    int checked;
+    int first;
 
     waited = 0;
     limit = 60000 + 6 * cell_count;
+    read_phase_rows(symbol_table, 0);
+    first = u_checker.passes_taken;
+    checked = first;
     while (!u_checker.case_done || stream_active) begin
+      if (checked < u_checker.passes_taken) begin
+        check_pass_phase(checked, 1, 0);
+        checked++;
+      end
       @(posedge core_clk);
       waited++;
       if (waited > limit)
         fail($sformatf("%s: %0d of %0d cells after %0d cycles", loaded_case, u_checker.next_index, cell_count, waited));
     end
+    note($sformatf("%s: PHASE and STATUS agree with the model after %0d passes", loaded_case, checked - first));
   endtask
 
   task automatic run_case(input string name);
@@ -2138,6 +2245,7 @@ module crimper_sfc_tb;
     int symbol, pattern, extended, pairs, last_k, cleared;
     logic [15:0] phi, theta_cp, theta_dd;
 
+    read_phase_rows(file, run);
     handle = $fopen({CASE_FOLDER, loaded_case, "/", file}, "r");
     if (handle == 0)
       fail($sformatf("no %s for %s", file, loaded_case));
@@ -2186,6 +2294,7 @@ module crimper_sfc_tb;
           note($sformatf("DDPHASE after pass %0d follows the %s-value run", checked, old_match ? "old" : "new"));
         end
         note($sformatf("%s: DDPHASE %04h after pass %0d", loaded_case, data[15:0], checked));
+        check_pass_phase(checked, u_checker.new_alive, u_checker.old_alive);
         checked++;
         waited = 0;
       end else begin
