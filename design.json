@@ -72,7 +72,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=config,short_clear",
-      "+test=symbols",
+      "+test=symbols,event_clear",
       "+test=axil,double_clear",
       "+test=bist +sram_fault=u_channel_bank1,1234,37,1",
       "+test=dd_threshold",

@@ -2364,6 +2364,102 @@ module crimper_sfc_tb;
     check_case_status();
   endtask
 
+  // Event clear raced against the beat that sets the event
+
+  int aw_core_cycle;
+  int w_core_cycle;
+  int beat_core_cycle;
+
+  always @(posedge axil_clk) begin
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
+      aw_core_cycle = core_cycle;
+    if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)
+      w_core_cycle = core_cycle;
+  end
+
+  always @(posedge core_clk)
+    if (s_carrier_tvalid === 1'b1 && s_carrier_tready === 1'b1)
+      beat_core_cycle = core_cycle;
+
+  // Write EVENTS from a drive point before an AXI edge, and offer the beat some core cycles later
+  task automatic write_events_with_beat(input logic [31:0] data, input bit send_beat, input int delay,
+                                        input logic [1:0] user, output int handshake, output int beat);
+    logic [1:0] response;
+    bit completed;
+    bit taken;
+
+    while (!(s_carrier_tready === 1'b1 && axil_clk === 1'b0))
+      @(negedge core_clk);
+    beat = core_cycle + delay;
+    fork
+      axil_write(own(REG_EVENTS), data, 4'hF, 3'b000, 1, response, completed);
+      if (send_beat) begin
+        repeat (delay) @(negedge core_clk);
+        u_source.send(24'($urandom), user, 0, taken);
+      end
+    join
+    if (!completed || response !== OKAY)
+      fail($sformatf("write of %08h to EVENTS answered %b", data, response));
+    handshake = aw_core_cycle > w_core_cycle ? aw_core_cycle : w_core_cycle;
+    if (send_beat && (!taken || beat_core_cycle != beat))
+      fail($sformatf("beat for the EVENTS race accepted in cycle %0d, not %0d", beat_core_cycle, beat));
+  endtask
+
+  task automatic event_clear_race(input int bit_index, input int offset);
+    int lead;
+    int handshake;
+    int beat;
+    int write_start;
+    int carriers;
+    bit taken;
+    logic [31:0] events;
+
+    // Time the handshakes of a write that changes nothing
+    write_events_with_beat(32'h0, 0, 0, 2'b00, handshake, write_start);
+    lead = handshake - write_start;
+    write_register(own(REG_EVENTS), 32'h3);
+    expect_register(own(REG_EVENTS), 32'h0);
+
+    // Send an ignored symbol, long for bit 1 and short for bit 0, up to the beat that sets the event
+    @(negedge core_clk);
+    u_source.send(24'($urandom), 2'b01, 0, taken);
+    carriers = bit_index == 1 ? 6817 : 40;
+    for (int k = 1; k < carriers; k++)
+      u_source.send(24'($urandom), 2'b00, 0, taken);
+    if (offset < 0) begin
+      u_source.send(24'($urandom), bit_index == 1 ? 2'b00 : 2'b01, 0, taken);
+      beat = beat_core_cycle;
+      repeat (-offset) @(negedge core_clk);
+      write_events_with_beat(32'h1 << bit_index, 0, 0, 2'b00, handshake, write_start);
+    end else begin
+      write_events_with_beat(32'h1 << bit_index, 1, lead + offset, bit_index == 1 ? 2'b00 : 2'b01, handshake, beat);
+    end
+    if (offset >= 0 && beat - handshake != offset)
+      fail($sformatf("EVENTS write handshake in cycle %0d, beat in cycle %0d, wanted %0d apart", handshake, beat,
+                     offset));
+
+    repeat (8) @(posedge axil_clk);
+    read_register(own(REG_EVENTS), events);
+    note($sformatf("EVENTS reads %08h after a write of 1 to bit %0d with its last handshake in cycle %0d and the beat in cycle %0d",
+                   events, bit_index, handshake, beat));
+    if (offset >= 0 && events[bit_index] !== 1'b1)
+      fail($sformatf("EVENTS[%0d] cleared by a write whose last handshake was in cycle %0d, while the beat that sets it was accepted in cycle %0d",
+                     bit_index, handshake, beat));
+    if (offset < 0 && events[bit_index] !== 1'b0)
+      fail($sformatf("EVENTS[%0d] still set after a write whose last handshake was in cycle %0d, after its beat in cycle %0d",
+                     bit_index, handshake, beat));
+  endtask
+
+  // Both bits, with the beat before the write, in the cycle of its last handshake and in the next core cycle
+  task automatic test_event_clear();
+    int offsets [3] = '{-20, 0, 1};
+
+    wait_history_clear();
+    for (int bit_index = 1; bit_index >= 0; bit_index--)
+      foreach (offsets[i])
+        event_clear_race(bit_index, offsets[i]);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2382,6 +2478,7 @@ module crimper_sfc_tb;
       "short_clear": test_held_clear(name);
       "chained_clear": test_held_clear(name);
       "double_clear": test_held_clear(name);
+      "event_clear": test_event_clear();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
