@@ -226,6 +226,8 @@ module crimper_sfc
   logic [11:0]    cell_q;
   logic [15:0]    cell_w;
   logic [8:0]     pass_index;
+  logic [15:0]    pass_phi;
+  logic [15:0]    pass_theta_cp;
 
   // Memory requesters
   logic           sym_wr_valid;
@@ -347,8 +349,8 @@ module crimper_sfc
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .pass_index       (pass_index),
-    .phi              (phi),
-    .theta_cp         (theta_cp),
+    .phi              (pass_phi),
+    .theta_cp         (pass_theta_cp),
     .theta_dd         (theta_dd),
     .cell_accepted    (cell_accepted),
     .short_symbol     (short_symbol),
@@ -519,12 +521,17 @@ module crimper_sfc
     .cell_w          (cell_w)
   );
 
-  // Index of the running or last pass
+  // Index and phase of the running or last pass. The tracker loads the next symbol's phase at its
+  // interpolation start, so PHASE keeps a copy taken at the pass start.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pass_index <= '0;
+      pass_phi <= '0;
+      pass_theta_cp <= '0;
     end else if (interp_done) begin
       pass_index <= interp_info.index;
+      pass_phi <= phi;
+      pass_theta_cp <= theta_cp;
     end
   end
 
