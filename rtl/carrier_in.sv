@@ -206,11 +206,12 @@ module carrier_in
   logic stopped_next;
   logic start_block_next;
   logic clearing;
+  logic clear_needed;
 
   // Stop after the last carrier of a combined symbol, or after a start beat that cuts one short
   assign stop_now = accept & in_combined & ~in_ended & (s_carrier_tuser[0] | in_last);
   assign stopped_next = (stopped | stop_now) & ~interp_done;
-  assign start_block_next = (start_block | start_accept) & ~start_pop;
+  assign start_block_next = start_accept | (start_block & ~start_pop);
   assign clearing = (state == CLEAR_REQUEST) | (state == CLEAR_WAIT);
 
   always_ff @(posedge clk) begin
@@ -223,14 +224,22 @@ module carrier_in
     end
   end
 
-  // Open the port in the cycle after interp_done even when a held start beat still waits for a history clear,
-  // so the first read of every pass lines up with the rise of tready. Close it from the reset pin and the
-  // unregistered BIST hold, so that it is already low in the first cycle of the registered reset or hold.
+  // Open the port in the cycle after interp_done, so the first read of every pass lines up with the rise of
+  // tready. The held start beat is then taken in the same cycle, which keeps a second start beat out of the
+  // queue while the first still needs its decode. Keep the port shut instead when the held start beat waits
+  // for a history clear. Close it from the reset pin and the unregistered BIST hold, so that it is already
+  // low in the first cycle of the registered reset or hold.
+  logic held_clear;
+  logic pass_open;
+
+  assign held_clear = head_valid & head_start & clear_needed;
+  assign pass_open = interp_done & ~held_clear;
+
   always_ff @(posedge clk) begin
     if (flush | flush_next) begin
       s_carrier_tready <= 1'b0;
     end else begin
-      s_carrier_tready <= ~tail_valid_next & ~clearing & (interp_done | (~stopped_next & ~start_block_next));
+      s_carrier_tready <= ~tail_valid_next & ~clearing & (pass_open | (~stopped_next & ~start_block_next));
     end
   end
 
@@ -251,7 +260,6 @@ module carrier_in
   logic           last_valid;
   logic [1:0]     last_pattern;
   logic           last_extended;
-  logic           clear_needed;
   logic           start_fresh;
   logic           start_view;
   logic           pn_chip;
