@@ -151,7 +151,9 @@ module carrier_in
   logic           in_have_frame;
   logic [8:0]     in_l;
   logic [12:0]    in_k;
+  logic           in_started;
   logic           in_ended;
+  logic           in_long_seen;
   logic           in_combined;
   logic           in_last;
   logic           settings_clk;
@@ -175,13 +177,17 @@ module carrier_in
       in_have_frame <= 1'b0;
       in_l <= '0;
       in_k <= '0;
+      in_started <= 1'b0;
       in_ended <= 1'b0;
+      in_long_seen <= 1'b0;
       in_combined <= 1'b0;
     end else begin
       in_combined <= in_have_frame & (in_l > 9'd1);
       if (start_accept) begin
         in_k <= 13'd1;
+        in_started <= 1'b1;
         in_ended <= 1'b0;
+        in_long_seen <= 1'b0;
         if (s_carrier_tuser[1]) begin
           in_have_frame <= 1'b1;
           in_l <= '0;
@@ -195,7 +201,36 @@ module carrier_in
         if (in_last) begin
           in_ended <= 1'b1;
         end
+        if (in_ended) begin
+          in_long_seen <= 1'b1;
+        end
       end
+    end
+  end
+
+  // Short and long symbols at the port
+  logic       port_short;
+  logic       port_long;
+  logic [1:0] short_delay;
+  logic [1:0] long_delay;
+
+  assign port_short = start_accept & in_started & ~in_ended;
+  assign port_long = accept & ~s_carrier_tuser[0] & in_started & in_ended & ~in_long_seen;
+
+  // Raise each event three cycles after its beat is accepted, whatever the queue does. An EVENTS write
+  // clears the flags three cycles after its data handshake, so this keeps the event of a beat accepted in
+  // the handshake cycle or later and clears every earlier one.
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      short_delay <= '0;
+      long_delay <= '0;
+      short_symbol <= 1'b0;
+      long_symbol <= 1'b0;
+    end else begin
+      short_delay <= {short_delay[0], port_short};
+      long_delay <= {long_delay[0], port_long};
+      short_symbol <= short_delay[1];
+      long_symbol <= long_delay[1];
     end
   end
 
@@ -246,8 +281,6 @@ module carrier_in
   // Current symbol
   logic           proc_active;
   logic           proc_open;
-  logic           proc_complete;
-  logic           proc_long_seen;
   symbol_config_t proc_settings;
   logic [8:0]     proc_l;
   symbol_type_t   proc_kind;
@@ -526,8 +559,6 @@ module carrier_in
       clear_wait_first <= 1'b0;
       proc_active <= 1'b0;
       proc_open <= 1'b0;
-      proc_complete <= 1'b0;
-      proc_long_seen <= 1'b0;
       last_valid <= 1'b0;
       last_pattern <= '0;
       last_extended <= 1'b0;
@@ -559,8 +590,6 @@ module carrier_in
           end else if (start_pop) begin
             proc_active <= 1'b1;
             proc_open <= start_combined;
-            proc_complete <= 1'b0;
-            proc_long_seen <= 1'b0;
             last_k <= '0;
             if (start_combined) begin
               last_valid <= 1'b1;
@@ -568,12 +597,6 @@ module carrier_in
               last_extended <= in_settings.extended;
             end
           end else if (pop & proc_active) begin
-            if (past_end) begin
-              proc_long_seen <= 1'b1;
-            end
-            if (at_end) begin
-              proc_complete <= 1'b1;
-            end
             if (proc_open) begin
               last_k <= k;
               if (at_end) begin
@@ -586,7 +609,6 @@ module carrier_in
 
         FINISH: begin
           proc_open <= 1'b0;
-          proc_complete <= 1'b1;
           if (!sym_wr_valid_hold && !pilot_valid) begin
             prev_valid <= 1'b1;
             prev_fcs <= proc_kind == SYM_FCS;
@@ -623,13 +645,9 @@ module carrier_in
     if (flush) begin
       symbol_start <= 1'b0;
       symbol_end <= 1'b0;
-      short_symbol <= 1'b0;
-      long_symbol <= 1'b0;
     end else begin
       symbol_start <= start_pop & start_combined;
       symbol_end <= (state == FINISH) & ~sym_wr_valid_hold & ~pilot_valid;
-      short_symbol <= short_cut | (start_pop & proc_active & ~proc_complete);
-      long_symbol <= pop & ~head_start & proc_active & past_end & ~proc_long_seen;
     end
   end
 
