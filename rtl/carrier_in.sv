@@ -151,7 +151,9 @@ module carrier_in
   logic           in_have_frame;
   logic [8:0]     in_l;
   logic [12:0]    in_k;
+  logic           in_started;
   logic           in_ended;
+  logic           in_long_seen;
   logic           in_combined;
   logic           in_last;
   logic           settings_clk;
@@ -175,13 +177,17 @@ module carrier_in
       in_have_frame <= 1'b0;
       in_l <= '0;
       in_k <= '0;
+      in_started <= 1'b0;
       in_ended <= 1'b0;
+      in_long_seen <= 1'b0;
       in_combined <= 1'b0;
     end else begin
       in_combined <= in_have_frame & (in_l > 9'd1);
       if (start_accept) begin
         in_k <= 13'd1;
+        in_started <= 1'b1;
         in_ended <= 1'b0;
+        in_long_seen <= 1'b0;
         if (s_carrier_tuser[1]) begin
           in_have_frame <= 1'b1;
           in_l <= '0;
@@ -195,7 +201,36 @@ module carrier_in
         if (in_last) begin
           in_ended <= 1'b1;
         end
+        if (in_ended) begin
+          in_long_seen <= 1'b1;
+        end
       end
+    end
+  end
+
+  // Short and long symbols at the port
+  logic       port_short;
+  logic       port_long;
+  logic [1:0] short_delay;
+  logic [1:0] long_delay;
+
+  assign port_short = start_accept & in_started & ~in_ended;
+  assign port_long = accept & ~s_carrier_tuser[0] & in_started & in_ended & ~in_long_seen;
+
+  // Raise each event three cycles after its beat is accepted, whatever the queue does. An EVENTS write
+  // clears the flags three cycles after its data handshake, so this keeps the event of a beat accepted in
+  // the handshake cycle or later and clears every earlier one.
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      short_delay <= '0;
+      long_delay <= '0;
+      short_symbol <= 1'b0;
+      long_symbol <= 1'b0;
+    end else begin
+      short_delay <= {short_delay[0], port_short};
+      long_delay <= {long_delay[0], port_long};
+      short_symbol <= short_delay[1];
+      long_symbol <= long_delay[1];
     end
   end
 
@@ -206,11 +241,12 @@ module carrier_in
   logic stopped_next;
   logic start_block_next;
   logic clearing;
+  logic clear_needed;
 
   // Stop after the last carrier of a combined symbol, or after a start beat that cuts one short
   assign stop_now = accept & in_combined & ~in_ended & (s_carrier_tuser[0] | in_last);
   assign stopped_next = (stopped | stop_now) & ~interp_done;
-  assign start_block_next = (start_block | start_accept) & ~start_pop;
+  assign start_block_next = start_accept | (start_block & ~start_pop);
   assign clearing = (state == CLEAR_REQUEST) | (state == CLEAR_WAIT);
 
   always_ff @(posedge clk) begin
@@ -223,22 +259,28 @@ module carrier_in
     end
   end
 
-  // Open the port in the cycle after interp_done even when a held start beat still waits for a history clear,
-  // so the first read of every pass lines up with the rise of tready. Close it from the reset pin and the
-  // unregistered BIST hold, so that it is already low in the first cycle of the registered reset or hold.
+  // Open the port in the cycle after interp_done, so the first read of every pass lines up with the rise of
+  // tready. The held start beat is then taken in the same cycle, which keeps a second start beat out of the
+  // queue while the first still needs its decode. Keep the port shut instead when the held start beat waits
+  // for a history clear. Close it from the reset pin and the unregistered BIST hold, so that it is already
+  // low in the first cycle of the registered reset or hold.
+  logic held_clear;
+  logic pass_open;
+
+  assign held_clear = head_valid & head_start & clear_needed;
+  assign pass_open = interp_done & ~held_clear;
+
   always_ff @(posedge clk) begin
     if (flush | flush_next) begin
       s_carrier_tready <= 1'b0;
     end else begin
-      s_carrier_tready <= ~tail_valid_next & ~clearing & (interp_done | (~stopped_next & ~start_block_next));
+      s_carrier_tready <= ~tail_valid_next & ~clearing & (pass_open | (~stopped_next & ~start_block_next));
     end
   end
 
   // Current symbol
   logic           proc_active;
   logic           proc_open;
-  logic           proc_complete;
-  logic           proc_long_seen;
   symbol_config_t proc_settings;
   logic [8:0]     proc_l;
   symbol_type_t   proc_kind;
@@ -251,7 +293,6 @@ module carrier_in
   logic           last_valid;
   logic [1:0]     last_pattern;
   logic           last_extended;
-  logic           clear_needed;
   logic           start_fresh;
   logic           start_view;
   logic           pn_chip;
@@ -518,8 +559,6 @@ module carrier_in
       clear_wait_first <= 1'b0;
       proc_active <= 1'b0;
       proc_open <= 1'b0;
-      proc_complete <= 1'b0;
-      proc_long_seen <= 1'b0;
       last_valid <= 1'b0;
       last_pattern <= '0;
       last_extended <= 1'b0;
@@ -551,8 +590,6 @@ module carrier_in
           end else if (start_pop) begin
             proc_active <= 1'b1;
             proc_open <= start_combined;
-            proc_complete <= 1'b0;
-            proc_long_seen <= 1'b0;
             last_k <= '0;
             if (start_combined) begin
               last_valid <= 1'b1;
@@ -560,12 +597,6 @@ module carrier_in
               last_extended <= in_settings.extended;
             end
           end else if (pop & proc_active) begin
-            if (past_end) begin
-              proc_long_seen <= 1'b1;
-            end
-            if (at_end) begin
-              proc_complete <= 1'b1;
-            end
             if (proc_open) begin
               last_k <= k;
               if (at_end) begin
@@ -578,7 +609,6 @@ module carrier_in
 
         FINISH: begin
           proc_open <= 1'b0;
-          proc_complete <= 1'b1;
           if (!sym_wr_valid_hold && !pilot_valid) begin
             prev_valid <= 1'b1;
             prev_fcs <= proc_kind == SYM_FCS;
@@ -615,13 +645,9 @@ module carrier_in
     if (flush) begin
       symbol_start <= 1'b0;
       symbol_end <= 1'b0;
-      short_symbol <= 1'b0;
-      long_symbol <= 1'b0;
     end else begin
       symbol_start <= start_pop & start_combined;
       symbol_end <= (state == FINISH) & ~sym_wr_valid_hold & ~pilot_valid;
-      short_symbol <= short_cut | (start_pop & proc_active & ~proc_complete);
-      long_symbol <= pop & ~head_start & proc_active & past_end & ~proc_long_seen;
     end
   end
 
