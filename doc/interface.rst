@@ -216,17 +216,20 @@ these cases, and high otherwise:
    * - registered BIST enable (``e_bist_en``) high, and one cycle after it
        falls
      - while BIST is enabled
+   * - after an accepted start beat
+     - one or two cycles
    * - pilot queue full
      - a few cycles
    * - symbol-buffer write blocked because the input of the next symbol has
-       caught up with the combining pass
-     - until the pass reads the pair, which can be long when
-       ``m_cell_tready`` is held low
+       caught up with the combining pass, or behind a cell that BIST left
+       valid
+     - until the pass reads the pair or the sink takes that cell, which can
+       be long when ``m_cell_tready`` is held low
 
 Your source must therefore accept ``s_carrier_tready`` low in any cycle.
-A symbol ends when carrier Kmax is accepted. ``tready`` is then low from the
-next cycle, and the start beat of the next symbol waits on the port until
-the combining pass starts.
+A data or frame-closing symbol ends when carrier Kmax is accepted.
+``tready`` is then low from the next cycle, and the start beat of the next
+symbol waits on the port until the combining pass starts.
 
 .. list-table:: Irregular input
    :header-rows: 1
@@ -238,7 +241,9 @@ the combining pass starts.
      - ``EVENTS[0]`` sets. For a data or frame-closing symbol the start beat
        is accepted and held, ``tready`` is low from the next cycle, and the
        short symbol is combined from what arrived, with an odd last data
-       cell dropped.
+       cell dropped. For a P2 or ignored symbol the bit may wait until the
+       start beat that ends it is taken in, after any history clear that
+       this beat starts (about 1,030 cycles).
    * - Long symbol (beats after Kmax)
      - ``EVENTS[1]`` sets. The extra beats are discarded up to the next start
        beat. After a data or frame-closing symbol they are accepted from the
@@ -253,9 +258,9 @@ the combining pass starts.
 
 A symbol's configuration is the content of ``CONFIG``, ``FRAME`` and
 ``DDWEIGHT`` in the cycle in which its start beat is accepted. P2 symbols
-(l = 0 and 1) produce no cells and cause no stall. The short and long events
-are set for every symbol, P2 symbols and symbols before the first frame
-start included.
+(l = 0 and 1) produce no cells and cause no other stall. The short and long
+events are set for every symbol, P2 symbols and symbols before the first
+frame start included.
 
 
 Cell port
@@ -377,8 +382,9 @@ Registers
      - ``DDPHASE``
      - RO
      - 0x0000_0000
-     - [15:0] θdd of the last completed pass, 0 while the
-       decision-directed term is held after a history clear
+     - [15:0] θdd of the last completed pass. The value is kept through a
+       clear. A pass that a clear interrupts shows its θdd, which is not
+       applied, and each pass in the hold shows 0.
    * - 0x018
      - ``CELLS``
      - RO
@@ -408,9 +414,41 @@ the read-only registers, all with response OKAY. ``wstrb`` is honoured per
 byte. ``CONFIG``, ``FRAME`` and ``DDWEIGHT`` take effect at the next accepted
 start of symbol. Angles are 16-bit with 2^16 = 2π. ``STATUS``, ``PHASE``,
 ``DDPHASE``, ``CELLS``, ``BIST_FAIL`` and ``EVENTS[1:0]`` are held in the core
-domain and are cleared by the core reset. ``EVENTS`` is also cleared by the
-AXI reset. ``CONFIG``, ``FRAME`` and ``DDWEIGHT`` are held in the AXI domain
-and are cleared by the AXI reset only.
+domain and are cleared by the core reset. BIST leaves ``STATUS[24:16]``,
+``PHASE``, ``DDPHASE`` and ``CELLS`` as they are. ``EVENTS`` is also cleared
+by the AXI reset. An event whose beat comes while the AXI reset is asserted
+may be kept or cleared. ``CONFIG``, ``FRAME`` and ``DDWEIGHT`` are held in
+the AXI domain and are cleared by the AXI reset only.
+
+Each of these registers, and the ``w_bist_done`` pin, follows its event
+within the core cycles below, counted from the cycle of the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Register
+     - Event
+     - Shows it
+   * - ``CELLS``
+     - a cell accepted on ``m_cell_``
+     - 1 cycle later
+   * - ``EVENTS[0]``, ``[1]``
+     - the beat that sets the bit accepted
+     - at most 4 cycles later
+   * - ``STATUS[24:16]``, ``PHASE``
+     - the pass start T0
+     - in T0
+   * - ``DDPHASE``
+     - the last cell of the pass accepted
+     - at most 41 cycles later
+   * - ``w_bist_done`` (pin)
+     - ``w_bist_en`` falling at the pin
+     - 4 cycles later
+
+A beat that waits inside the block, for a history clear or behind a carrier
+that a full pilot queue or a blocked symbol-buffer write holds back, may set
+its bit up to 4 cycles after the end of that wait.
 
 ``ID`` identifies the block and the instance. The version is 0x02 for the
 register map and function with ``DDWEIGHT``. The layout revision comes from
@@ -431,7 +469,7 @@ Each instance serves its own addresses and forwards the rest east, with at
 most one read and one write outstanding. ``awready`` and ``wready`` may be
 given in either order or together, and the write response follows both. A
 local request is answered within 8 AXI clock cycles of its last address or
-data handshake.
+data handshake, and so is a request refused with DECERR.
 
 .. list-table::
    :header-rows: 1
@@ -443,19 +481,21 @@ data handshake.
      - served locally, OKAY
    * - a > n, n ≠ 3, forwarding enabled
      - forwarded unchanged on ``m_axil_`` through exactly one register
-       (the request appears east one AXI cycle after its west handshake),
-       and the east response returned through one register
+       (address and data each appear east one AXI cycle after their own
+       west handshake), and the east response returned through one register
    * - a < n, or n = 3 and a ≠ 3, or forwarding stopped
-     - DECERR (2'b11), read data 0
+     - refused with DECERR (2'b11), read data 0
 
 A forwarded request that has no response 64 AXI clock cycles after it is
-first presented on ``m_axil_`` is answered with DECERR to the west.
-``EVENTS[2]`` then sets and forwarding stops until the AXI reset. The
-forwarded valid stays asserted until the east neighbour takes it, as the
-protocol requires, and a response that arrives after the timeout is accepted
-and dropped. In a healthy row of four the round trip to instance 3 is far
-shorter than 64 cycles, so the timeout only ends a request that nobody
-answers, for example when no instance is strapped 3.
+first presented on ``m_axil_`` is answered with DECERR to the west, and a
+write's 64 cycles count from the presentation of its data. ``EVENTS[2]``
+then sets and forwarding stops until the AXI reset. A request already
+forwarded on the other channel still takes its east response or its own
+timeout. The forwarded valid stays asserted until the east neighbour takes
+it, as the protocol requires, and a response that arrives after the timeout
+is accepted and dropped. In a healthy row of four the round trip to instance
+3 is far shorter than 64 cycles, so the timeout only ends a request that
+nobody answers, for example when no instance is strapped 3.
 
 
 Concurrent requests
@@ -472,8 +512,8 @@ follows.
      - Outcome
    * - Read and write of the same register, handshakes in the same cycle
      - The read returns the value before the write.
-   * - Write of 1 to ``EVENTS[0]`` or ``[1]`` in the cycle in which that
-       event sets
+   * - Write of 1 to ``EVENTS[0]`` or ``[1]`` whose last handshake is in or
+       before the cycle in which the beat that sets the event is accepted
      - The bit stays set.
    * - Local read while a forwarded write is outstanding, or the reverse
      - Both complete. The order between the read and write channels is
@@ -493,8 +533,10 @@ follows.
    * - BIST enabled during a pass
      - A valid cell stays until it is accepted. No new cell becomes valid,
        all other symbol work is discarded, and the output symbol ends
-       without ``tlast``. Processing restarts after BIST as after a core
-       reset, at the next frame start, once the history clear has ended.
+       without ``tlast``. θdd of a pass whose vectoring has not finished is
+       discarded, and ``DDPHASE`` keeps its value. Processing restarts after
+       BIST as after a core reset, at the next frame start, once the history
+       clear has ended.
    * - BIST enabled during input or interpolation
      - The symbol is discarded, with no cells.
    * - ``w_bist_start`` rising while a run is active

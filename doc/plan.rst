@@ -85,14 +85,19 @@ The steps below repeat for every data and frame-closing symbol.
 
 The time budget per symbol is derived from the slowest allowed input. An 8K
 symbol at 10 MHz bandwidth with guard interval 1/128 lasts 8,256 elementary
-periods of 7/80 µs, which is 722.4 µs or 63,210 core cycles. Against this
-the carrier port is busy for at most 6,913 cycles (extended carrier mode at
-one carrier per cycle). Interpolation takes two history accesses for each of
-at most 577 written words in phase A and about one cycle per pair in phase
-B, for at most 3,364 pairs, which is roughly 4,500 cycles as an estimate. A
-history clear adds 1,024 cycles when it runs. The sum stays below 13,000
-cycles, so the block keeps up with any 8K stream with a margin of more than
-four times.
+periods of 7/80 µs, which is 722.4 µs or 63,210 core cycles. The largest
+symbol is PP5 in extended carrier mode, with 3,364 pairs (6,728 cells). At 6
+multipliers its combining pass takes 2C + 7 = 13,463 cycles. The input of the
+next symbol, at most 6,913 cycles at one carrier per cycle, runs during the
+pass, but its interpolation waits for the end of the pass. Interpolation takes
+two history accesses for each written word in phase A and about one cycle per
+pair in phase B. In the bench's workload run (``+test=workload``, four such
+symbols back to back, one carrier a cycle, the sink always ready), the pass
+starts follow each other every 17,211 to 17,214 cycles, which gives a margin
+of 3.67 over the symbol. With ``MULTIPLIERS`` = 12 the pass takes C + 7
+cycles, and the same run gives 10,635 to 10,640 cycles, a margin of 5.94. The
+throughput therefore grows with the multiplier count, as required. A history
+clear adds 1,024 cycles when it runs.
 
 Symbol types and frame position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,8 +118,9 @@ The type of symbol l is decided at its start, in this order:
      - Condition and treatment
    * - P2
      - l < 2 (8K always has two P2 symbols). Every carrier is accepted and
-       ignored. The history is unchanged, no cells are produced, there is no
-       stall, and the symbol does not count as a combined symbol.
+       ignored. The history is unchanged, no cells are produced, the port
+       stalls only while the start beat is decoded, and the symbol does not
+       count as a combined symbol.
    * - Frame closing
      - l = L_F − 1 with ``fcs_enable`` set. Combined, with frame-closing
        pilots and no continual pilots.
@@ -123,9 +129,10 @@ The type of symbol l is decided at its start, in this order:
        new frame start. Combined.
 
 L_F is the ``frame_symbols`` field, the number of symbols in a frame
-including the two P2 symbols. Until the first frame start after a reset or
-after BIST, every symbol is treated as P2, and beats that arrive before the
-first start of symbol are accepted and discarded.
+including the two P2 symbols. L_F − 1 is taken modulo 512. Until the first
+frame start after a reset or after BIST, every symbol is treated as P2, and
+beats that arrive before the first start of symbol are accepted and
+discarded.
 
 Short and long symbols
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +150,7 @@ pass onwards.
 
 Both events are set for every symbol, including P2 symbols and the symbols
 ignored before the first frame start, but only data and frame-closing
-symbols stall the port.
+symbols stall the port at their end.
 
 Per-symbol configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,7 +209,7 @@ cycle, while ``s_carrier_tready`` is low. After a clear the phase
 state restarts: the first combined symbol takes Φ = 0, θcp = 0 and
 θdd = 0, and no continual pilot is correlated in it. The decision-directed
 term stays 0 until Dy symbols have been interpolated (see the slicer). A pass that is running
-when a clear starts finishes with its own phase, and its θdd is discarded.
+when a clear starts finishes with its own phase, and its θdd is not applied.
 No output can therefore depend on a history word that was never written.
 
 
@@ -570,9 +577,11 @@ the normalised (E_re, E_im), or 0 when no cell was counted or both sums are
 
 θdd is forced to 0 unless at least Dy combined symbols, this one included,
 have been interpolated since the last history clear. A counter reset by the
-clear and saturating at 4 keeps track. The first Dy − 1 passes after a clear
-see a history that is still partly zero, so their decisions would bias Φ and
-leave mixed phase references in the history.
+clear and saturating at 4 keeps track. Decisions on a history that is still
+partly zero would bias Φ and leave mixed phase references in the history.
+The counter does not check which positions were written, so after a clear in
+the last symbols of a frame, or a short symbol, the term can start on a
+partly zero history.
 
 Weight threshold
 ~~~~~~~~~~~~~~~~
@@ -948,8 +957,9 @@ register with a reset is enabled while the reset is asserted.
      - Clears the datapath, the symbol and frame counters, the phase state,
        the BIST engine, the core-domain status (``STATUS``, ``PHASE``,
        ``DDPHASE``, ``CELLS``, ``BIST_FAIL``, ``EVENTS[1:0]``) and any
-       symbol in progress. A history clear starts when the reset ends. The
-       register values in the AXI domain are kept.
+       symbol in progress. A history clear starts when the reset ends. If
+       BIST is enabled, the clear waits until it is disabled. The register
+       values in the AXI domain are kept.
    * - AXI (``s_axil_aresetn``)
      - Returns every register to its reset value, drops outstanding
        transactions, re-enables forwarding and clears ``EVENTS``. The core
