@@ -17,7 +17,10 @@ module carrier_monitor (
 
   // CONFIG as the next start beat takes it, and a flag while a write to it is in flight
   input  logic [31:0] config_value,
-  input  logic        config_unsettled
+  input  logic        config_unsettled,
+
+  // The held symbol's pass start is hidden inside the clear that its held start beat starts
+  output logic        pass_start_hidden
 );
 
   localparam int CLEAR_CYCLES = 1024;
@@ -60,6 +63,9 @@ module carrier_monitor (
   bit    low_explained = 0;
   bit    last_explains = 0;
   string last_beat = "no beat";
+
+  // Clear runs from no earlier than the pass start, so the flag still stands at that pass's first cell
+  assign pass_start_hidden = clear_open && clear_pass >= 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL carrier monitor (cycle %0d): %s", core_cycle, reason);

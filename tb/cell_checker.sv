@@ -7,6 +7,7 @@ module cell_checker (
   input  logic        enable,
   input  logic        core_rst_n,
   input  logic        carrier_tready,
+  input  logic        pass_start_hidden,
   input  logic [39:0] tdata,
   input  logic        tuser,
   input  logic        tlast,
@@ -176,7 +177,14 @@ module cell_checker (
           fail($sformatf("cell without a case: %s", cell_text(seen)));
 
         // Latency from the pass start
-        if (tuser === 1'b1) begin
+        if (tuser === 1'b1 && pass_start_hidden === 1'b1) begin
+          // Leave untimed a pass whose start lies inside a history clear
+          t0_seen = 0;
+          pass_open = 1;
+          pass_timed = 0;
+          pass_cell = 0;
+          $display("[%0d] pass start hidden by a history clear, pass not timed", core_cycle);
+        end else if (tuser === 1'b1) begin
           if (!t0_seen)
             fail("first cell of a pass without a pass start on the carrier port before it");
           t0_seen = 0;

@@ -289,12 +289,15 @@ module crimper_sfc_tb;
     .tready   (m_cell_tready)
   );
 
+  logic pass_start_hidden;
+
   cell_checker u_checker (
     .core_clk       (core_clk),
     .core_cycle     (core_cycle),
     .enable         (checks_enabled),
     .core_rst_n     (e_core_rst_n),
     .carrier_tready (s_carrier_tready),
+    .pass_start_hidden (pass_start_hidden),
     .tdata          (m_cell_tdata),
     .tuser          (m_cell_tuser),
     .tlast          (m_cell_tlast),
@@ -356,7 +359,8 @@ module crimper_sfc_tb;
     .cell_tvalid      (m_cell_tvalid),
     .cell_tready      (m_cell_tready),
     .config_value     (config_shadow),
-    .config_unsettled (config_unsettled)
+    .config_unsettled (config_unsettled),
+    .pass_start_hidden (pass_start_hidden)
   );
 
   // Messages
