@@ -10,6 +10,16 @@ create_clock -name axil_clk -period 22.856 -waveform {0 11.428} [get_ports axil_
 set_clock_uncertainty -setup 0.34 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Paths between core_clk and axil_clk
+# The chip's two clock pins may arrive up to 0.3 ns apart, either one first,
+# because the chip divides axil_clk and drives it on a tree of its own. Paths
+# between the clocks therefore carry 0.3 ns on top of the uncertainty above,
+# in both directions.
+set_clock_uncertainty -setup 0.64 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 0.64 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -23,13 +33,22 @@ set_max_fanout 8 [current_design]
 # Scan enable and test mode are registered once at the west edge, and every
 # scan flop, clock gate and reset bypass reads the registered copy. The case
 # therefore goes on the register outputs, not on w_scan_en and w_test_mode.
-# The flow leaves scan enable free (scan_enable_free) so that shift paths get hold repair.
+# The flow and the timing views leave both free (scan_enable_free,
+# test_mode_free), so that their paths get hold repair and arcs.
 if {![info exists ::scan_enable_free]} {
   # Hold scan enable low, functional capture only
   set_case_analysis 0 [get_pins {u_scan_enable_stage*/Q}]
 }
-# Hold test mode low, resets come from the reset registers
-set_case_analysis 0 [get_pins {u_test_mode_stage*/Q}]
+if {![info exists ::test_mode_free]} {
+  # Hold test mode low, resets come from the reset registers
+  set_case_analysis 0 [get_pins {u_test_mode_stage*/Q}]
+} else {
+  # Cut setup on the reset pins' bypass into the reset nets. It is open only
+  # in test mode, where the tester holds both pins inactive through the shift,
+  # so it never carries a transition at the functional period.
+  set reset_drivers [get_pins -of_objects [get_nets {core_rst_n axil_rst_n}] -filter "direction == output"]
+  set_false_path -setup -from [get_ports {w_core_rst_n s_axil_aresetn}] -through $reset_drivers
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -9,6 +9,14 @@ create_clock -name axil_clk -period 50.0 -waveform {0 25.0} [get_ports axil_clk]
 set_clock_uncertainty -setup 0.34 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Paths between core_clk and axil_clk
+# The two clock pins may arrive up to 0.3 ns apart in shift too, so the
+# margin of the functional mode applies here as well.
+set_clock_uncertainty -setup 0.64 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 0.64 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -19,13 +27,9 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # Scan and test controls
-# Scan enable and test mode are registered once at the west edge, and every
-# scan flop, clock gate and reset bypass reads the registered copy, so the
-# case goes on the register outputs.
-# Hold scan enable high, every chain shifts
-set_case_analysis 1 [get_pins {u_scan_enable_stage*/Q}]
-# Hold test mode high, resets come straight from the west pins
-set_case_analysis 1 [get_pins {u_test_mode_stage*/Q}]
+# Scan enable and test mode stay free, so that their registered copies are
+# timed to every scan flop, clock gate and reset bypass, and to e_scan_en and
+# e_test_mode, at the edges where they switch.
 # Hold both resets inactive. The tester keeps them high for the whole shift, so
 # that shifting never resets a flop, and the bypass from the pins is static.
 set_case_analysis 1 [get_ports {w_core_rst_n s_axil_aresetn}]
