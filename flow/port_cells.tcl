@@ -24,8 +24,7 @@ buffer_ports -inputs -buffer_cell $::env(PORT_INPUT_BUFFER)
 buffer_ports -outputs -buffer_cell $::env(PORT_OUTPUT_BUFFER)
 
 # Buffer the ports that buffer_ports leaves out
-# It skips ports under case analysis, such as e_test_mode behind the test mode
-# register, so those get their buffer here.
+# It skips ports under case analysis, so any such port gets its buffer here.
 proc own_buffer {bterm} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
