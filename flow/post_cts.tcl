@@ -402,10 +402,13 @@ foreach clock [all_clocks] {
     set arrivals [sink_arrivals $clock]
     set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
     set leaves [dict create]
+    set sink_pins [dict create]
     foreach entry $arrivals {
       lassign $entry pin arrival
-      set net [[sta::sta_to_db_pin $pin] getNet]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
       set key [$net getName]
+      dict set sink_pins $iterm $pin
       if {![dict exists $leaves $key] || [dict get $leaves $key] < $arrival} { dict set leaves $key $arrival }
     }
     set early [dict filter $leaves script {net arrival} { expr {$latest - $arrival > $skew_window && ![dict exists $frozen $net]} }]
@@ -416,7 +419,26 @@ foreach clock [all_clocks] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
 
-      # Put the buffer at the load nearest the loads' centre, so that the
+      # Move only the registers and SRAM pins behind the buffer. A net that
+      # also drives buffers, inverters or clock gates of the tree below would
+      # delay that whole subtree, which the check on the buffer's own loads
+      # cannot see. On the first release run of the mended RTL such nets were
+      # delayed round after round, and the latest sink rose from 2.433 to
+      # 3.036 ns.
+      set sinks {}
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $sink_pins $iterm] && ![string match *lgcp* [[$inst getMaster] getName]]} {
+          lappend sinks $iterm
+        } else {
+          incr others
+        }
+      }
+      if {[llength $sinks] == 0} continue
+
+      # Put the buffer at the sink nearest the sinks' centre, so that the
       # leaf's long wire stays on its own driver and the buffer adds little
       # more than its own delay. The centre itself lay where no site was free
       # on R14's second release run (DPL-0036), and an SRAM's pin gives the
@@ -424,15 +446,13 @@ foreach clock [all_clocks] {
       set x 0
       set y 0
       set places {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+      foreach iterm $sinks {
         set inst [$iterm getInst]
         lassign [$inst getLocation] load_x load_y
         set x [expr {$x + $load_x}]
         set y [expr {$y + $load_y}]
         lappend places [list $load_x $load_y [[$inst getMaster] isBlock]]
       }
-      if {[llength $places] == 0} continue
       set x [expr {$x / double([llength $places])}]
       set y [expr {$y / double([llength $places])}]
       set best ""
@@ -443,17 +463,18 @@ foreach clock [all_clocks] {
       }
       lassign $best distance x y block_load
       if {$block_load} { lassign [[$driver getInst] getLocation] x y }
-      insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
-        -buffer_name ${name}_skew_buffer
-
-      # Find the new buffer, on either side of the leaf's net
-      set buffer ""
-      set first [[$block findNet $net_name] getFirstOutput]
-      if {$first ne "NULL" && [string match ${name}_skew_buffer* [[$first getInst] getName]]} { set buffer [$first getInst] }
-      foreach iterm [[$block findNet $net_name] getITerms] {
-        if {[$iterm isInputSignal] && [string match ${name}_skew_buffer* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+      set location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]]
+      if {$others == 0} {
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${name}_skew_buffer
+      } else {
+        set load_pins [lmap iterm $sinks {dict get $sink_pins $iterm}]
+        insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${name}_skew_buffer
       }
+
+      # Find the new buffer, the driver of the first sink
+      set buffer ""
+      set first [[[lindex $sinks 0] getNet] getFirstOutput]
+      if {$first ne "NULL" && [string match ${name}_skew_buffer* [[$first getInst] getName]]} { set buffer [$first getInst] }
       if {$buffer eq ""} { utl::error FLW 981 "post_cts: no skew buffer found on $net_name" }
       lappend inserted [list $buffer $net_name]
     }
@@ -468,8 +489,8 @@ foreach clock [all_clocks] {
       set worst 0
       foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $pin] == 1} { set worst [expr {max($worst, [get_property $pin arrival_max_rise])}] }
+        if {![dict exists $sink_pins $iterm]} continue
+        set worst [expr {max($worst, [get_property [dict get $sink_pins $iterm] arrival_max_rise])}]
       }
       if {$worst <= $latest} continue
       set input [[$buffer findITerm A] getNet]
