@@ -24,9 +24,6 @@ ROW_INPUT_BOUND = 0.010
 OTHER_INPUT_BOUND = 0.020
 ROW_INPUTS = ("s_axil_", "w_")
 TWINS = [(r"s_axil_(.*)", r"m_axil_\1"), (r"w_scan_in(.*)", r"e_scan_out\1"), (r"w_(.*)", r"e_\1")]
-# Scan enable and test mode leave the macro from registers that the functional
-# SDC holds by case analysis, so the functional views carry no arc for them.
-HELD_IN_FUNC = {"scan_en", "test_mode"}
 SIDES = [("slow", "max", "setup"), ("fast", "min", "hold")]
 
 failures = []
@@ -182,6 +179,8 @@ def group_of(west_name):
         return "scan chains"
     if west_name in ("w_bist_done", "w_bist_fail"):
         return "BIST results"
+    if west_name in ("w_scan_en", "w_test_mode"):
+        return "scan controls"
     return "core controls"
 
 
@@ -281,9 +280,7 @@ def main():
         for net, driver, receiver, start, finish, slack in rows:
             west = west_of_net[net]
             if slack == "no path":
-                held = any(west == f"w_{name}" for name in HELD_IN_FUNC)
-                if not held:
-                    misses.append(f"{driver} -> {receiver}: no timed path")
+                misses.append(f"{driver} -> {receiver}: no timed path")
                 continue
             value = float(slack)
             group = groups.setdefault(group_of(west), [0, value, net])

@@ -321,7 +321,8 @@ def main():
         session += read_spef if spef else ["source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl"]
         if not args.ideal_clocks:
             session.append("set ::clock_tree_built 1")
-        session.append(f"read_sdc {args.sdc}")
+        # The views are written with scan enable and test mode free, so the reference is timed so too.
+        session += ["set ::scan_enable_free 1", "set ::test_mode_free 1", f"read_sdc {args.sdc}"]
         if not args.ideal_clocks:
             session.append("set_propagated_clock [all_clocks]")
         session += read_spef if spef else ["estimate_parasitics -placement"]

@@ -130,6 +130,12 @@ set bare_sdc $::env(VIEWS_WORK)/func_${corner}_without_driver.sdc
 set copy [open $bare_sdc w]
 puts -nonewline $copy [join $sdc_lines \n]
 close $copy
+
+# Leave scan enable and test mode free, as the flow does
+# Under their case analysis the model would carry no arc for e_scan_en and
+# e_test_mode, and the row could not time their hand-over between instances.
+set ::scan_enable_free 1
+set ::test_mode_free 1
 read_sdc $bare_sdc
 if {!$ideal} { set_propagated_clock [all_clocks] }
 source $::env(VIEWS_DRIVE)
