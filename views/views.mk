@@ -15,7 +15,8 @@ VIEW_FILES = $(VIEWS_DIR)/crimper_sfc.gds $(VIEWS_DIR)/crimper_sfc.lef $(VIEWS_D
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef $(VIEWS_DIR)/crimper_sfc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/crimper_sfc_$(mode).sdc)
 
-.PHONY: views signoff-scripts check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree check-faults
+.PHONY: views signoff-scripts check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree \
+  check-clock-crossing check-faults
 
 # Every view and check runs one openroad session at a time
 .NOTPARALLEL: views signoff-scripts
@@ -79,7 +80,8 @@ $(VIEWS_DIR)/crimper_sfc_%.sdc: $(VIEWS_DIR)/crimper_sfc_slow.spef views/write_v
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/work/sdc_$*.log views/write_views.tcl > /dev/null
 
 # Run the project's own sign-off scripts
-signoff-scripts: check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree
+signoff-scripts: check-twins check-liberty check-abutment check-outline check-topmetal2 check-clock-tree \
+  check-clock-crossing
 
 check-twins: $(VIEWS_DIR)/crimper_sfc.lef
 	@mkdir -p $(CHECKS_DIR)
@@ -111,6 +113,12 @@ check-clock-tree: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(co
 	set -o pipefail; python3 scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) \
 	  | tee $(CHECKS_DIR)/clock_tree.log
 
+# Time the paths between the two clocks with the margin between their pins
+check-clock-crossing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef)
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/clock_crossing_margin.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) \
+	  --signoff $(SIGNOFF_DIR) --work $(CHECKS_DIR)/clock_crossing | tee $(CHECKS_DIR)/clock_crossing.log
+
 # Run every check on a bad input, where each must fail
 FAULTS_DIR = build/checks/faults
 check-faults: views
@@ -122,7 +130,8 @@ check-faults: views
 	  "scripts/check_topmetal2.py --gds $(VIEWS_DIR)/crimper_sfc.gds --lef $(VIEWS_DIR)/crimper_sfc.lef --odb $(VIEWS_DB) --inject-fault" \
 	  "scripts/abutment.py --views $(VIEWS_DIR) --odb $(VIEWS_DB) --work $(FAULTS_DIR)/abutment --inject-fault" \
 	  "scripts/port_cells.py --odb $(VIEWS_DB) --inject-fault" \
-	  "scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --work $(FAULTS_DIR)/clock_tree --inject-fault"; do \
+	  "scripts/clock_tree.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --work $(FAULTS_DIR)/clock_tree --inject-fault" \
+	  "scripts/clock_crossing_margin.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --work $(FAULTS_DIR)/clock_crossing --inject-fault large"; do \
 	  name=$$(basename $${check%% *} .py); \
 	  if python3 $$check > $(FAULTS_DIR)/$$name.log 2>&1; then \
 	    echo "check-faults: $$name passed a bad input"; status=1; \
@@ -132,6 +141,14 @@ check-faults: views
 	    echo "check-faults: $$name failed on its bad input, as it must"; \
 	  fi; \
 	done; \
+	if python3 scripts/clock_crossing_margin.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) \
+	  --work $(FAULTS_DIR)/clock_crossing_missing --inject-fault missing > $(FAULTS_DIR)/clock_crossing_missing.log 2>&1; then \
+	  echo "check-faults: clock_crossing_margin passed an SDC without the margin"; status=1; \
+	elif ! grep -q "fault planted" $(FAULTS_DIR)/clock_crossing_missing.log; then \
+	  echo "check-faults: clock_crossing_margin stopped before its missing margin was planted"; status=1; \
+	else \
+	  echo "check-faults: clock_crossing_margin failed on an SDC without the margin, as it must"; \
+	fi; \
 	python3 tests/views/run_liberty_fault.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --signoff $(SIGNOFF_DIR) \
 	  --work $(FAULTS_DIR)/liberty_fault \
 	  > $(FAULTS_DIR)/liberty.log 2>&1 || { echo "check-faults: the Liberty fault test failed"; status=1; }; \
