@@ -655,8 +655,10 @@ module crimper_sfc_tb;
     note($sformatf("case %s: %0d beats, %0d cells, %0d register writes", name, beat_count, cell_count, write_count));
   endtask
 
-  // Short and long symbols of the stimulus, from each symbol's own carrier mode
+  // Short and long symbols of the stimulus, from each symbol's own carrier mode, and the start beat
+  // that follows the first symbol of exactly Kmax + 1 carriers
   logic [1:0] expected_events;
+  int         full_end_beat;
 
   task automatic find_events();
     logic [31:0] configuration;
@@ -671,6 +673,7 @@ module crimper_sfc_tb;
     last_carrier = 6816;
     started = 0;
     expected_events = 2'b00;
+    full_end_beat = -1;
     for (int beat = 0; beat < beat_count; beat++) begin
       while (write_index < write_count && csr_items[write_index][75:44] <= 32'(beat)) begin
         if (csr_items[write_index][43:32] == {2'd0, REG_CONFIG})
@@ -680,6 +683,8 @@ module crimper_sfc_tb;
       if (stimulus[beat][24]) begin
         if (started && carriers < last_carrier + 1)
           expected_events[0] = 1'b1;
+        if (started && carriers == last_carrier + 1 && full_end_beat < 0)
+          full_end_beat = beat;
         started = 1;
         carriers = 0;
         last_carrier = configuration[2] ? 6912 : 6816;
@@ -736,6 +741,35 @@ module crimper_sfc_tb;
                    2 * (u_master.w_accept_cycle - start_axil) + 1, beat_core - start_core));
   endtask
 
+  // When set, the source stays idle after the first full symbol until the first cell of its pass
+  bit idle_after_full = 0;
+
+  // Largest interpolation (two accesses for each of 577 history words, then 3,364 pairs), with room for
+  // the phase computation and the first cell of the pass
+  localparam int END_TO_CELL_CYCLES = 5000;
+
+  task automatic expect_pass_while_idle();
+    int ended;
+    int waited;
+
+    // Time from carrier Kmax only where no earlier pass holds back the interpolation
+    if (u_checker.pass_open)
+      fail($sformatf("%s: a pass is still open where the source goes idle", loaded_case));
+    ended = core_cycle;
+    note($sformatf("%s: source idle after the full symbol that ends before beat %0d", loaded_case, stream_beat));
+
+    waited = 0;
+    while (!(m_cell_tvalid === 1'b1 && m_cell_tuser === 1'b1)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > END_TO_CELL_CYCLES)
+        fail($sformatf("%s: no cell of the pass within %0d cycles of carrier Kmax (cycle %0d), with the source idle since then",
+                       loaded_case, END_TO_CELL_CYCLES, ended));
+    end
+    note($sformatf("%s: first cell of its pass %0d cycles after carrier Kmax, source resumes", loaded_case, waited));
+    @(negedge core_clk);
+  endtask
+
   task automatic stream_case(input bit start_now, input bit keep_registers);
     int write_index;
     bit taken;
@@ -752,6 +786,8 @@ module crimper_sfc_tb;
       @(negedge core_clk);
     for (stream_beat = 0; stream_beat < beat_count; stream_beat++) begin
       sent = 0;
+      if (idle_after_full && stream_beat == full_end_beat)
+        expect_pass_while_idle();
       while (!sent && write_index < write_count && csr_items[write_index][75:44] <= 32'(stream_beat)) begin
         if (race_start_writes && stream_beat > 0 && stimulus[stream_beat][24]
             && csr_items[write_index][75:44] == 32'(stream_beat)) begin
@@ -1043,6 +1079,8 @@ module crimper_sfc_tb;
   task automatic test_patterns();
     string names [5] = '{"pp2_extended", "pp3_normal", "pp4_extended", "pp5_normal", "pp5_extended"};
 
+    // Stop the source after carrier Kmax of the first data symbol, whose pass must follow without another beat
+    idle_after_full = 1;
     foreach (names[i]) begin
       if (i > 0)
         fresh_start();
@@ -1053,6 +1091,7 @@ module crimper_sfc_tb;
       run_case(names[i]);
       check_case_status();
     end
+    idle_after_full = 0;
   endtask
 
   // Phase ramp, phase step, a weak signal and a small 256-QAM grid
