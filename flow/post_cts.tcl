@@ -471,10 +471,11 @@ foreach clock [all_clocks] {
         insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${name}_skew_buffer
       }
 
-      # Find the new buffer, the driver of the first sink
+      # Find the new buffer, the driver of the first sink. With -load_pins it
+      # takes the hierarchy of its loads into its name.
       set buffer ""
       set first [[[lindex $sinks 0] getNet] getFirstOutput]
-      if {$first ne "NULL" && [string match ${name}_skew_buffer* [[$first getInst] getName]]} { set buffer [$first getInst] }
+      if {$first ne "NULL" && [string match *${name}_skew_buffer* [[$first getInst] getName]]} { set buffer [$first getInst] }
       if {$buffer eq ""} { utl::error FLW 981 "post_cts: no skew buffer found on $net_name" }
       lappend inserted [list $buffer $net_name]
     }
