@@ -593,9 +593,14 @@ for {set index 0} {$index < 8} {incr index} {
   set head $net
 
   # Group the flops by leaf and order the leaves along the strip
+  # A spare flop goes alone. The spares of one sibling lie in clusters far
+  # apart, and as one group they left a link from spare_06_10 to a flop
+  # 1,248 um away on the trial of 4b32d4e, 308.6 fF against the 300 fF limit.
   set leaves [dict create]
   foreach inst $members {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    set key [[[$inst findITerm CLK] getNet] getName]
+    if {[string match spare_* [$inst getName]]} { set key [$inst getName] }
+    dict lappend leaves $key $inst
   }
   set keyed {}
   dict for {leaf insts} $leaves {
