@@ -56,6 +56,34 @@ release 1.1 below), and its proof of number 109 finished this time::
         note: survivor 103 (control): rtl/pilot_unit.sv:430: u_carrier_in.u_pilot_map.rst_n stuck at 1 in '!rst_n', ...
         note: survivor 107 (control): rtl/pilot_unit.sv:346: the value after 'end else if (clearing) begin' stuck at 1, ...
 
+The mended port RTL (the carrier port held shut behind a start beat that
+waits for a history clear, ``PHASE`` loaded at the pass start, the events
+raised a fixed three cycles after their beat) was drawn again with the bench
+that checks those faults, in two runs of ``signoff run signoff/ci.toml
+--only lock,design,bench,coverage,mutants`` (``-j 8`` and ``-j 4``, one
+before and one after the check on a data symbol's end below). Both gave the
+same result: 29 of 30 and 17 of 20, lines 99.73 % and branches 98.96 %, with
+survivors 26, 103, 107 and 109::
+
+    PASS  mutants      2 of 2 items passed, 183 s
+        note: survivor 109 (control): rtl/carrier_in.sv:602: u_carrier_in.u_pilot_map.at_end stuck at 0 as the condition of 'if (at_end) begin', in the logic of u_carrier_in.proc_open
+
+Survivor 26 is survivor 25 of the earlier draws under a new number.
+Number 109 now survives where its proof finished before. It sticks
+``at_end`` only where it clears ``proc_open``, and the same branch still
+moves the state to ``FINISH``, which clears ``proc_open`` in its first
+cycle. The flag is therefore one cycle late in a cycle where every reader
+of it is masked by the state or by ``pop``. A copy of the mutant, built by
+hand with a trace probe, gave identical carrier and cell handshakes and
+cell data in all 12 runs. This is evidence from simulation, not a proof.
+The check added for it in ``test=patterns,phase`` stops the source after
+carrier Kmax of the first data symbol of each pattern case until that
+symbol's first cell appears, within 5,000 cycles (measured 3,674 to 4,372).
+It fails on the stronger mutant that keeps the whole ``if (at_end)`` branch
+from running::
+
+    BENCH FAIL patterns,phase (cycle 12970): pp2_extended: no cell of the pass within 5000 cycles of carrier Kmax (cycle 7970), with the source idle since then
+
 Seed 3 missed the bar for all modules::
 
     FAIL  mutants      1 of 2 items passed, 500 s
