@@ -32,40 +32,45 @@ def fail(text):
 
 
 def uncertainties(text):
-    """The SDC's clock uncertainty by side, for all clocks and for each ordered pair of clocks."""
-    found = {}
+    """The SDC's clock uncertainties by side: plain ones by clock (* for all), and lists for each ordered pair."""
+    plain, pairs = {}, {}
     for number, line in enumerate(text.splitlines(), 1):
         if not re.match(r"\s*set_clock_uncertainty\s", line):
             continue
         side = re.search(r"-(setup|hold)\b", line)
-        value = re.search(r"\s(\d+(?:\.\d*)?)\s", line + " ")
+        value = re.search(r"\s(\d+(?:\.\d*)?)(?=\s|$)", line)
         if not side or not value:
             raise ValueError(f"line {number}: cannot read {line.strip()}")
-        pair = re.search(r"-from\s+\[get_clocks\s+(\w+)\]\s+-to\s+\[get_clocks\s+(\w+)\]", line)
+        clock = r"\[get_clocks\s+\{?(\w+)\}?\]"
+        pair = re.search(rf"-(?:rise_|fall_)?from\s+{clock}\s+-(?:rise_|fall_)?to\s+{clock}", line)
+        single = re.search(r"\s(\w+)\s*$", line)
         if pair:
-            found[(side.group(1), pair.group(1), pair.group(2))] = float(value.group(1))
+            pairs.setdefault((side.group(1), pair.group(1), pair.group(2)), []).append(float(value.group(1)))
         elif "[all_clocks]" in line:
-            found[(side.group(1), "*", "*")] = float(value.group(1))
+            plain[(side.group(1), "*")] = float(value.group(1))
+        elif single and single.group(1) in CLOCKS:
+            plain[(side.group(1), single.group(1))] = float(value.group(1))
         else:
-            raise ValueError(f"line {number}: uncertainty on neither all clocks nor a pair: {line.strip()}")
-    return found
+            raise ValueError(f"line {number}: uncertainty on neither a clock nor a pair: {line.strip()}")
+    return plain, pairs
 
 
 def carried_difference(path, expected):
     """Check that both directions carry the expected difference on top of the plain uncertainty."""
-    found = uncertainties(open(path).read())
+    plain, pairs = uncertainties(open(path).read())
     misses = []
     for side in ("setup", "hold"):
-        plain = found.get((side, "*", "*"))
-        if plain is None:
-            misses.append(f"no {side} uncertainty on all clocks")
-            continue
         for start, finish in (CLOCKS, CLOCKS[::-1]):
-            pair = found.get((side, start, finish))
-            if pair is None:
+            base = plain.get((side, finish), plain.get((side, "*")))
+            values = pairs.get((side, start, finish))
+            if base is None:
+                misses.append(f"no {side} uncertainty on {finish}")
+            elif not values:
                 misses.append(f"no {side} uncertainty from {start} to {finish}")
-            elif abs(pair - plain - expected) > 0.0005:
-                misses.append(f"{side} from {start} to {finish} is {pair:.3f} ns, not {plain:.3f} + {expected:.3f}")
+            else:
+                for value in sorted(set(values)):
+                    if abs(value - base - expected) > 0.0005:
+                        misses.append(f"{side} from {start} to {finish} is {value:.3f} ns, not {base:.3f} + {expected:.3f}")
     return misses
 
 
@@ -109,6 +114,8 @@ def main():
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}", help="sign-off run folder")
     parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc"],
                         help="each must carry the margin; the first is timed")
+    parser.add_argument("--handoff", nargs="*", default=None,
+                        help="hand-off SDCs that must carry the margin too (default: each mode's SDC in --views)")
     parser.add_argument("--work", default="build/checks/clock_crossing")
     parser.add_argument("--trial", action="store_true", help="no SPEF: estimate parasitics from the placement")
     parser.add_argument("--inject-fault", choices=["large", "missing"], nargs="?", const="large",
@@ -118,7 +125,8 @@ def main():
 
     os.chdir(ROOT)
     os.makedirs(args.work, exist_ok=True)
-    for path in [args.odb] + args.sdc:
+    handoff = args.handoff if args.handoff is not None else [f"{args.views}/{DESIGN}_{mode}.sdc" for mode in ("func", "shift")]
+    for path in [args.odb] + args.sdc + handoff:
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
             return 1
@@ -138,7 +146,7 @@ def main():
             text = pair.sub("", text)
             change = "without the uncertainty between the clocks"
         else:
-            plain = {side: value for (side, start, _), value in uncertainties(text).items() if start == "*"}
+            plain = {side: value for (side, clock), value in uncertainties(text)[0].items() if clock == "*"}
             text = pair.sub(lambda m: f"{m.group(1)}{plain[m.group(2)] + FAULT_DIFFERENCE_NS:.3f}{m.group(4)}", text)
             change = f"with a margin of {FAULT_DIFFERENCE_NS} ns between the clocks"
         sdc_files[0] = f"{args.work}/fault_{os.path.basename(sdc_files[0])}"
@@ -146,8 +154,9 @@ def main():
         open(sdc_files[0], "w").write(text)
         say(f"fault planted: {sdc_files[0]} is {args.sdc[0]} {change}")
 
-    # Check that every mode carries the margin in both directions
-    for path in sdc_files:
+    # Check that every mode and its hand-off SDC carry the margin in both directions
+    expected.update({path: PIN_DIFFERENCE_NS for path in handoff})
+    for path in sdc_files + handoff:
         try:
             misses = carried_difference(path, expected[path])
         except ValueError as error:

@@ -114,7 +114,8 @@ check-clock-tree: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(co
 	  | tee $(CHECKS_DIR)/clock_tree.log
 
 # Time the paths between the two clocks with the margin between their pins
-check-clock-crossing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef)
+check-clock-crossing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/crimper_sfc_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/crimper_sfc_$(mode).sdc)
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/clock_crossing_margin.py --odb $(VIEWS_DB) --views $(VIEWS_DIR) \
 	  --signoff $(SIGNOFF_DIR) --work $(CHECKS_DIR)/clock_crossing | tee $(CHECKS_DIR)/clock_crossing.log
