@@ -167,10 +167,80 @@ To balance the four instances on one tree, bring the chip's tree to the four
 of neighbouring instances are 3,333.96 µm apart on the south edge, so a
 fishbone along the row or an H-tree over the four pins serves. Inside each
 instance ``axil_clk`` is delayed at its pin until its median register arrival
-matches ``core_clk``'s, so the two clock pins of one instance need the same
-arrival too. The Liberty views carry each instance's clock insertion at each
-corner, so time the row with them and the abutment budgets, or flat with the
-netlist and SPEF of each instance.
+matches ``core_clk``'s. The Liberty views carry each instance's clock
+insertion at each corner, so time the row with them and the abutment
+budgets, or flat with the netlist and SPEF of each instance.
+
+Arrival difference between the two clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keep the arrivals at the ``core_clk`` and ``axil_clk`` pins of each instance
+within 0.3 ns of each other, either one first, at every corner and in both
+modes. Paths cross between the two clocks without a synchronizer at 87
+endpoints on the trial build below (49 from ``core_clk`` to ``axil_clk`` and
+38 back, ``inst_id`` and the scan ports of chain 7 included): the
+configuration copy that ``carrier_in`` takes from ``CONFIG``, ``FRAME`` and
+``DDWEIGHT``, the event flags, and the read data of ``CELLS``, ``STATUS`` and
+``PHASE``. A larger difference corrupts the configuration that a symbol
+takes or the data that a read returns, and timing the row with the Liberty
+views cannot show it, because the views carry no path between the two
+clocks. The 0.3 ns leaves room for the divider flop and a tree of its own
+for ``axil_clk``.
+
+The macro signs these paths off with the difference applied in both
+directions: ``constraints/func.sdc`` and ``constraints/shift.sdc`` set the
+uncertainty between the two clocks to 0.64 ns for setup and 0.35 ns for
+hold, the 0.34 and 0.05 ns of every path plus 0.3 ns. The hand-off SDC of
+each mode carries the same ``set_clock_uncertainty`` between the clocks,
+so that a chip timing the row flat inherits the difference.
+``scripts/clock_crossing_margin.py`` (``make check-clock-crossing``) checks
+that both SDCs and both hand-off SDCs carry it, times every path between the
+clocks on the routed layout with sign-off's parasitics at the slow and fast
+corners, and fails on a negative slack.
+
+The figures below come from the trial build of ``4b32d4e``, whose layout
+was made before the difference entered the constraints, timed on its final
+database with sign-off's parasitics of each corner (``signoff run --only
+timing`` and ``scripts/clock_crossing_margin.py``). Setup leaves more than
+2 ns in both directions, so the difference costs setup nothing that
+matters. Hold binds at the fast corner: the shortest path from ``axil_clk``
+to ``core_clk`` (``frame_symbols[5]`` into the symbol's configuration copy,
+``in_settings[13]``) had 0.096 ns before the difference, so the flow now
+adds hold delay on those paths, 26 endpoints on that layout. ``make
+check-clock-crossing`` reports the same figures for each release run.
+
+.. list-table:: Worst slack between the two clocks, trial build of ``4b32d4e``
+   :header-rows: 1
+
+   * - Corner and check
+     - ``core_clk`` to ``axil_clk``, without the difference
+     - ``axil_clk`` to ``core_clk``, without the difference
+     - ``core_clk`` to ``axil_clk``, with 0.3 ns
+     - ``axil_clk`` to ``core_clk``, with 0.3 ns
+   * - slow, setup
+     - 2.408 ns
+     - 3.516 ns
+     - 2.108 ns
+     - 3.216 ns
+   * - slow, hold
+     - 0.889 ns
+     - 0.360 ns
+     - 0.589 ns
+     - 0.060 ns
+   * - fast, setup
+     - 3.321 ns
+     - 3.797 ns
+     - 3.021 ns
+     - 3.497 ns
+   * - fast, hold
+     - 0.357 ns
+     - 0.096 ns
+     - 0.057 ns
+     - −0.204 ns
+
+The worst setup paths and the slow hold path from ``axil_clk`` are the scan
+ports of chain 7 (``w_scan_in[7]`` and ``e_scan_out[7]``), whose budgets
+count on ``core_clk`` while the chain shifts on ``axil_clk``.
 
 
 Resets along the row
@@ -212,6 +282,19 @@ one-clock delay. For the test program this means:
   the east. A path between two instances is therefore launched and captured
   on different clocks from a path inside one. Generate the row's patterns
   with the stagger modelled, or mask the flops at the instance boundaries.
+
+The stagger holds only if every hand-over is timed. In the macro's
+``shift`` mode the registered scan enable and test mode are free, so
+sign-off times them to the SCE pins of every scan flop and clock gate,
+through the reset bypass, and out of ``e_scan_en`` and ``e_test_mode``, at
+the slow and fast corners. The Liberty views carry the clock-to-output arcs
+of ``e_scan_en`` and ``e_test_mode`` and the setup and hold arcs of
+``w_scan_en`` and ``w_test_mode``, and ``make check-abutment`` times each
+link from one instance to the next with them. On the trial build of
+``4b32d4e``, with sign-off's parasitics, scan enable reached its 4,363
+endpoints with +0.882 ns of setup (``e_scan_en``, slow) and +0.684 ns of
+hold (fast), test mode its 822 endpoints with +1.902 and +0.495 ns, and the
+row check met all six links (setup +6.387 ns, hold +0.718 ns).
 
 The chains of one instance have these lengths, end flop included. Release
 1.2 added 80 ``core_clk`` flops to release 1.1, spread over chains 0 to 6 by
@@ -349,7 +432,9 @@ The chip receives these views of the routed macro:
    * - SPEF
      - parasitics of the routed macro
    * - SDC
-     - the macro's constraints for ``func`` and ``shift``
+     - the macro's constraints for ``func`` and ``shift``, with the 0.3 ns
+       allowed between the two clock pins as ``set_clock_uncertainty``
+       between ``core_clk`` and ``axil_clk``
    * - Pin order
      - the pin table below, with the offsets from the LEF
 
@@ -371,6 +456,11 @@ under the conditions of its own functional SDC:
   10 fF and the other outputs with 20 fF. The clock-to-output arcs are tables
   over the output load, and every output pin carries a ``max_capacitance``
   equal to its load in the SDC, so that your timer flags a heavier net.
+* Scan enable and test mode are left free, as in the flow, so that the
+  views carry the arcs of ``e_scan_en``, ``e_test_mode``, ``w_scan_en`` and
+  ``w_test_mode`` that the row needs. The setup arcs of ``w_core_rst_n`` and
+  ``s_axil_aresetn`` leave out the reset bypass, which is open only in test
+  mode while the tester holds both pins.
 * Cell and net delays are derated by 5% early and late, as in the macro's
   sign-off. This derate reaches the clock-to-output and clock-tree arcs,
   which are written without it. It does not reach a setup or hold arc, so
@@ -502,7 +592,8 @@ spacing of its neighbour's. ``make check-seams`` runs the kit's DRC deck,
 main and extra rules without density, on strips of ±55 µm around each of the
 three seams over the full height, and judges the 30 µm next to each seam.
 ``scripts/abutment.py`` (``make check-abutment``) times every path between
-neighbours from the Liberty views with the chip's abutment budgets
+neighbours, scan enable and test mode included, from the Liberty views with
+the chip's abutment budgets
 (7.088 ns in ``func`` for the core-clock crossings, 14.516 ns for the AXI
 clock) at each corner. Each of these checks was seen to fail on a bad input
 (``make check-faults`` and ``make handoff-bad-inputs``).

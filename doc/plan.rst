@@ -923,8 +923,10 @@ Clocks, resets and modes
        so its rising edges fall on every second core edge.
 
 Paths between the two clocks are timed as synchronous, and there is no
-synchronizer. A core signal read by the AXI domain is either a level or is
-held for at least two core cycles. A core event for software is a sticky
+synchronizer. Both modes allow 0.3 ns between the arrivals at the two clock
+pins, in either direction, because the chip divides ``axil_clk`` and drives
+it on a tree of its own. A core signal read by the AXI domain is either a
+level or is held for at least two core cycles. A core event for software is a sticky
 flag in the core domain, which the AXI domain clears with a toggle.
 
 Resets
@@ -1012,9 +1014,13 @@ Modes
 ~~~~~
 
 The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-50 ns (20 MHz), which the chip provides by bypassing its divider, and the
-registered scan enable and test mode are 1 by case analysis. In ``func``
-they are 0. The registers that carry the two resets, scan enable, test mode,
+50 ns (20 MHz), which the chip provides by bypassing its divider, the two
+reset pins are held inactive by case analysis, and the registered scan
+enable and test mode are left free, so that their transitions are timed to
+every scan flop, clock gate and reset bypass and to the east pins. In
+``func`` they are 0 by case analysis. The flow and the Liberty views leave
+them free in ``func`` too, so that their paths get hold repair and their
+arcs. The registers that carry the two resets, scan enable, test mode,
 BIST enable and BIST start across an instance are not scan flops and have no
 reset, so in shift they settle to the tester's held values, and each east
 pin follows its west twin one clock later in every mode.

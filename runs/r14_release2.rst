@@ -758,3 +758,85 @@ gave ``FOURSTATE PASS``. ``make check-faults``, with ``08c8a3c``'s
 failed on its bad input, as it must`` among them, and ``make
 handoff-bad-inputs`` ended with ``bad_inputs: PASS`` at 07:16, so every
 project step passed on d2.
+
+
+Scan enable, test mode and the two clock pins on the trial build of ``4b32d4e``
+-------------------------------------------------------------------------------
+
+Two kinds of path had never been signed off. ``func.sdc`` held the
+registered scan enable and test mode at 0 by case analysis and ``shift.sdc``
+at 1, so no mode timed them to the SCE pins, through the reset bypass or out
+of ``e_scan_en`` and ``e_test_mode``, and the views, written in ``func``,
+had no arc for those two outputs. ``scripts/abutment.py`` let their six
+links through. The paths between ``core_clk`` and ``axil_clk`` were timed
+with both clock pins at one arrival, although the chip divides
+``axil_clk`` and drives it on a tree of its own.
+
+``shift.sdc`` now leaves both registers free, the flow and the views leave
+them free in ``func`` too (with the reset pins' bypass cut for setup there),
+and the row check times every link. Both SDCs carry 0.3 ns between the
+clocks as ``set_clock_uncertainty -from/-to`` (0.64 ns setup, 0.35 ns
+hold), and ``scripts/clock_crossing_margin.py`` checks it on the layout.
+
+The trial build of ``4b32d4e`` (main before these changes) was copied at
+its clock tree stage and its final database, and timed with the new SDCs:
+``signoff run --only timing`` on a private copy of the configuration whose
+files point at the copies, then the project scripts with that run's
+parasitics. ``sdc``, ``constrained`` and ``exceptions`` passed in both
+modes. ``slack`` failed on the paths between the clocks only, since that
+layout was never repaired for the margin::
+
+    fail hold/func/fast_1p32V_m40C: -0.20453 ns (at least 0), u_csr/frame_symbols[5]$_SDFFE_PN0P_/Q to u_carrier_in/in_settings[13]$_DFF_P_/D; 26 of 9426 endpoints miss, by 3.87 ns in all
+    fail output_hold/func/fast_1p32V_m40C: -0.17608 ns (at least 0), u_scan_end_axil_stage.q$_DFF_P_/Q to e_scan_out[7]; 1 of 170 endpoints miss, by 0.1761 ns in all
+
+The same paths failed at the typical corner and in ``shift``. ``electrical``
+failed on one spare flop's output at the slow corner
+(``spare_06_10_sdfrbpx1_0/Q`` 308.6 fF against 300), which these changes
+do not touch. On the clock tree stage's database the flow's own hold repair,
+given the new SDC, took the paths between the clocks from −0.15 ns to the
+flow's 0.15 ns margin with 87 buffers at the fast corner, and setup stayed
+at +1.243 ns there.
+
+.. list-table:: Trial build of ``4b32d4e``, final database, sign-off's parasitics
+   :header-rows: 1
+
+   * - Check
+     - Main's constraints and views
+     - These constraints and views
+   * - Scan enable, ``shift``: setup (slow), hold (fast)
+     - not timed
+     - +0.882 ns (``e_scan_en``), +0.684 ns (an SCE pin), 4,363 endpoints
+   * - Test mode, ``shift``: setup (slow), hold (fast)
+     - not timed
+     - +1.902 ns (``e_test_mode``), +0.495 ns, 822 endpoints
+   * - Row of four, ``scripts/abutment.py``
+     - FAIL, 6 links without a timed path at setup and at hold
+     - PASS, 384 links; scan controls +6.387 ns setup, +0.718 ns hold
+   * - Liberty views
+     - no arc out of ``e_scan_en`` or ``e_test_mode``
+     - both arcs; ``scripts/check_liberty.py`` 661 arcs within 3%, worst
+       2.23% (``e_scan_en``, slow)
+   * - Between the clocks, worst setup, slow (main's column: the same
+       paths without the 0.3 ns)
+     - +2.408 ns
+     - +2.108 ns with 0.3 ns
+   * - Between the clocks, worst hold, fast
+     - +0.096 ns
+     - −0.204 ns with 0.3 ns (no repair for it on this layout)
+
+``scripts/clock_crossing_margin.py`` failed on both bad inputs on that
+database: with the margin raised to 3 ns (``FAIL fast hold from axil_clk to
+core_clk: slack -2.905 ns``) and with the margin taken out of ``func.sdc``
+(``does not carry the 0.300 ns margin between the clock pins``), which is
+also how it fails on main's constraints. It has not passed on a layout yet,
+because no layout has been repaired for the margin; the release run is the
+first.
+
+``e_scan_en`` was the worst setup endpoint in ``shift`` on the placement
+estimate (+0.153 ns at the clock tree stage, +0.167 ns at global route) and
+read +0.882 ns with sign-off's parasitics. Its arc is the longest
+clock-to-output of the views (6.4 ns), so it deviates most from the derated
+layout figure (2.80% on the estimate, 2.23% extracted, against 3%). The
+flow now repairs it with 0.5 ns to spare; on the clock tree stage's
+database that sized the scan enable register up to ``sg13g2_dfrbpq_2`` and
+gained 0.40 ns.

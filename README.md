@@ -110,7 +110,9 @@ whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
 | Outputs' load in the row | at most the signed-off 10 fF | worst `e_scan_out[3]` 6.5 fF (slow) | worst `m_axil_wdata[3]` 6.3 fF (slow) | up to 380.7 fF | met on d1 and d2 |
 | `max_capacitance` on every output | present, equal to the signed-off load | 172 of 172 at each corner | 172 of 172 at each corner | none | met on d1 and d2 |
 | Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within, worst 1.95% (slow) | 656 arcs within, worst 1.82% (slow) | worst 1.99% | met on d1 and d2 |
-| Four abutted instances | every crossing met | setup +6.676 ns, hold +0.351 ns worst | setup +6.679 ns, hold +0.400 ns worst | +5.933 and +0.290 ns | met on d1 and d2 |
+| Four abutted instances | every crossing met, scan enable and test mode included | setup +6.676 ns, hold +0.351 ns worst, without the 6 scan enable and test mode links | setup +6.679 ns, hold +0.400 ns worst, without those links | +5.933 and +0.290 ns | d1 and d2 not judged on those links; on the trial build of `4b32d4e` all 384 links met, those six at setup +6.387 ns, hold +0.718 ns |
+| Scan enable and test mode in `shift` | setup and hold met, slow and fast | not timed | not timed | not timed | trial build of `4b32d4e`: scan enable to 4,363 endpoints setup +0.882 ns, hold +0.684 ns; test mode to 822 endpoints +1.902 and +0.495 ns |
+| Paths between `core_clk` and `axil_clk`, 0.3 ns between the clock pins | setup and hold met, slow and fast | not timed | not timed | not timed | trial build of `4b32d4e`, laid out without the margin: setup +2.108 ns, hold −0.204 ns (fast, 26 endpoints); the release run is the first layout repaired for it |
 | Twins, outline, TopMetal2, pin order, pin shapes, seams, SRAM cells | unchanged | 128 pairs; 57.1% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | 128 pairs; 56.8% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | met | met on d1 and d2 |
 | Port cells at the pins | one buffer each, fixed, diode beside each input | every port, farthest buffer 33.02 um | every port, farthest buffer 33.02 um (`m_cell_tuser`) | none | met on d1, d2 and R14c |
 | Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | 81 clusters, farthest logic cell 143.6 um, 2.27% | 82 clusters, farthest logic cell 140.4 um, 2.33% | none | met on d1, d2 and R14c |
@@ -157,6 +159,17 @@ unless the verdict is SIGNOFF PASS and every step passes.
   contract failed on release 1.2's views, rebuilt from `2d1ee91`: 79 of 162
   inputs over their bound at slow, up to 380.7 fF on `s_axil_wvalid`
   (`runs/r14_release2.rst`).
+- Scan enable, test mode and the two clock pins: `shift` leaves the
+  registered scan enable and test mode free, so sign-off times them to every
+  SCE pin, through the reset bypass and out of `e_scan_en` and
+  `e_test_mode`. The flow and the Liberty views leave them free in `func`
+  too, and the row check (`scripts/abutment.py`) times their links between
+  instances. Paths between `core_clk` and `axil_clk` are signed off with
+  0.3 ns between the two clock pins in either direction, the hand-off SDC
+  passes that to the chip, and `scripts/clock_crossing_margin.py` (`make
+  check-clock-crossing`) times them on the routed layout. Both checks were
+  seen to fail on bad inputs on the trial build of `4b32d4e`
+  (`runs/r14_release2.rst`).
 - The ECO scripts `flow/eco*.tcl`, `flow/eco_patch.py`, `flow/eco_step.py`
   and `flow/eco_clear.py` are kept for the next change. They last ran on
   release 1.2, and no target of this commit runs them.
@@ -174,6 +187,11 @@ Open, each in `signoff/pending` where it is a check of this project:
   it).
 - The kit's extra DRC rules on release 2.0's GDS, which take about 6 hours
   on their own, have not run.
+- The scan enable and test mode hand-over and the paths between the two
+  clocks with 0.3 ns between their pins have been measured only on the
+  trial build of `4b32d4e`, whose layout predates those constraints. There
+  the paths between the clocks missed hold by up to 0.204 ns at the fast
+  corner, which the flow's hold repair now sees.
 - `runs/signoff.csv` holds d2's figures (`c2f4e64`), which the release run's
   `record` check compares with.
 
