@@ -319,7 +319,7 @@ proc register_latest {clock} {
     if {[string match spare_* [get_full_name $pin]]} continue
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
-  foreach pin [get_pins -quiet -hierarchical {*/u_macro/A_CLK */u_macro/A_BIST_CLK}] {
+  foreach pin [get_pins -quiet -hierarchical {*u_macro/A_CLK *u_macro/A_BIST_CLK}] {
     if {[lsearch [lmap c [get_property $pin clocks] {get_name $c}] [get_name $clock]] < 0} continue
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
@@ -377,7 +377,7 @@ proc sink_arrivals {clock} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
   }
-  foreach pin [get_pins -quiet -hierarchical {*/u_macro/A_CLK */u_macro/A_BIST_CLK}] {
+  foreach pin [get_pins -quiet -hierarchical {*u_macro/A_CLK *u_macro/A_BIST_CLK}] {
     set clocks [get_property $pin clocks]
     if {[lsearch [lmap c $clocks {get_name $c}] [get_name $clock]] < 0} continue
     lappend arrivals [list $pin [get_property $pin arrival_max_rise]]

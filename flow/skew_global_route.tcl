@@ -23,7 +23,7 @@ proc grt_sink_arrivals {clock} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
   }
-  foreach pin [get_pins -quiet -hierarchical {*/u_macro/A_CLK */u_macro/A_BIST_CLK}] {
+  foreach pin [get_pins -quiet -hierarchical {*u_macro/A_CLK *u_macro/A_BIST_CLK}] {
     set clocks [get_property $pin clocks]
     if {[lsearch [lmap c $clocks {get_name $c}] [get_name $clock]] < 0} continue
     lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
