@@ -241,9 +241,9 @@ symbol waits on the port until the combining pass starts.
      - ``EVENTS[0]`` sets. For a data or frame-closing symbol the start beat
        is accepted and held, ``tready`` is low from the next cycle, and the
        short symbol is combined from what arrived, with an odd last data
-       cell dropped. For a P2 or ignored symbol the bit may wait until the
-       start beat that ends it is taken in, after any history clear that
-       this beat starts (about 1,030 cycles).
+       cell dropped. For every symbol type the bit sets when the start beat
+       that ends the symbol is accepted, also when that beat then waits for
+       a history clear.
    * - Long symbol (beats after Kmax)
      - ``EVENTS[1]`` sets. The extra beats are discarded up to the next start
        beat. After a data or frame-closing symbol they are accepted from the
@@ -435,7 +435,7 @@ within the core cycles below, counted from the cycle of the event.
      - 1 cycle later
    * - ``EVENTS[0]``, ``[1]``
      - the beat that sets the bit accepted
-     - at most 4 cycles later
+     - 4 cycles later
    * - ``STATUS[24:16]``, ``PHASE``
      - the pass start T0
      - in T0
@@ -445,10 +445,6 @@ within the core cycles below, counted from the cycle of the event.
    * - ``w_bist_done`` (pin)
      - ``w_bist_en`` falling at the pin
      - 4 cycles later
-
-A beat that waits inside the block, for a history clear or behind a carrier
-that a full pilot queue or a blocked symbol-buffer write holds back, may set
-its bit up to 4 cycles after the end of that wait.
 
 ``ID`` identifies the block and the instance. The version is 0x02 for the
 register map and function with ``DDWEIGHT``. The layout revision comes from
