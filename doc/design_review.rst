@@ -24,15 +24,8 @@ a buffer at every port pin, spare cells and a layout revision in ``ID``. Its
 plan had a design review against the requirements, the plan and the
 specification, and DR-R1 to DR-R5 come from it. Every fix was taken into the
 plan before the work began. The figures given for them are those of run
-R14a, the first release run of release 2.0. R14a is not a signing run,
-because its sign-off failed on a loop through the ``e_test_mode`` port
-buffer, and several fixes have come after it. The release run that signs
-release 2.0 off is still to come, and a covering test that has not run on
-it says so. Trial d1, a development build taken through the whole ``make
-signoff``, and trial d2, a development build of the current flow with
-``signoff run --release``, measured them again after R14a; the entries give
-their figures where they differ, and ``runs/r14_release2.rst`` gives all of
-them.
+R15d, which signs release 2.0 off, and a covering test that did not run on
+it says so.
 
 Bench runs are named by their test (``test=workload``), and the cases they
 stream are in ``tests/cases/``. Model checks are the tests in
@@ -381,17 +374,11 @@ were added for mutants that the bench had let through, as
      - ``scripts/abutment.py`` (``make check-abutment``) on the three
        Liberty views, with each port cell's distance from its pin from
        ``scripts/port_cells.py``. The floorplan check in CI allows a cell
-       10 µm from a macro only in those rows. On R14a the row contract
-       passed at every corner (largest input ``core_clk`` at 11.7 fF, fast,
-       worst output load ``e_scan_out[3]`` at 6.5 fF against 10 fF, slow),
-       and the farthest port cell stood 33.02 µm from its pin
-       (``m_cell_tuser``). The port cell check missed on 17 of 332 ports,
-       because repair had left 16 north output buffers PLACED and
-       ``axil_clk``'s balancing buffers stood between its pin and its pin
-       buffer. ``flow/fixed_cells.tcl`` now fixes the port cells again after
-       global and detailed routing, and those buffers go behind the pin
-       buffer. Neither fix has been measured on a signing release run
-       yet.
+       10 µm from a macro only in those rows. On R15d the row contract
+       passed at every corner (largest input ``axil_clk`` at 11.9 fF, fast,
+       worst output load ``m_axil_wdata[30]`` at 6.8 fF against 10 fF,
+       slow), and the port cell check passed on all 332 ports, the farthest
+       port cell 33.02 µm from its pin (``m_cell_tuser``).
    * - DR-R2
      - A spare flop with its clock tied is an unclocked register pin for
        ``check_setup``, which CI's placement check and sign-off's
@@ -406,28 +393,14 @@ were added for mutants that the bench had let through, as
        (``make early``) on a database with spares, ``scripts/check_spares.py``
        (each spare flop on its clock tree and on a chain),
        ``scripts/clock_tree.py`` over every sink, and the scan shift and
-       capture simulation (``make scan-test``). On R14a sign-off's
+       capture simulation (``make scan-test``). On R15d sign-off's
        ``constrained`` check passed with no register clock pin unclocked,
-       the 78 spare flops sat on their clocks' chains (75 on ``core_clk``,
-       3 on ``axil_clk``), and ``scripts/clock_tree.py`` counted them among
-       the sinks. It missed on ``core_clk`` skew, 0.629 ns against 0.6 ns,
-       and the flow's balancing window is 0.30 ns instead of 0.36 ns since.
-       On a development build the balancing first did not converge, with
-       spare flops on far sibling leaves as the latest sinks. With the spare
-       flops on register leaves with room, or on siblings beside a leaf's
-       driver, it converged to 1.997 to 2.309 ns in the flow's estimate.
-       Extraction has since measured it on development builds:
-       ``core_clk`` skew 0.384 ns on trial d1 and 0.485 ns on trial d2,
-       where a spare flop 970 µm from its leaf had first made the balancing
-       diverge until its sibling was lifted up the tree (``8a4fd1e``). On
-       d1 ``make scan-test`` passed with 4,300 scan flops on 8 chains, the
-       82 spare flops among them. DR-R2 stays open until a signing release
-       run measures it.
-       ``scripts/check_spares.py`` missed on two spare flops left PLACED
-       (now fixed again after routing) and on an antenna diode on a spare
-       flop's scan net, which the check now leaves out. The scan shift and
-       capture simulation did not run on R14a, so it has not been measured
-       on a signing release run yet.
+       ``scripts/check_spares.py`` passed with the 80 spare flops on their
+       clocks' tree leaves and chains (77 on ``core_clk``, 3 on
+       ``axil_clk``), and ``scripts/clock_tree.py`` counted them among the
+       sinks, with a skew of 0.456 ns on ``core_clk`` and 0.313 ns on
+       ``axil_clk`` at the slow corner. ``make scan-test`` passed with 4,333
+       scan flops on 8 chains, the 80 spare flops among them.
    * - DR-R3
      - Release 1.2's ECO added registers, ties, clock leaves, fanout buffers
        and hold buffers, all as new cells. A mix drawn only from the
@@ -441,18 +414,14 @@ were added for mutants that the bench had let through, as
        and hold with spares alone, signed off under a ``[frozen]`` table that
        keeps ``base_layers``.
      - ``scripts/check_spares.py`` (``make check-spares``) on the mix, the
-       reach and the area. On R14a the flow placed 78 clusters at global
-       placement, 2.65% of the logic there, with the farthest logic cell
-       149.7 µm from a cluster. The written netlist held 1,248 spare
-       cells, 78 of each master and 234 ``sg13g2_tielo``. On the routed
-       database the spares took 18,681.1 µm², 2.24% of 835,360.6 µm² of
-       logic, but the reach missed, with four logic cells beyond 150 µm and
-       the farthest, ``hold10384``, at 155.5 µm. Grid points on
-       the symbol and channel banks now move along their grid row, which
-       gave 82 clusters at global placement on a development build and has
-       not been measured on a signing release run yet. The next change's
-       sign-off with ``cells_added`` at 0 has not been run, because no such
-       change has been made.
+       reach and the area. On R15d the flow placed 80 clusters at global
+       placement, 2.72% of the logic there, with the farthest logic cell
+       146.0 µm from a cluster. The routed database held 1,280 spare cells,
+       80 of each master and 240 ``sg13g2_tielo``. They took 19,160.1 µm²,
+       2.24% of 855,761.8 µm² of logic, and the farthest logic cell
+       (``delaybuf_4_core_clk``) stood 143.9 µm from a spare cell. The next
+       change's sign-off with ``cells_added`` at 0 has not been run, because
+       no such change has been made.
    * - DR-R4
      - Folding release 1.2 into the sources drops its tests. Its bench runs
        (``dd_threshold``, ``dd_threshold_max``, ``dd_threshold_write``)
@@ -471,11 +440,9 @@ were added for mutants that the bench had let through, as
        comparison inverted, a threshold bit stuck, the threshold not carried
        with the symbol). Run ``function_final`` of ``runs/mutants.rst`` on
        the release 2.0 sources passed bench (16 of 16 items) and faults
-       (4 of 4). On R14a ``bench`` passed all three runs and ``faults``
-       caught all four faults. Gate-level simulation passed the three runs
-       on the synthesized netlist and failed every run on the final
-       netlist at the ``e_test_mode`` loop, which is fixed in ``ec7b4fb``
-       and has not been measured on a signing release run yet.
+       (4 of 4). On R15d ``bench`` passed all three runs and ``faults``
+       caught all four faults, and gate-level simulation passed the three
+       runs on the synthesized and the final netlist.
    * - DR-R5
      - The plan text gave the west and east pins a pitch of 1.68 µm
        (y = 713.58 to 926.94 µm), while the LEF and the pin table give
@@ -483,6 +450,6 @@ were added for mutants that the bench had let through, as
      - minor
      - The specification gives the pin table's pitch and range.
      - The pin table check (``make check-pin-order``) against release 1.2's
-       table. On R14a it passed, with 332 signal pins and 2 supply pins of
+       table. On R15d it passed, with 332 signal pins and 2 supply pins of
        the LEF matching the table, and ``scripts/pin_shapes.py`` found every
        pin shape as in release 1.2.

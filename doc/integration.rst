@@ -15,11 +15,10 @@ Instance n (0 at the west end) is at x = n × die width. The die is
 These notes describe release 2.0, the block that you receive. Its function,
 ports, pins and outline are those of release 1.2, and it adds a buffer at
 every port pin, spare cells for a metal-only change, and a layout revision
-in the ``ID`` register. Its first release run, R14a, is not a signing
-run, because its sign-off failed on a loop through the ``e_test_mode`` port
-buffer and the flow has been changed since. Every figure below names the run
-that made it, and the release run that signs release 2.0 off is still to
-come.
+in the ``ID`` register. Run R15d signs release 2.0 off. Its
+``signoff run --release`` gave SIGNOFF PASS on commit ``ccf2a37``, with the
+layout built from the flow inputs of ``3e77e38``. Every figure below names
+the run that made it.
 
 
 Straps and end connections
@@ -96,21 +95,14 @@ of at most 2.7 ns at the slow corner on each clock, and a skew of at most
 inputs are nodes of the tree, so their arrivals are given beside the skew but
 not counted in it, because only the registers and SRAMs behind them take
 part in timing. Run R11 measured release 1.1, with sign-off's parasitics of
-each corner. Release 2.0's trees are built by the same scripts, and each
-spare flop then gets a leaf of its own beside the nearest register leaf, so
-the spare flops count among the sinks. Run R14a measured release 2.0 in the
-same way. Its ``core_clk`` skew of 0.629 ns at the slow corner misses the
-0.6 ns target. The flow's balancing window has been narrowed from 0.36 to
-0.30 ns since, and spare flops hang on register leaves with room or on
-siblings beside a leaf's driver. The route stage now balances the tree once
-more on the global routes (``flow/skew_global_route.tcl``). On trial d1, a
-development build of that flow taken through the whole sign-off, sign-off's
-extraction gave ``core_clk`` a skew of 0.384 ns and an insertion of 1.062
-to 2.437 ns, and ``axil_clk`` 0.396 ns and 1.446 to 2.359 ns, at the slow
-corner (``runs/r14_release2.rst``). d1 is not the released layout, and no
-signing release run has measured release 2.0 yet.
+each corner. Release 2.0's trees are built by the same scripts with a
+balancing window of 0.30 ns, and the route stage balances the tree once more
+on the global routes (``flow/skew_global_route.tcl``). Each spare flop hangs
+on the nearest register leaf with room or on a sibling beside a leaf's
+driver, so the spare flops count among the sinks. Run R15d measured release
+2.0 in the same way, and both clocks meet their targets at the slow corner.
 
-.. list-table:: Release 2.0, clock trees, run R14a
+.. list-table:: Release 2.0, clock trees, run R15d
    :header-rows: 1
 
    * - Corner
@@ -119,20 +111,20 @@ signing release run has measured release 2.0 yet.
      - ``axil_clk`` insertion
      - ``axil_clk`` skew
    * - slow
-     - 1.072 to 2.580 ns
-     - 0.629 ns
-     - 1.621 to 2.445 ns
-     - 0.318 ns
+     - 1.027 to 2.671 ns
+     - 0.456 ns
+     - 1.576 to 2.388 ns
+     - 0.313 ns
    * - typical
-     - 0.705 to 1.649 ns
-     - 0.383 ns
-     - 1.033 to 1.584 ns
-     - 0.224 ns
-   * - fast
-     - 0.497 to 1.160 ns
+     - 0.667 to 1.703 ns
      - 0.277 ns
-     - 0.716 to 1.117 ns
-     - 0.182 ns
+     - 0.997 to 1.538 ns
+     - 0.219 ns
+   * - fast
+     - 0.470 to 1.172 ns
+     - 0.188 ns
+     - 0.684 to 1.075 ns
+     - 0.175 ns
 
 .. list-table:: Release 1.1, clock trees, run R11
    :header-rows: 1
@@ -158,9 +150,11 @@ signing release run has measured release 2.0 yet.
      - 0.661 to 1.031 ns
      - 0.148 ns
 
-On R11 the lowest insertion on ``core_clk`` is a clock gate's input. Its
-registers and SRAM pins lie between 1.804 and 2.367 ns at the slow corner,
-and the SRAM clock pins between 1.909 and 2.158 ns.
+On both runs the lowest insertion on ``core_clk`` is a clock gate's input.
+At the slow corner its registers and SRAM pins lie between 2.215 and
+2.671 ns on R15d and between 1.804 and 2.367 ns on R11, and the SRAM clock
+pins between 2.317 and 2.515 ns on R15d and between 1.909 and 2.158 ns on
+R11.
 
 To balance the four instances on one tree, bring the chip's tree to the four
 ``core_clk`` pins with equal arrival, and the same for ``axil_clk``. The pins
@@ -177,7 +171,7 @@ Arrival difference between the two clock pins
 Keep the arrivals at the ``core_clk`` and ``axil_clk`` pins of each instance
 within 0.3 ns of each other, either one first, at every corner and in both
 modes. Paths cross between the two clocks without a synchronizer at 87
-endpoints on the trial build below (49 from ``core_clk`` to ``axil_clk`` and
+endpoints on run R15d (49 from ``core_clk`` to ``axil_clk`` and
 38 back, ``inst_id`` and the scan ports of chain 7 included): the
 configuration copy that ``carrier_in`` takes from ``CONFIG``, ``FRAME`` and
 ``DDWEIGHT``, the event flags, and the read data of ``CELLS``, ``STATUS`` and
@@ -198,18 +192,19 @@ that both SDCs and both hand-off SDCs carry it, times every path between the
 clocks on the routed layout with sign-off's parasitics at the slow and fast
 corners, and fails on a negative slack.
 
-The figures below come from the trial build of ``4b32d4e``, whose layout
-was made before the difference entered the constraints, timed on its final
-database with sign-off's parasitics of each corner (``signoff run --only
-timing`` and ``scripts/clock_crossing_margin.py``). Setup leaves more than
-2 ns in both directions, so the difference costs setup nothing that
-matters. Hold binds at the fast corner: the shortest path from ``axil_clk``
-to ``core_clk`` (``frame_symbols[5]`` into the symbol's configuration copy,
-``in_settings[13]``) had 0.096 ns before the difference, so the flow now
-adds hold delay on those paths, 26 endpoints on that layout. ``make
-check-clock-crossing`` reports the same figures for each release run.
+The figures below are those of run R15d, timed in ``func`` on its final
+database with sign-off's parasitics of the slow and fast corners. The check
+times the paths with the difference only, as added uncertainty, so each
+slack without it is the slack with it plus 0.3 ns. The signed-off allowance
+between the clock pins is the 0.3 ns, and the slack with it is the margin
+that remains beyond it. Hold binds at the fast corner. There the shortest path from
+``axil_clk`` to ``core_clk`` (``u_csr/constellation[1]`` into the symbol's
+configuration copy, ``u_carrier_in/in_settings[4]``) leaves 0.109 ns, and
+the shortest path back (``inst_id[0]`` into
+``u_axil_chain/write_route_local``) 0.169 ns. Setup leaves at least
+1.001 ns.
 
-.. list-table:: Worst slack between the two clocks, trial build of ``4b32d4e``
+.. list-table:: Worst slack between the two clocks, run R15d
    :header-rows: 1
 
    * - Corner and check
@@ -218,29 +213,29 @@ check-clock-crossing`` reports the same figures for each release run.
      - ``core_clk`` to ``axil_clk``, with 0.3 ns
      - ``axil_clk`` to ``core_clk``, with 0.3 ns
    * - slow, setup
-     - 2.408 ns
-     - 3.516 ns
-     - 2.108 ns
-     - 3.216 ns
+     - 1.301 ns
+     - 2.376 ns
+     - 1.001 ns
+     - 2.076 ns
    * - slow, hold
-     - 0.889 ns
-     - 0.360 ns
-     - 0.589 ns
-     - 0.060 ns
+     - 1.288 ns
+     - 1.116 ns
+     - 0.988 ns
+     - 0.816 ns
    * - fast, setup
-     - 3.321 ns
-     - 3.797 ns
-     - 3.021 ns
-     - 3.497 ns
+     - 2.885 ns
+     - 3.315 ns
+     - 2.585 ns
+     - 3.015 ns
    * - fast, hold
-     - 0.357 ns
-     - 0.096 ns
-     - 0.057 ns
-     - −0.204 ns
+     - 0.469 ns
+     - 0.409 ns
+     - 0.169 ns
+     - 0.109 ns
 
-The worst setup paths and the slow hold path from ``axil_clk`` are the scan
-ports of chain 7 (``w_scan_in[7]`` and ``e_scan_out[7]``), whose budgets
-count on ``core_clk`` while the chain shifts on ``axil_clk``.
+The worst setup paths are the scan ports of chain 7 (``w_scan_in[7]`` and
+``e_scan_out[7]``), whose budgets count on ``core_clk`` while the chain
+shifts on ``axil_clk``.
 
 
 Resets along the row
@@ -290,29 +285,25 @@ through the reset bypass, and out of ``e_scan_en`` and ``e_test_mode``, at
 the slow and fast corners. The Liberty views carry the clock-to-output arcs
 of ``e_scan_en`` and ``e_test_mode`` and the setup and hold arcs of
 ``w_scan_en`` and ``w_test_mode``, and ``make check-abutment`` times each
-link from one instance to the next with them. On the trial build of
-``4b32d4e``, with sign-off's parasitics, scan enable reached its 4,363
-endpoints with +0.882 ns of setup (``e_scan_en``, slow) and +0.684 ns of
-hold (fast), test mode its 822 endpoints with +1.902 and +0.495 ns, and the
-row check met all six links (setup +6.387 ns, hold +0.718 ns).
+link from one instance to the next with them. On run R15d the row check
+met all six links (setup +6.375 ns at ``e_scan_en``, slow, and hold
++0.594 ns at ``e_test_mode``, fast). R15d's sign-off met every path of
+``shift``, but it does not give the slack of scan enable and test mode
+apart from the others. On the trial build of ``4b32d4e``, with sign-off's
+parasitics, scan enable reached its 4,363 endpoints with +0.882 ns of setup
+(``e_scan_en``, slow) and +0.684 ns of hold (fast), and test mode its 822
+endpoints with +1.902 and +0.495 ns.
 
 The chains of one instance have these lengths, end flop included. Release
 1.2 added 80 ``core_clk`` flops to release 1.1, spread over chains 0 to 6 by
 place, and 23 ``axil_clk`` flops to chain 7: the 16 of ``DDWEIGHT`` and bits
 9 to 15 of the write-data register, which release 1.1 did not need.
-Release 2.0 has the same registers as release 1.2, and each of its chains
-also takes in spare flops of its clock, one for every cluster on that clock.
-Its lengths below are those of run R14a, whose flow
-stitched 584 or 585 scan flops into each of chains 0 to 6 and 204 into
-chain 7, without the end flop, and kept them through the clock tree stage.
-R14a's 78 spare flops are 75 on ``core_clk`` and 3 on ``axil_clk``. The four
-clusters added after R14a bring four more spare flops: on trial d1 the
-scan tracer found 585 scan flops in each of chains 0 to 5, 586 in chain 6
-and 204 in chain 7 (4,300 in all). Since ``05bfe4b`` the SRAMs' BIST enable
-register is a plain flop, so one ``core_clk`` chain is one flop shorter:
-on trial d2 the tracer found 584 in chain 0, 585 in each of chains 1 to 6
-and 204 in chain 7 (4,298 with 81 spare flops). The lengths of a signing
-release run have not been measured yet.
+Each chain of release 2.0 also takes in spare flops of its clock, one for
+every cluster on that clock. Its lengths below are those of run R15d, whose
+scan test passed and traced 589 scan flops in chain 0, 590 in each of
+chains 1 to 6 and 204 in chain 7, without the end flop, as the flow had
+stitched them at the clock tree stage. These 4,333 scan flops are 4,253 logic flops and the
+80 spare flops, 77 on ``core_clk`` and 3 on ``axil_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -321,27 +312,27 @@ release run have not been measured yet.
      - Clock
      - Release 1.1, run R11
      - Release 1.2, run R13
-     - Release 2.0, run R14a
+     - Release 2.0, run R15d
    * - 0
      - ``core_clk``
      - 563
      - 575
-     - 585
+     - 590
    * - 1, 3, 5
      - ``core_clk``
      - 563
      - 575
-     - 586
+     - 591
    * - 2, 4
      - ``core_clk``
      - 564
      - 575
-     - 585
+     - 591
    * - 6
      - ``core_clk``
      - 564
      - 574
-     - 586
+     - 591
    * - 7
      - ``axil_clk``
      - 179
@@ -398,8 +389,8 @@ Where two of your TopMetal2 lines wider than 5 µm run side by side for more
 than 50 µm, keep them 5 µm apart (the kit's TM2.bR), power straps included.
 The macro holds its static IR drop to 3% per rail from the strap crossings.
 Run R11 measured 0.036% (0.43 mV) on release 1.1 with the workload's
-24.2 mW, and run R14a measured 0.078% (0.935 mV, on VSS) on release 2.0
-with 27.19 mW. Your grid's
+24.2 mW, and run R15d measured 0.090% (1.085 mV, on VSS) on release 2.0
+with 28.98 mW. Your grid's
 drop to those crossings adds to it, so the chip's own budget has to allow for
 the macro's share, which is small at this strap pitch.
 
@@ -476,9 +467,8 @@ heaviest input nets reach 0.61 ns of slew behind that cell at the slow
 corner (``s_axil_wvalid``). In release 2.0 every input drives only its port
 cell, so the slew at the pin depends only on your driver and at most 20 fF.
 How far release 2.0's arcs move with the input slew was not measured on
-R14a and has not been measured on a signing release run yet. Drive
-the ports with a cell of similar strength, or time them on the netlist and
-SPEF instead.
+R15d. Drive the ports with a cell of similar strength, or time them on the
+netlist and SPEF instead.
 
 Releases 1.0 to 1.2 as first written (runs R10 to R12) counted the
 driver's delay into the setup and hold arcs as well, so a timer that adds
@@ -494,32 +484,32 @@ timing of the routed layout to the sign-off slacks at the ports, and then
 compares every boundary arc of each view with it. It applies the SDC's
 clocks, loads and drivers to the view, as a chip would time it, but no
 derate. The clock-to-output deviations below are therefore the derate that
-your timer adds to those arcs. Run R14a's views gave the figures below,
-and every one of the 656 arcs stayed within 3% at each corner.
+your timer adds to those arcs. Run R15d's views gave the figures below,
+and every one of the 661 arcs stayed within 3% at each corner.
 
-.. list-table:: Release 2.0, boundary arcs, run R14a
+.. list-table:: Release 2.0, boundary arcs, run R15d
    :header-rows: 1
 
    * - Corner
-     - Largest deviation, R14a
+     - Largest deviation, R15d
      - Share of the period
      - Arc
-     - Largest setup or hold deviation, R14a
+     - Largest setup or hold deviation, R15d
    * - slow
-     - −0.223 ns
-     - 1.95%
-     - ``m_cell_tdata[5]``, clock to output
-     - −0.041 ns, 0.36% (hold of ``w_core_rst_n``)
+     - −0.239 ns
+     - 2.09%
+     - ``m_cell_tdata[22]``, clock to output
+     - −0.041 ns, 0.36% (hold of ``e_bist_done`` and ``e_bist_fail``)
    * - typical
-     - −0.138 ns
-     - 1.21%
-     - ``m_cell_tdata[5]``, clock to output
-     - −0.020 ns, 0.18% (hold of ``w_core_rst_n``)
+     - −0.150 ns
+     - 1.31%
+     - ``e_scan_en``, clock to output
+     - −0.019 ns, 0.17% (hold of ``e_bist_done``)
    * - fast
-     - −0.092 ns
-     - 0.80%
-     - ``e_scan_out[5]``, clock to output
-     - −0.009 ns, 0.08% (hold of ``w_core_rst_n``)
+     - −0.104 ns
+     - 0.91%
+     - ``e_scan_en``, clock to output
+     - −0.008 ns, 0.07% (hold of ``e_bist_done``)
 
 .. list-table:: Release 1.2, boundary arcs, run R13
    :header-rows: 1
@@ -647,19 +637,14 @@ and ``w_*`` inputs and 20 fF for the others. It loads each west and east
 output with its neighbour's twin input against the load that the SDC gives
 it, which holds the east inputs (``m_axil_*`` and ``e_*``) to 10 fF as well.
 It also reports each port cell's distance from its pin on the routed
-database. On run R14a the flow fixed them within 39.8 µm of their pins,
+database. On run R15d the flow fixed them within 39.8 µm of their pins,
 and on the routed database the farthest output buffer stood 33.02 µm from
 its pin (``m_cell_tuser``) and the farthest input buffer 26.18 µm
-(``m_cell_tready``). The row contract held on R14a at every corner. The
-largest west or east input was ``w_scan_in[3]`` at 6.5 fF (slow), the largest
-other input ``core_clk`` at 11.7 fF (fast), and the worst output load
-``e_scan_out[3]`` at 6.5 fF against 10 fF. The port cell check failed on
-R14a with 17 misses, because repair had left 16 north output buffers PLACED
-and ``axil_clk``'s balancing buffers stood between its pin and its pin
-buffer. Both are fixed in the flow since. On run R14c and trial d1 the port
-cell check passed, and on d1 the row contract passed at every corner, the
-largest input ``axil_clk`` at 11.9 fF (fast) and the worst output load
-``m_axil_wdata[3]`` at 6.3 fF (slow). Neither is a signing release run.
+(``m_cell_tready``), and the port cell check passed on all 332 ports. The
+row contract held on R15d at every corner. The largest west or east input
+was ``s_axil_wdata[30]`` at 6.8 fF (slow), the largest other input
+``axil_clk`` at 11.9 fF (fast), and the worst output load
+``m_axil_wdata[30]`` at 6.8 fF against 10 fF (slow).
 
 
 Metal-only changes
@@ -737,6 +722,10 @@ Not checked in the block
 
 * Density is not checked. The chip's fill sets it, so the block's DRC runs
   without the density rules.
+* The kit's extra DRC rules were not run over the whole macro. On R15d
+  sign-off ran the main rules (0 violations), and ``make check-seams`` ran
+  main and extra rules on the strips at the seams, with no marker within
+  30 µm of a seam.
 * The SRAMs are the kit's black boxes in DRC and LVS. ``make
   check-sram-cells`` shows that each SRAM in the stream has the kit's cells,
   shape for shape.

@@ -1850,20 +1850,14 @@ The spare area must be 1% to 3% of the standard-cell area.
      - 16
      - 239.51 µm², 63.4 µm of row
 
-At global placement the flow of run R14a printed::
+At global placement the flow of run R15d printed::
 
-   spares: 78 clusters at 300 x 162 um, 78 flops, 18681 um2 (2.65% of 703710 um2 of logic), farthest logic 149.7 um from a cluster
-
-and, on a development build with the move along the grid row that came
-after R14a::
-
-   spares: 82 clusters at 300 x 162 um, 82 flops, 19639 um2 (2.79% of 703710 um2 of logic), farthest logic 146.5 um from a cluster
+   spares: 80 clusters at 300 x 162 um, 80 flops, 19160 um2 (2.72% of 705531 um2 of logic), farthest logic 146.0 um from a cluster
 
 The logic at that stage has had no repair, clock tree or hold buffers, so
-the share reads higher than the final one. On R14a's routed database
-``scripts/check_spares.py`` read ``spares 18681.1 um2, logic 835360.6 um2,
-2.24%``. The four added clusters would take 958 µm² more, about 2.4% by
-estimate.
+the share reads higher than the final one. On R15d's routed database
+``scripts/check_spares.py`` read ``spares 19160.1 um2, logic 855761.8 um2,
+2.24%``.
 ``scripts/check_spares.py`` (``make check-spares``) fails
 outside 1% to 3%, and also on a cluster that differs from ``SPARE_CELLS``, a
 spare input off its own cluster's ties, a spare flop off its clock tree or
@@ -1891,16 +1885,12 @@ each changed bit's net to the other cell of its pair in metal alone, which
 rewires at most four nets and keeps the four instances of the row
 identical.
 
-Figures of run R14a
+Figures of run R15d
 ~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of run R14a, the first release run of release
-2.0. R14a is not a signing run. Its sign-off failed on a loop through the
-``e_test_mode`` port buffer, and the flow has been changed since to fix its
-misses (``runs/r14_release2.rst``). The release run that signs release 2.0
-off is still to come, and its figures will replace these.
+The figures below are those of run R15d, which signs release 2.0 off.
 
-.. list-table:: Release 2.0, run R14a
+.. list-table:: Release 2.0, run R15d
    :header-rows: 1
    :widths: 30 22 20 28
 
@@ -1910,49 +1900,41 @@ off is still to come, and its figures will replace these.
      - Routed
    * - Clusters
      - ``scripts/check_spares.py``
-     - 78
-     - 78
+     - 80
+     - 80
    * - Spare cells, ties included
      - ``scripts/check_spares.py``
-     - 1,248 (78 × 16)
-     - 1,248 in the written netlist
+     - 1,280 (80 × 16)
+     - 1,280 in the routed database
    * - Spare flops on ``core_clk`` and on ``axil_clk``
      - ``scripts/check_spares.py``
-     - 78 in all
-     - 75 and 3, traced from each flop's clock pin in the written netlist
+     - 80 in all
+     - 77 and 3, each on a leaf of its clock's tree
    * - Spare area, and its share of the cell area
      - ``scripts/check_spares.py``
-     - 18,681 µm², 2.65% of the logic
-     - 18,681.1 µm², 2.24% of 835,360.6 µm² of logic
+     - 19,160 µm², 2.72% of the logic
+     - 19,160.1 µm², 2.24% of 855,761.8 µm² of logic
    * - Farthest logic cell from a spare cell
      - ``scripts/check_spares.py``
-     - 149.7 µm
-     - 155.5 µm (``hold10384``), four cells beyond 150 µm
+     - 146.0 µm
+     - 143.9 µm (``delaybuf_4_core_clk``)
    * - Utilization
      - ``scripts/check_outline.py``
      - not measured
-     - 56.7%
+     - 57.1%
    * - Largest west or east input pin capacitance, slow, typical and fast
      - ``scripts/abutment.py``
      - no views
-     - 6.5, 6.3 and 6.1 fF (``w_scan_in[3]``)
+     - 6.8, 6.6 and 6.4 fF (``s_axil_wdata[30]``)
    * - Largest capacitance of the other input pins and the clock pins,
        slow, typical and fast
      - ``scripts/abutment.py``
      - no views
-     - 11.0, 11.3 and 11.7 fF (``core_clk``)
+     - 11.2 and 11.5 fF (``core_clk``), 11.9 fF (``axil_clk``)
    * - Farthest port cell from its pin
      - ``scripts/port_cells.py``
      - 39.8 µm (the flow's own measure)
-     - 33.02 µm (``m_cell_tuser``), with 17 of 332 ports missed
-
-R14a missed the reach and the port cells. Four logic cells beside the
-symbol bank lay beyond 150 µm from every spare cell, 16 north output
-buffers and two spare flops were left PLACED by repair, and balancing
-buffers of ``axil_clk`` stood between its pin and its pin buffer. The move of the bank grid points along their row
-(82 clusters at global placement on a development build) and
-``flow/fixed_cells.tcl`` came after R14a, so the spare figures and the port
-cells have not been measured on a signing release run yet.
+     - 33.02 µm (``m_cell_tuser``), all 332 ports passed
 
 The scan chain lengths of release 2.0 are given in the integration notes.
 
