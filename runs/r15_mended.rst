@@ -182,3 +182,102 @@ and left ``A_BIST_CLK`` 0.5 ns early. ``3a92354`` and ``3e77e38`` name both
 pins by their flat names in the clock tree and route stages; on R15d's
 clock tree database each SRAM's two pins then arrive within 1 ps of each
 other (2.485 to 2.649 ns on the placement estimate).
+
+R15d
+----
+
+R15d is ``make signoff FLOW_CORES=7 SIGNOFF_CORES=14`` in a clean checkout
+of ``ccf2a37``. Its build began with R15c's synthesis, floorplan and
+placement, copied with their stage keys, which equal R15d's since no input
+of those stages changed after ``a8bdf98``; the clock tree, route and final
+stages ran anew (16:58 to 17:38). Its figures were first written to
+``runs/signoff.csv`` by ``signoff run --only
+bench,placement,constrained,exceptions,sdc,slack,power,size,routing,goals
+--record``, committed as ``ccf2a37``, and the release run then compared
+with them.
+
+The clock tree stage converged in five rounds, and each SRAM's ``A_CLK``
+and ``A_BIST_CLK`` arrived together::
+
+    post_cts: core_clk round 4, latest sink 2.433 ns, 3 early leaves delayed, 0 steps taken back
+    post_cts: core_clk sequential sinks 2.123 to 2.433 ns
+    skew_global_route: core_clk sequential sinks 2.297 to 2.594 ns (0.297 ns) after balancing
+
+``signoff run signoff/crimper_sfc.toml --release -j 14`` ended at 18:04::
+
+    SIGNOFF PASS crimper_sfc: 31 passed; not applicable: frozen, rebuilt, levels
+
+.. list-table:: R15d against R15c
+   :header-rows: 1
+
+   * - Figure
+     - R15c
+     - R15d
+   * - Setup, slow (func)
+     - +0.753 ns
+     - +0.759 ns
+   * - Hold, fast
+     - +0.066 ns
+     - +0.069 ns
+   * - core_clk skew over every sink, slow (``clock_tree.py``)
+     - 0.673 ns, from an SRAM's ``A_BIST_CLK``
+     - 0.456 ns
+   * - core_clk latest sink, slow
+     - 2.666 ns
+     - 2.671 ns (bound 2.7)
+   * - axil_clk skew, slow
+     - 0.317 ns
+     - 0.313 ns
+   * - Worst capacitance, slow
+     - passed
+     - ``spare_06_10_sdfrbpx1_0/Q`` 298 fF (limit 300)
+
+Other figures of the release run: IR drop 0.090% (1.085 mV on VSS),
+clock-pin slew at most 76.7 ps, gatesim 24 of 24, antenna none, DRC main
+rules (590) and LVS clean, equivalence and the register comparison passed,
+mutants 29 of 30 and 17 of 20, coverage 99.73% and 98.96%, power 28.98 mW
+on the workload (clock 14.70 mW), 49,476 synthesized and 61,158 placed
+cells, 57.1% utilization.
+
+The project steps on R15d's views:
+
+- ``check_liberty``: 661 arcs within 3%, worst 2.09% at slow
+  (``m_cell_tdata[22]``), ``max_capacitance`` on all 172 outputs.
+- ``abutment``: row contract held at every corner (largest input
+  ``axil_clk`` 11.9 fF at fast, worst output load ``m_axil_wdata[30]``
+  6.8 fF at slow); every crossing of four instances met, 384 links, setup
+  +6.375 ns (``e_scan_en``) and hold +0.331 ns (``e_scan_out[1]``); the
+  scan controls at setup +6.375 ns and hold +0.594 ns.
+- ``clock_crossing_margin``: every path between the clocks met with 0.3 ns
+  between the pins, worst setup +1.001 ns (slow, core to axil) and hold
+  +0.109 ns (fast, ``u_csr/constellation[1]`` to
+  ``u_carrier_in/in_settings[4]``)::
+
+      clock_crossing: fast hold  axil_clk to core_clk: 38 endpoints, worst slack 0.109 ns with the margin, u_csr/constellation[1]$_SDFFE_PN0P_/Q to u_carrier_in/in_settings[4]$_DFF_P_/D
+
+- ``clock_tree``: core_clk 0.456 ns and axil_clk 0.313 ns, insertion within
+  2.7 ns.
+- Twins (128 pairs), outline (57.1%), TopMetal2, pin order and pin shapes,
+  the row of four (384 twins, no offending shape), seam DRC, SRAM cells,
+  revision ties: each passed.
+- ``check_spares``: 80 clusters, farthest logic cell 143.9 um, 2.24% of the
+  logic area. Chains of 589, six of 590 and 204 scan flops.
+- ``SCAN PASS`` and ``FOURSTATE PASS``.
+- ``make check-faults``: every check failed on its bad input, among them
+  the two planted faults of the crossing check::
+
+      check-faults: clock_crossing_margin failed on its bad input, as it must
+      check-faults: clock_crossing_margin failed on an SDC without the margin, as it must
+
+- ``make handoff-bad-inputs``: ``bad_inputs: 5 of 5 checks failed on their
+  bad input``.
+
+The make ended at 18:33 with ``signoff: verdict PASS`` and ``signoff:
+signed off``.
+
+Not run on R15d: the kit's extra DRC rules over the whole GDS (about
+6 hours on their own, in ``signoff/pending``). The seam DRC ran the main
+and extra rules on the seam strips of the row of four only. The scan
+enable and test mode endpoints were timed within ``shift`` and not
+reported apart from its other endpoints; their own figures are those of
+the trial build of ``4b32d4e`` in ``r14_release2.rst``.

@@ -307,16 +307,61 @@ use placement parasitics, so they are estimates.
      - 0
      - 0 (main rules)
      - 61,518 cells, 57.1% of the core; 82 spare clusters
+   * - R14g
+     - release 2.0 before the port mends
+     - GDS, clean make flow-final of 4b32d4e; signoff --only clocks,slack,electrical: electrical failed (a spare flop's scan link 308.6 fF)
+     - +0.582
+     - 0
+     - +0.021 (fast)
+     - 0
+     - not run
+     - n/a
+   * - R15a
+     - release 2.0, mended
+     - clock tree of a clean make flow-final of 2bed9da, stopped: the balancing rose to 3.036 ns
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+   * - R15b, d5
+     - release 2.0, mended
+     - clean build of 4dcafc7, stopped at the clock tree (FLW-0981); continued with 95b5223 to GDS as d5: clocks, slack, electrical, antenna passed; core_clk skew 0.712 ns
+     - +0.775
+     - 0
+     - +0.072 (fast)
+     - 0
+     - not run
+     - n/a
+   * - R15c
+     - release 2.0, mended
+     - GDS, clean make flow-final of a8bdf98: clocks, slack, electrical, antenna passed; core_clk skew 0.673 ns
+     - +0.753
+     - 0
+     - +0.066 (fast)
+     - 0
+     - not run
+     - n/a
+   * - R15d
+     - release 2.0, mended
+     - GDS, make signoff of ccf2a37 (flow inputs of 3e77e38) on R15c's placement; signoff run --release: SIGNOFF PASS, 31 passed; core_clk skew 0.456 ns
+     - +0.759
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 (main rules)
+     - 61,158 cells, 57.1% of the core
 
 R06 and R07 figures are from the routed database, extracted with the kit's
 rules and scaled to the corners as sign-off does; the sign-off run on R07 is
 in ``r07_signoff.rst``.
 
-R14a to R14f are release 2.0's release runs, d1 its development build
-taken through the whole sign-off and d2 the development build of the current
-flow; ``r14_release2.rst`` gives them with the
-trials between them and the fixes after them. Release 2.0 has not yet had a
-release run that signs it off.
+R14a to R14g are release 2.0's runs before the port mends, d1 and d2 its
+development builds taken through sign-off; ``r14_release2.rst`` gives them
+with the trials between them and the fixes after them. R15a to R15d are the
+runs of the mended sources (``r15_mended.rst``), and R15d signs release 2.0
+off, the kit's extra DRC rules aside.
 
 Bench-only sign-off runs reach no flow stage and have no row in the table.
 Their record is ``mutants.rst``, where run ``mutants_bist`` catches the BIST
@@ -328,4 +373,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_read_registers.rst``,
 ``r04_clock_tree.rst``, ``r05_six_multipliers.rst``, ``r06_r07_routing.rst``,
 ``r07_signoff.rst``, ``r07_handoff.rst``, ``r07_sram_stream.rst``,
 ``r08_closure.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``,
-``r11_signoff.rst``, ``r12_eco.rst``, ``r13_views.rst``, ``r14_release2.rst``, ``mutants.rst``.
+``r11_signoff.rst``, ``r12_eco.rst``, ``r13_views.rst``, ``r14_release2.rst``,
+``r15_mended.rst``, ``mutants.rst``.

@@ -8,25 +8,34 @@ combines every Alamouti pair into two cells with a channel-power weight for the
 demapper. It is hardened as an IHP SG13G2 macro with an 87.5 MHz core clock and
 five SRAMs, and the chip abuts four copies in a row, one per RF channel.
 
-![Routed layout of release 2.0 on trial d2, spare cells in orange and port cells in teal](runs/images/r14_d2_final.png)
+![Routed layout of release 2.0 on run R15d, spare cells in orange and port cells in teal](runs/images/r15d_final.png)
 
-The picture is the routed layout of release 2.0 from trial d2, a development
-build of this flow (`runs/r14_release2.rst`): the four 2048-word banks in
-two columns facing the central band that holds the combiner, the pilot
-history in the south-east corner, and the front end in the east part. The
-82 spare-cell clusters are drawn in orange, the port cells at the pins in
-teal and the layout revision ties in red. The die is 3333.96 x 1666.98 um.
-`runs/images/r14_d2_north_pins.png` is a close-up of the cell port's rows
-at the north end of the gap between the channel banks.
+The picture is the routed layout of release 2.0 from run R15d
+(`runs/r15_mended.rst`): the four 2048-word banks in two columns facing the
+central band that holds the combiner, the pilot history in the south-east
+corner, and the front end in the east part. The spare-cell clusters are
+drawn in orange, the port cells at the pins in teal and the layout revision
+ties in red. The die is 3333.96 x 1666.98 um.
+`runs/images/r15d_north_pins.png` is a close-up of the cell port's rows at
+the north end of the gap between the channel banks.
 
 Release 2.0 is the block for tapeout. It is one new implementation from the
 RTL, with release 1.2's function, ports, pin shapes and order, outline,
-macro places and locked limits, and it adds three things that release 1.2
-lacked:
+macro places and locked limits, and it adds these to release 1.2:
 
-- The RTL in `rtl/` is release 1.2's: the `DDWEIGHT` threshold is folded in,
-  and `ID` reads 0x5CF0_0210 plus `inst_id`, with the layout revision (0x1)
-  on kit tie cells that a change of metal alone can set anew.
+- The RTL in `rtl/` is release 1.2's with three faults at the ports mended.
+  The carrier port stays shut across the pass start while a held start beat
+  waits for its history clear, `PHASE` changes with the pass start as
+  `STATUS[24:16]` does, and `EVENTS[1:0]` set 4 cycles after their beat, so
+  that a write whose last handshake is in the beat's cycle keeps the event.
+  The `DDWEIGHT` threshold is folded in, and `ID` reads 0x5CF0_0210 plus
+  `inst_id`, with the layout revision (0x1) on kit tie cells that a change
+  of metal alone can set anew.
+- Scan enable and test mode are timed in `shift`, where they are not held
+  constant, and the row check times their links between instances. Paths
+  between `core_clk` and `axil_clk` are signed off with 0.3 ns between the
+  two clock pins in either direction, which the hand-off SDC passes to the
+  chip (`doc/integration.rst`, Clocks).
 - Every port has one buffer at its pin, and every input an antenna diode
   beside it, so that an input pin holds a few femtofarads and the row's
   electrical contract holds: each `s_axil_*` and `w_*` input at most 10 fF,
@@ -36,90 +45,54 @@ lacked:
 - Spare-cell clusters on a grid reach every logic cell within 150 um, so that
   a fix after tapeout can be made in metal.
 
-**Release 2.0 is not signed off yet.** No release run of this commit's flow
-has been made. The runs so far (`runs/r14_release2.rst`):
+**Run R15d signs release 2.0 off**, and one item of the release stays open:
+the kit's extra DRC rules have not run on its GDS. R15d is `make signoff` of commit
+`ccf2a37` (the flow's inputs are those of `3e77e38`) in a clean checkout.
+Its synthesis, floorplan and placement were taken from run R15c, a clean
+`make flow-final` of `a8bdf98` from an empty `build/`, whose stage keys for
+those stages equal R15d's (`flow/stage_keys.py`), and the clock tree,
+routing and GDS stages ran anew. `signoff run --release` gave SIGNOFF PASS
+with 31 checks passed, and every project step passed on its views
+(`runs/r15_mended.rst`). The make ran from 17:42 to 18:33 and printed
+`signoff: signed off`; the release run itself ended at 18:04.
 
-- R14a, a clean `make signoff` of `17bf373`, reached GDS and failed on a
-  loop through the `e_test_mode` port buffer (fixed in `ec7b4fb`), with
-  core_clk skew 0.629 ns over 0.6.
-- R14c, a clean `make flow-final` of `21ab473`, gave core_clk skew 0.563 ns,
-  setup +0.563 ns and hold +0.066 ns at sign-off's extraction, and passed
-  the port cell and spare checks that R14a had missed. No other check ran
-  on it.
-- Trial d1, a development build of `db1a05f`, which balances the clock tree
-  once more on the global routes, went through the whole `make signoff`:
-  core_clk skew 0.384 ns, SIGNOFF FAIL with 29 checks passed and two
-  failed. `antenna` found 2 nets over their ratio after the flow's five
-  repair rounds, and `gatesim` stopped in the scan shift of `test=resets`,
-  where the SRAMs' BIST enable register, then in a scan chain, switched
-  `A_BIST_EN` under random accesses. Every project step on its views passed
-  except `check-faults`, where `check_outline`'s planted fault aborted on a
-  dont_touch net.
-- The fixes: up to ten antenna rounds (`61d3fdf`), the BIST enable register
-  a plain flop (`05bfe4b`), late spare siblings lifted up the tree before
-  the balancing (`8a4fd1e`, after R14f's clock tree stage chased a late
-  spare to 3.326 ns) and the planted fault's dont_touch (`08c8a3c`).
-- Trial d2, a development build of `8a4fd1e`, had `signoff run
-  --release`: SIGNOFF FAIL with 30 checks passed and
-  `clocks` failed on one pin, `spare_23_05`'s clock pin at 167.56 ps
-  against 150 ps at the typical corner. That spare's sibling, already the
-  largest buffer with one load, drives a long wire, and the clock tree stage
-  left it over its own 160 ps bound without a fault. `antenna` and
-  `gatesim` passed, and core_clk skew was 0.485 ns
-  (`runs/r14_release2.rst`). The project steps on d2's views, written with
-  the parasitics of the `--record` run, passed: the twins, the Liberty bound, the row contract and four
-  instances, outline, TopMetal2, clock tree, pin order and shapes, the row,
-  seams, SRAM cells, spares (81 clusters, 2.27%), revision ties, scan shift
-  and capture, four-state, the planted faults and the hand-off bad inputs
-  (every check failed on its bad input).
-- `6827d59` puts a repeater halfway along a spare sibling's long clock
-  wire, the fix for d2's `clocks` miss. It has run through the clock tree
-  stage only (trial d4, on d2's placement): the stage converged with the
-  same sink ranges as d2, and `spare_23_05`'s clock pin read 89 ps on the
-  placement estimate. It has not been routed or signed off.
-
-The next step is one clean `make signoff` of this commit, then the kit's
-extra DRC rules on its GDS in a run of their own (about 6 hours). Releases
-1.1 and 1.2 stay signed off (see below).
+The kit's extra DRC rules take about 6 hours on their own and have not run
+on R15d's GDS (`signoff/pending`). Releases 1.1 and 1.2 stay signed off
+(see below).
 
 ## Targets and results
 
-No column below is a signing run. The release 2.0 columns are trial d2, a
-development build of `8a4fd1e`'s flow on seven threads (this commit adds
-the repeater of `6827d59` to its clock tree stage), and trial d1, a development build of `db1a05f` taken through the
-whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
-`clocks` alone) and every project step, each of which passed. The release
-1.2 column is run R13 (`runs/r13_views.rst`). Every figure is from
-`runs/r14_release2.rst`.
+The release 2.0 column is run R15d, the release 1.2 column is run R13
+(`runs/r13_views.rst`). Figures of R15d are from `runs/r15_mended.rst`.
 
-| Target | Specification | Release 2.0, d2 | Release 2.0, d1 | Release 1.2 (R13) | Status |
-|---|---|---|---|---|---|
-| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | +0.540 ns | +0.474 ns | +0.814 ns | met on d1 and d2 |
-| Hold, every mode and corner | 50 ps uncertainty | +0.027 ns (fast) | +0.077 ns (fast) | +0.066 ns | met on d1 and d2 |
-| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.536 ns, axil_clk 2.333 ns | 2.437 and 2.359 ns | 2.367 and 2.316 ns | met on d1 and d2 |
-| Skew over every sink, slow corner (`scripts/clock_tree.py`) | at most 0.6 ns | core_clk 0.485 ns, axil_clk 0.278 ns | 0.384 and 0.396 ns | 0.563 and 0.302 ns | met on d1 and d2 |
-| Antenna | no net over its ratio | none (`antenna` 1 of 1) | 2 nets (424 and 222 against 200) | none | met on d2 |
-| Gate-level simulation | every run | 24 of 24 | 22 of 24; `test=resets` stopped on the BIST enable in the scan shift | passed | met on d2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (`electrical` 19 of 19) | no pin over | no pin over | met on d1 and d2 |
-| Clock-pin slew (`clocks`) | at most 150 ps at the typical corner | 167.56 ps at `spare_23_05_sdfrbpx1_0/CLK`, 1 of 4,313 pins | passed | passed | missed on d2; open |
-| Static IR drop | at most 3% per rail | 0.042% (0.509 mV) | 0.047% (0.566 mV) | 0.036% | met on d1 and d2 |
-| Equivalence, register comparison | every register | passed (`equiv`, `rtl`) | passed | passed | met on d1 and d2 |
-| DRC main rules, LVS | no marker, every pin | no marker; 11 of 11 | no marker; 11 of 11 | no marker; 11 of 11 | met on d1 and d2 |
-| DRC, the kit's extra rules | no marker | not run | not run | no marker | open |
-| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | 0 over; largest `axil_clk` 11.9 fF (fast) | 0 over; largest `axil_clk` 11.9 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met on d1 and d2 |
-| Outputs' load in the row | at most the signed-off 10 fF | worst `e_scan_out[3]` 6.5 fF (slow) | worst `m_axil_wdata[3]` 6.3 fF (slow) | up to 380.7 fF | met on d1 and d2 |
-| `max_capacitance` on every output | present, equal to the signed-off load | 172 of 172 at each corner | 172 of 172 at each corner | none | met on d1 and d2 |
-| Boundary arcs in the Liberty views | within 3% of the period | 656 arcs within, worst 1.95% (slow) | 656 arcs within, worst 1.82% (slow) | worst 1.99% | met on d1 and d2 |
-| Four abutted instances | every crossing met, scan enable and test mode included | setup +6.676 ns, hold +0.351 ns worst, without the 6 scan enable and test mode links | setup +6.679 ns, hold +0.400 ns worst, without those links | +5.933 and +0.290 ns | d1 and d2 not judged on those links; on the trial build of `4b32d4e` all 384 links met, those six at setup +6.387 ns, hold +0.718 ns |
-| Scan enable and test mode in `shift` | setup and hold met, slow and fast | not timed | not timed | not timed | trial build of `4b32d4e`: scan enable to 4,363 endpoints setup +0.882 ns, hold +0.684 ns; test mode to 822 endpoints +1.902 and +0.495 ns |
-| Paths between `core_clk` and `axil_clk`, 0.3 ns between the clock pins | setup and hold met, slow and fast | not timed | not timed | not timed | trial build of `4b32d4e`, laid out without the margin: setup +2.108 ns, hold −0.204 ns (fast, 26 endpoints); the release run is the first layout repaired for it |
-| Twins, outline, TopMetal2, pin order, pin shapes, seams, SRAM cells | unchanged | 128 pairs; 57.1% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | 128 pairs; 56.8% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | met | met on d1 and d2 |
-| Port cells at the pins | one buffer each, fixed, diode beside each input | every port, farthest buffer 33.02 um | every port, farthest buffer 33.02 um (`m_cell_tuser`) | none | met on d1, d2 and R14c |
-| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | 81 clusters, farthest logic cell 143.6 um, 2.27% | 82 clusters, farthest logic cell 140.4 um, 2.33% | none | met on d1, d2 and R14c |
-| Scan shift and capture, four-state | every chain; no unknown control output | 4,298 scan flops on 8 chains; 26 outputs known | 4,300 scan flops on 8 chains; 26 outputs known | passed | met on d1 and d2 |
-| Cells | about 31,000 (bar 62,000) | 49,775 synthesized, cell area 876,980 um2 | 49,775 and 60,809 placed | 49,761 and 59,018 | above the estimate |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20; 99.7% and 99.0% | 29 of 30 and 18 of 20; 99.7% and 99.0% | the same | met |
-| Power, workload | reported | 29.10 mW | 27.06 mW (clock 12.81 mW) | 24.48 mW | reported |
+| Target | Specification | Release 2.0 (R15d) | Release 1.2 (R13) | Status |
+|---|---|---|---|---|
+| Setup, every mode and corner | 11.428 ns, 340 ps uncertainty, 5% OCV | +0.759 ns (func, slow) | +0.814 ns | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.069 ns (fast) | +0.066 ns | met |
+| Insertion delay, every sink, slow corner | at most 2.7 ns | core_clk 2.671 ns, axil_clk 2.388 ns | 2.367 and 2.316 ns | met |
+| Skew over every sink, slow corner (`scripts/clock_tree.py`) | at most 0.6 ns | core_clk 0.456 ns, axil_clk 0.313 ns | 0.563 and 0.302 ns | met |
+| Paths between `core_clk` and `axil_clk`, 0.3 ns between the clock pins (`scripts/clock_crossing_margin.py`) | setup and hold met, slow and fast | setup +1.001 ns (slow), hold +0.109 ns (fast), 87 endpoints | not timed | met |
+| Scan enable and test mode in `shift` | setup and hold met, slow and fast | timed in `shift` by `slack`, whose worst over every endpoint is setup +0.829 ns, hold +0.069 ns | not timed | met |
+| Antenna | no net over its ratio | none | none | met |
+| Gate-level simulation | every run | 24 of 24 | passed | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; closest `spare_06_10_sdfrbpx1_0/Q` 298 fF against 300 fF (slow) | no pin over | met |
+| Clock-pin slew (`clocks`) | at most 150 ps at the typical corner | 16 of 16 items, worst 76.7 ps | passed | met |
+| Static IR drop | at most 3% per rail | 0.090% (1.085 mV, VSS) | 0.036% | met |
+| Equivalence, register comparison | every register | passed (`equiv`, `rtl`) | passed | met |
+| DRC main rules, LVS | no marker, every pin | no marker (590 rules); 11 of 11 | no marker; 11 of 11 | met |
+| DRC, the kit's extra rules | no marker | not run | no marker | open |
+| Input pin capacitance | `s_axil_*`, `w_*` at most 10 fF, others 20 fF, every corner | 0 over; largest `axil_clk` 11.9 fF (fast) | 79 of 162 over at slow, up to 380.7 fF | met |
+| Outputs' load in the row | at most the signed-off 10 fF | worst `m_axil_wdata[30]` 6.8 fF (slow) | up to 380.7 fF | met |
+| `max_capacitance` on every output | present, equal to the signed-off load | 172 of 172 at each corner | none | met |
+| Boundary arcs in the Liberty views | within 3% of the period | 661 arcs within, worst 2.09% (slow) | worst 1.99% | met |
+| Four abutted instances | every crossing met, scan enable and test mode included | setup +6.375 ns, hold +0.331 ns worst, 384 links | +5.933 and +0.290 ns | met |
+| Twins, outline, TopMetal2, pin order, pin shapes, seams, SRAM cells | unchanged | 128 pairs; 57.1% utilization; no shape; both tables match; no seam marker; 2 SRAMs as the kit's | met | met |
+| Port cells at the pins | one buffer each, fixed, diode beside each input | every one of 332 ports | none | met |
+| Spare cells | every logic cell within 150 um, 1% to 3% of the cell area | 80 clusters, farthest logic cell 143.9 um, 2.24% | none | met |
+| Scan shift and capture, four-state | every chain; no unknown control output | 4,333 scan flops on 8 chains (589, six of 590, 204); 26 outputs known | passed | met |
+| Cells | about 31,000 (bar 62,000) | 49,476 synthesized, 61,158 placed, 45,901 without buffers and ties | 49,761 and 59,018 | above the estimate |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 17 of 20; 99.7% and 99.0% | 29 of 30 and 18 of 20 | met |
+| Power, workload | reported | 28.98 mW (clock 14.70 mW) | 24.48 mW | reported |
 
 ## Release 2.0
 
@@ -128,21 +101,25 @@ whole `make signoff`. d2 has had `signoff run --release` (SIGNOFF FAIL on
 `build/views`, runs every project script and every bad-input run, and fails
 unless the verdict is SIGNOFF PASS and every step passes.
 
-- Sources: `rtl/`, `model/` and `tb/` are release 1.2's, with the bench runs
-  `dd_threshold`, `dd_threshold_max` and `dd_threshold_write` and their
-  vectors from `model/gen_cases.py`. The planted faults of release 1.2 (the
-  compare inverted, a threshold bit stuck at 0, the threshold not carried
-  with the symbol) and the latency bound are `[[fault]]` entries of the main
+- Sources: `rtl/`, `model/` and `tb/` are release 1.2's with the mends of
+  three port faults. The bench checks them in every run (the carrier
+  monitor `tb/carrier_monitor.sv` and a `PHASE` read after every pass) and
+  in the cases `short_clear`, `double_clear`, `chained_clear` and
+  `event_clear`; each failed on the RTL before its mend
+  (`runs/r15_mended.rst`). The planted faults of release 1.2 (the compare
+  inverted, a threshold bit stuck at 0, the threshold not carried with the
+  symbol) and the latency bound are `[[fault]]` entries of the main
   configuration. `ID` reads 0x5CF0_0210 plus `inst_id` (`doc/interface.rst`).
-- Mutants: the default draw keeps 29 of 30 and 18 of 20 in control logic.
-  The draws with seeds 2 and 3 left survivors in release 1.1 logic, and
-  three new checks kill them; seed 2 then gives 30 of 30 and seed 3 27 of
-  30, and the six that stand are argued in `runs/mutants.rst`.
+- Mutants: the default draw keeps 29 of 30 and 17 of 20 in control logic,
+  with survivors 26, 103, 107 and 109. The draws with seeds 2 and 3 left
+  survivors in release 1.1 logic, and three new checks kill them; seed 2
+  then gave 30 of 30 and seed 3 27 of 30 on the sources before the mends,
+  and the survivors that stand are argued in `runs/mutants.rst`.
 - Port cells (`flow/port_cells.tcl`): one buffer at every pin, fixed before
   global placement, with an antenna diode beside each input buffer. The
   `m_cell_` pins get six rows at the north end of the gap between the
   channel banks, where the halos are narrowed to 10 um (DR-R1).
-- Spare cells (`flow/spares.tcl`): 82 clusters (78 on R14a) on a staggered
+- Spare cells (`flow/spares.tcl`): 80 clusters (on R15d) on a staggered
   300 x 162.16 um grid, each with one inverter, two buffers, NAND2, NOR2, AOI21, OAI21,
   XOR2, MUX2, a delay cell, a clock gate and a scan flop with reset, their
   inputs on the cluster's ties and their outputs open. Each spare flop is a
@@ -167,36 +144,31 @@ unless the verdict is SIGNOFF PASS and every step passes.
   instances. Paths between `core_clk` and `axil_clk` are signed off with
   0.3 ns between the two clock pins in either direction, the hand-off SDC
   passes that to the chip, and `scripts/clock_crossing_margin.py` (`make
-  check-clock-crossing`) times them on the routed layout. Both checks were
-  seen to fail on bad inputs on the trial build of `4b32d4e`
-  (`runs/r14_release2.rst`).
+  check-clock-crossing`) times them on the routed layout. The row check
+  failed on views without the scan control arcs and the crossing check on
+  an SDC without the margin and with a margin of 3 ns, on the trial build of
+  `4b32d4e` (`runs/r14_release2.rst`); `make check-faults` plants the
+  crossing check's two faults on every release run.
 - The ECO scripts `flow/eco*.tcl`, `flow/eco_patch.py`, `flow/eco_step.py`
-  and `flow/eco_clear.py` are kept for the next change. They last ran on
-  release 1.2, and no target of this commit runs them.
+  and `flow/eco_clear.py` are kept for the next change. They run at commit
+  `2d1ee91`, whose `make signoff` applies release 1.2 as an ECO on release
+  1.1; no target of this commit runs them, and no ECO is part of release
+  2.0.
 
-Open, each in `signoff/pending` where it is a check of this project:
+Open, in `signoff/pending`:
 
-- The clock-pin slew of the spare flops on siblings: on d2 one reached
-  167.56 ps against 150 ps at the typical corner (`clocks`). `6827d59`
-  adds a repeater on such a wire, run through the clock tree stage only.
-- The release run: one clean `make signoff` of this commit, which builds
-  the flow from an empty `build/`, signs it off at the release bars, writes
-  the views and runs every project step. This flow has run as trial d2
-  (without the repeater; its synthesis, floorplan and placement from a
-  clean run of `05bfe4b`, R14f) and trial d4 (the clock tree stage with
-  it).
-- The kit's extra DRC rules on release 2.0's GDS, which take about 6 hours
-  on their own, have not run.
-- The scan enable and test mode hand-over and the paths between the two
-  clocks with 0.3 ns between their pins have been measured only on the
-  trial build of `4b32d4e`, whose layout predates those constraints. There
-  the paths between the clocks missed hold by up to 0.204 ns at the fast
-  corner, which the flow's hold repair now sees.
-- `runs/signoff.csv` holds d2's figures (`c2f4e64`), which the release run's
-  `record` check compares with.
+- The kit's extra DRC rules on R15d's GDS, which take about 6 hours on
+  their own, have not run.
 
 Weaknesses:
 
+- The latest `core_clk` sink of R15d is 2.671 ns against the insertion
+  bound of 2.7 ns, a margin of 29 ps (`scripts/clock_tree.py` at the slow
+  corner). The read-data registers behind the SRAM wrappers' gates are the
+  latest sinks.
+- `spare_06_10`'s scan link reads 298 fF against the 300 fF limit at the
+  slow corner. The spare flop lies at the north edge, and its chain
+  neighbour is the nearest flop along the strip that the reorder walks.
 - The spare flops cannot be dont_touch while repair runs, because a
   dont_touch load stops the resizer from buffering its net (RSZ-3006). They
   are fixed in place, their size is held by `DONT_USE_CELLS`, and they are
@@ -204,20 +176,23 @@ Weaknesses:
   are not dont_touch for the same reason; their pin nets are.
 - Spare flops far from any register leaf (the north port region and the
   band's west end) hang on siblings of register leaves and drive up to
-  970 um of wire; a sibling whose flop comes after the latest register is
-  lifted up the tree before the balancing (`8a4fd1e`).
-- The clock tree stage's balancing is sensitive to the placement: one flop
-  fewer in the chains (R14f) made a late spare its target and the latest
-  sink rose every round. With the siblings lifted it converged on d2, but
-  it delayed about 1,000 leaves against 188 on d1, and its latest sink still
-  rose by 0.074 ns over the rounds, which was not traced. d2's skew keeps
-  0.115 ns under the bar, and its hold slack is +0.027 ns.
-- Sign-off's extraction read core_clk's skew 0.08 ns (d1) and 0.18 ns (d2)
-  above the estimate on the global routes that the route stage balances on.
+  1,035 um of wire, with a repeater halfway (`6827d59`); a sibling whose
+  flop comes after the latest register is lifted up the tree before the
+  balancing (`8a4fd1e`).
+- The clock tree stage's balancing is sensitive to the placement and to
+  which pins the timer lists as sinks: R15a diverged and d5 and R15c left
+  the SRAMs' BIST clock pins early, each fixed before R15d
+  (`runs/r15_mended.rst`).
+- Sign-off's extraction read core_clk's skew 0.16 ns above the estimate on
+  the global routes on R15d (0.456 against 0.297 ns).
 - The SRAMs' BIST enable register is left out of the scan chains, so its
   input is not tested by scan.
-- The survivors of the seed-2 and seed-3 draws that stand are argued by
-  reading the RTL and by probes, with no proof (`runs/mutants.rst`).
+- Mutant 109 survives the default draw; it is argued equivalent from a
+  probe and the RTL, with no proof, as are the survivors of the seed-2 and
+  seed-3 draws that stand (`runs/mutants.rst`).
+- The flow times the test mode register's paths at 87.5 MHz as well, which
+  test mode does not need; on the trial of `4b32d4e` this cost 2 buffers
+  and 4 resizes at the clock tree stage.
 - The setup and hold arcs are single values at the slew of
   `sg13g2_buf_4`; a slower driver makes setup arcs optimistic.
 - The clock-to-output Liberty arcs carry no derate.
