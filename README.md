@@ -57,7 +57,9 @@ with 31 checks passed, and every project step passed on its views
 `signoff: signed off`; the release run itself ended at 18:04.
 
 The kit's extra DRC rules take about 6 hours on their own and have not run
-on R15d's GDS (`signoff/pending`). Releases 1.1 and 1.2 stay signed off
+on R15d's GDS (`signoff/pending`). CI (`HOME=$(mktemp -d) bash .ci/run`)
+passed on `1d06436` in 9 min 15 s from an empty `build/`; the commits after
+it change only the README. Releases 1.1 and 1.2 stay signed off
 (see below).
 
 ## Targets and results
